@@ -1,0 +1,592 @@
+Naryn-CORR specification
+========================
+
+Naryn-CORR is the correlator channel bank of a multi-frequency geodetic GNSS
+receiver. It takes 4-bit I/Q samples from four RF bands at 125 MS/s, wipes off
+carrier and code for every tracked channel, and returns early, prompt, late,
+auxiliary and strobe correlations with their discriminators to the navigation
+processor. It also latches every channel's code and carrier phase at each
+measurement epoch. The design is built in ASAP7 for a 1.0 GHz core clock.
+
+The design has two levels. ``corr_band`` is one band's partition with 48
+channels; it is hardened once and placed four times as ``u_band0`` to
+``u_band3``. The top ``naryn_corr`` owns the host interface, the memory-code
+tables, the dump path, the discriminator and the measurement history. Ports and
+registers are listed in the interface specification (doc/interface.rst); this
+document says how the design works and gives every rule that the reference
+model follows.
+
+Bands and sizing
+----------------
+
+======  ===========  ==========  ====================
+Band    Signals      Instance    Sample clock
+======  ===========  ==========  ====================
+0       L1/E1        u_band0     clk_smp0
+1       L2           u_band1     clk_smp1
+2       L5/E5a       u_band2     clk_smp2
+3       E6           u_band3     clk_smp3
+======  ===========  ==========  ====================
+
+``LANES`` (W) is the number of samples processed in one clk_core cycle and
+``CHANNELS`` is 6 x ``LANES``. W must divide the 8-sample bank word, so it is
+4 or 8. The design is built at W = 8 with 48 channels a band. Every figure
+below is given for W = 8.
+
+Block timing
+------------
+
+A block is 1,024 samples. At 125 MS/s it lasts 8.192 us, or 8,192 clk_core
+cycles. One bank word holds eight samples, so a block is 128 words.
+
+Each channel gets one slot a block. A slot reads the 128 words of the block in
+128 consecutive cycles (1,024 / W), one word a cycle, and these are the slot's
+correlation cycles. Between two slots there are exactly 8 switch cycles. The
+channel in slot s is channel s.
+
+=========================================  =============
+Item                                        Cycles
+=========================================  =============
+Bank-ready (synchronized) to first read     9
+48 slots of 128 correlation cycles          6,144
+47 switches of 8 cycles                     376
+Busy part (ready to last correlation)       6,528
+Write-back step after slot 47               8
+Idle part (host commands)                   about 630
+Nearly-full mark to next bank-ready         1,024
+=========================================  =============
+
+The bench figure ``block_busy_cycles`` is the number of clk_core cycles from
+the cycle in which the synchronized bank-ready is seen to the last correlation
+cycle of slot 47, so 9 + 6,519 = 6,528. ``switch_cycles`` is the number of
+cycles strictly between the last correlation cycle of one slot and the first of
+the next, so 8. Both are measured by counters in the partition and read by the
+host from ``PERF`` (doc/interface.rst). The specification's goals are 6,528
+and 8.
+
+Order of a block
+~~~~~~~~~~~~~~~~
+
+1. The ingress writes the last word of a bank and toggles ``bank_full``. After
+   two clk_core synchronizer stages the sequencer sees the toggle; that cycle
+   is cycle 0 of the block.
+2. Channel 0's state, accumulators, static configuration and code words were
+   read during the nearly-full wait, so slot 0 starts reading at cycle 9.
+3. During each slot the sequencer reads the next channel's state, accumulators
+   and static configuration from the macros and fetches its two code words.
+4. At each switch the sequencer writes back the old channel's state and
+   accumulators and loads the next channel into the datapath.
+5. After slot 47, a write-back step stores channel 47, so that in the idle part
+   every channel is in the macros. The bank is released to the ingress.
+6. In the idle part, host commands are served one at a time.
+7. When the ingress writes word 112 of the filling bank it toggles
+   ``bank_nearly_full``. From the cycle the sequencer sees it, no new host
+   command starts. The sequencer finishes a command in progress, then reads
+   channel 0 and fetches its code words, and waits for bank-ready.
+
+If bank-ready does not follow the nearly-full mark within 2,048 cycles, the
+sequencer sets the ``stall`` flag, returns to the idle part and serves host
+commands again. If bank-ready comes without a prepared channel 0 (after a stall
+or a reset), the sequencer prepares channel 0 first, so that block starts late.
+A host write to channel 0 after the nearly-full mark waits for the next idle
+part.
+
+The bank in use is released (toggle ``bank_released`` to the ingress) at the
+end of the write-back step. If the ingress must start a bank that has not been
+released, it sets the ``overrun`` flag and writes the bank anyway; that block's
+data is then mixed.
+
+Signal processing
+-----------------
+
+All arithmetic is two's complement and wraps unless saturation is stated.
+
+Samples
+~~~~~~~
+
+The ingress reset is released by a two-stage clk_smp synchronizer whose
+asynchronous clear is ``rst_smp_n`` low or ``rst_core_n`` low. The sample
+presented at the third rising clk_smp edge after both resets are high is
+sample 0 of bank 0, and samples are written one a cycle from then on, bank 0
+and bank 1 in turn. Block b of a band is samples 1,024 b to 1,024 b + 1,023.
+
+A sample is ``smp_data[3:0]`` = I and ``smp_data[7:4]`` = Q, each a signed
+4-bit value from -8 to 7. Sample n of a block (n = 0 to 1,023) is bits
+``[8*(n%8)+7 : 8*(n%8)]`` of bank word n / 8.
+
+Carrier NCO and wipe-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The carrier phase ``cp`` and rate ``cr`` are 32-bit, in cycles x 2^32 per
+sample. Within a slot, sample n of the block has the phase
+``cp0 + n * cr`` (mod 2^32), where ``cp0`` is the phase stored at the start of
+the slot. After the slot, the stored phase is ``cp0 + 1024 * cr``.
+
+The table index is ``k = phase[31:28]``. The table holds rounded values of
+3 cos and 3 sin at the middle of each sixteenth of a cycle:
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+k      0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+COS    3   2   2   1   -1  -2  -2  -3  -3  -2  -2  -1  1   2   2   3
+SIN    1   2   2   3   3   2   2   1   -1  -2  -2  -3  -3  -2  -2  -1
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The wiped sample is ``wi = I*COS[k] + Q*SIN[k]`` and
+``wq = Q*COS[k] - I*SIN[k]``, each from -48 to 48.
+
+Code NCO and chip window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code NCO holds the chip index ``c`` (0 to ``code_len`` - 1), the 32-bit
+chip fraction ``cf`` and the rate ``kr`` in chips x 2^32 per sample. The rate
+must be below 2^29 (one chip in eight samples), so that the phase moves at
+most one chip in a cycle. Sample n of the slot has the 33-bit phase
+``cf + n * kr`` measured from the start of chip ``c``. The prompt chip of the
+sample is ``c + ((cf + n*kr) >> 32)`` modulo ``code_len``, and its position
+inside the chip in 1/64 chip is ``f = ((cf + n*kr) mod 2^32) >> 26``.
+
+The datapath works with a window of six chips, chip ``c - 2`` to chip
+``c + 3`` of the chip index at the start of the cycle. In each cycle the NCO
+adds ``W * kr`` to ``cf``. The carry out of that add steps the chip index and
+shifts the window by one chip in the same cycle. This is the one-cycle code
+loop. When the chip index steps from ``code_len`` - 1 to 0, the period count
+``pc`` (16 bits) increments: this is the code epoch.
+
+The next chip that enters the window comes from the code source:
+
+- LFSR code. Two 27-bit Galois registers A and B with taps ``ta`` and ``tb``.
+  The chip of a register is its bit 0; a step is
+  ``s = (s >> 1) ^ (s[0] ? taps : 0)``. The code chip is ``A[0] ^ B[0]``, or
+  ``A[0]`` when B is off. The stored registers belong to chip ``c + 4``, the
+  next chip to enter the window. When that chip's index reaches ``code_len``,
+  both registers are loaded from the channel's reload values instead of
+  stepping, so the chip with index 0 is always ``ra[0] ^ rb[0]``.
+- Memory code. The code is read from a code table. Chip i of the code is bit
+  ``i % 64`` of 64-bit word ``table_base + i / 64``, counting the table's words
+  from 0 (row = word / 4, word w of the row is bits ``[64*w+63 : 64*w]``). The
+  host writes the code followed by a copy of its first 128 chips, so chips
+  ``code_len`` to ``code_len + 127`` repeat chips 0 to 127 and the window
+  never needs to wrap. Two words are fetched before each slot, starting at the
+  word that holds chip ``s = (c - 2) mod code_len``. They cover at least 62
+  chips past ``c``, which is enough for rates up to 7.2 Mchip/s; the memory
+  codes of E1 (1.023 Mchip/s) and E6 (5.115 Mchip/s) are well inside that.
+
+Replicas and taps
+~~~~~~~~~~~~~~~~~
+
+Each sample gets five replica values, each -1, 0 or +1. A chip value of 0 is
++1 and a chip value of 1 is -1. For a tap at an offset of ``o`` in 1/64 chip,
+the chip used is the one that holds position ``64 * (prompt chip) + f + o``.
+With a BOC(1,1) signal the replica is also multiplied by the subcarrier, which
+is -1 in the second half of that chip (bit 5 of the position).
+
+=====  =======================  ======================================
+Tap    Offset                   Value
+=====  =======================  ======================================
+E      +d                       code, times subcarrier
+P      0                        code, times subcarrier
+L      -d                       code, times subcarrier
+A      a (signed, -128 to 127)  code, times subcarrier
+S      strobe                   see below, times the prompt subcarrier
+=====  =======================  ======================================
+
+``d`` is the half spacing (0 to 63, so the early-late spacing runs up to
+126/64 chip) and ``a`` the auxiliary offset, both in 1/64 chip from the static
+configuration.
+
+The strobe follows the chip-edge strobe of the reference document
+*Multipath Error Reduction in Signal Processing* (sections "Strobe synthesis"
+and "Desired relation dI(eps)"): a positive pulse at the chip edge and a
+negative pulse a third as wide right after it, with equal amplitudes. It is
+gated on chip transitions, so an edge between two equal chips gives no strobe.
+With the width code ``k`` of the signal type (1 to 7, 0 turns the strobe
+off), the positive pulse spans 3k/64 chip either side of the edge (6k/64 in
+all) and the negative pulse spans the next 2k/64 chip. For a sample at
+position ``f`` in prompt chip ``p``, with ``v(x)`` the +1/-1 value of chip x:
+
+- if chip ``p`` differs from chip ``p - 1``: the strobe is ``+v(p)`` for
+  ``f < 3k``, and ``-v(p)`` for ``3k <= f < 5k``;
+- else if chip ``p + 1`` differs from chip ``p`` and ``f >= 64 - 3k``: the
+  strobe is ``+v(p + 1)``;
+- otherwise 0.
+
+Since 5k <= 35 and 64 - 3k >= 43, the two edges never overlap. Each tap
+product is ``wi * replica`` and ``wq * replica``.
+
+Accumulation and dump
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has ten 24-bit accumulators, in this order: EI, EQ, PI, PQ, LI,
+LQ, AI, AQ, SI, SQ. They add every sample's products and wrap. At the code
+epoch, the sample whose prompt chip is the first of a new period starts a new
+integration: the products of the samples before it complete the old sums,
+which are dumped with the old period count, and the accumulators restart
+with the products of that sample and the ones after it. Only enabled
+channels advance their NCOs, accumulate and dump.
+
+Because a period holds over a thousand chips and a block under 64, a channel
+dumps at most once a slot.
+
+Measurement epochs
+------------------
+
+The ``epoch`` input is registered in clk_core. ``epoch_dist`` takes a rising
+edge as a measurement epoch unless it comes within 16,384 cycles (two blocks)
+of the last one it took; such a strobe is dropped and counted. The epoch
+number is 8 bits, starts at 0 after reset and increments at each epoch taken,
+so the first epoch is number 1. The number goes to all four partitions.
+
+Each partition converts the number to Gray code in clk_core and passes it to
+clk_smp through two-stage synchronizers. The ingress keeps a free-running
+32-bit sample counter. When the synchronized number steps, the next sample
+written is the epoch sample: the ingress records its index in the block, the
+epoch number and the sample counter's value with the bank, and the core reads
+them when the bank is full. A step of more than one sets the ``epoch_skip``
+flag and is still marked. After an ingress reset, the ingress waits four
+clk_smp cycles, loads the synchronized number as its previous value, and marks
+nothing until the number steps again.
+
+In the block that holds the epoch sample, each channel latches, during its
+slot, the values that the epoch sample sees: prompt chip index, chip fraction
+``(cf + n*kr) mod 2^32``, period count (already stepped if the epoch sample is
+past a code epoch) and carrier phase ``cp0 + n*cr``. The partition sends one
+epoch record for each channel, enabled or not, and after slot 47 one band
+record with the epoch number and the sample counter. The top writes them into
+the band's history bank and sets the band's last-complete epoch when the band
+record arrives.
+
+History entries
+~~~~~~~~~~~~~~~
+
+Each history bank holds five epochs. Epoch e uses slot ``e % 5``. Entry
+``slot * 48 + channel`` holds a channel record and entry ``240 + slot`` the
+band record. Entries 245 to 255 are unused and read as written.
+
+===========  ===================================
+Bits         Channel entry
+===========  ===========================================
+127:120      epoch number
+119:104      period count
+103:84       prompt chip index
+83:52        chip fraction
+51:20        carrier phase
+19:0         zero
+===========  ===========================================
+
+===========  ===========================================
+Bits         Band entry
+===========  ===========================================
+127:120      epoch number
+119          epoch_skip seen with this epoch
+118:32       zero
+31:0         sample counter at the epoch sample
+===========  ===========================================
+
+Discriminator
+-------------
+
+For every dump the top computes two discriminators from the dumped sums:
+
+- Early minus late, normalized: with ``E = |EI| + |EQ|`` and
+  ``L = |LI| + |LQ|``, ``del = sign(E - L) * min(32767,
+  floor(|E - L| * 32768 / (E + L)))``, a signed 16-bit value in Q15. It is 0
+  when E + L is 0.
+- Strobe times prompt: ``dst = SI*PI + SQ*PQ``, a signed 48-bit value.
+
+The divider is iterative and takes 16 cycles, so one discriminator unit serves
+a dump every 16 cycles. The four bands together dump at most 4 times in 136
+cycles.
+
+Partition units
+---------------
+
+``smp_ingress`` (clk_smp) packs eight samples into a word, writes the filling
+bank, sends the nearly-full and full toggles and marks epochs. ``smp_bank``
+wraps a 128x64 register file with its write port on clk_smp and its read port
+on clk_core. ``chan_sequencer`` runs the slots, the switch, the prefetch and
+host commands. ``chan_state`` and ``chan_accum`` wrap the two 64x256 macros.
+``carrier_nco``, ``carrier_wipe``, ``code_nco``, ``code_gen``,
+``replica_gen`` and ``tap_accum`` form the correlation pipeline.
+``epoch_latch`` captures the epoch values. ``fetch_port``, ``result_port`` and
+``cmd_port`` are the three registered interfaces to the top.
+
+Correlation pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The bank word is registered as soon as it leaves the macro, then fanned out
+through one register stage per lane group. The NCOs run the same number of
+stages ahead so that each lane's replica and sample meet. After that come the
+wipe-off, the tap products, two adder-tree stages and the accumulators. The
+two single-cycle loops are the code NCO with its chip window, and the
+accumulators. Everything else is feed-forward and is pipelined as timing needs.
+
+Channel state
+~~~~~~~~~~~~~
+
+The dynamic state of channel ch is entry ch of ``chan_state``. Its
+accumulators are entry ch of ``chan_accum``. Static configuration uses entries
+48 to 63: channel ch below 32 uses ``chan_state`` entry 48 + ch/2 and channels
+32 to 47 use ``chan_accum`` entry 48 + (ch-32)/2; an even channel takes bits
+127:0 and an odd one bits 255:128. The host sees each entry as 32-bit words,
+word w at bits ``[32*w+31 : 32*w]``.
+
+=====  ==========  ===========================================
+Word   Bits        Dynamic state
+=====  ==========  ===========================================
+0      31:0        carrier phase cp
+1      31:0        carrier rate cr
+2      31:0        chip fraction cf
+3      31:0        code rate kr
+4      26:0        LFSR A, for chip c + 4
+5      26:0        LFSR B, for chip c + 4
+6      19:0        chip index c
+6      25:20       window, chip c - 2 in bit 20 to chip c + 3 in bit 25
+7      15:0        period count pc
+=====  ==========  ===========================================
+
+The accumulator entry holds accumulator j (order EI to SQ) at bits
+``[24*j+23 : 24*j]``; bits 255:240 are zero.
+
+=====  ==========  ===========================================
+Word   Bits        Static configuration
+=====  ==========  ===========================================
+0      0           enable
+0      2:1         signal type
+0      8:3         half spacing d
+0      16:9        auxiliary offset a (signed)
+0      28:17       table base (table in 11:10 of the field, word in 9:0)
+1      26:0        LFSR A reload value ra
+2      26:0        LFSR B reload value rb
+=====  ==========  ===========================================
+
+Each band has four signal types in registers (``SIGNAL`` in
+doc/interface.rst): taps of A and B, whether B is on, code length, memory code
+or LFSR, BOC(1,1) or not, and the strobe width code. Bits not listed are
+reserved: they read 0 and writes to them are ignored.
+
+For memory codes the window is loaded at the switch from the fetched words
+and the stored window is not used; the LFSR words are written back as they
+were loaded. For LFSR codes the window is loaded from the stored window. At
+write-back the final window is stored in both cases, so the host starts an
+LFSR channel by writing ``c``, the window (chips c-2 to c+3) and the
+registers for chip c+4. A disabled channel is written back exactly as it was
+loaded, with any rate offset added.
+
+Rate offsets
+~~~~~~~~~~~~
+
+A band register pair holds a pending code-rate and carrier-rate offset for one
+channel. At that channel's next switch-in the sequencer adds the offsets to
+its rates and clears the pending bit. This lets the tracking loops update a
+rate during the busy part without waiting for the idle part.
+
+Host commands
+~~~~~~~~~~~~~
+
+Host access to the channel macros goes through ``cmd_port`` and is served
+only in the idle part, one command at a time. A write is a read-modify-write
+of the 256-bit entry, so the other words are kept. Band registers (signal
+types, offsets, flags and counters) are flip-flops and are served at any time.
+
+Top units
+---------
+
+``axi_regfile`` (clk_cfg) is the AXI4-Lite slave. ``cfg_bridge`` carries its
+core-side accesses into clk_core. ``code_table`` wraps a 256x256 macro; a host
+row write is staged in a 256-bit register and written on the row's last word.
+``fetch_arbiter`` serves each table round-robin among the four partitions and
+the host. ``dump_collector`` splits partition records by kind, queues dumps,
+assembles 128-bit beats and drops whole records when its output cannot take
+them. ``discriminator`` computes the two values for each dump.
+``history_bank`` wraps a 256x128 macro, with a writer that has priority over
+host reads. ``epoch_dist`` registers and numbers the epochs.
+
+Dump records
+~~~~~~~~~~~~
+
+A dump record is three beats of ``dump_data``:
+
+====  ==========  ===========================================
+Beat  Bits        Field
+====  ==========  ===========================================
+0     127:124     4'h1
+0     123:122     band
+0     121:116     channel
+0     115:100     period count of the dumped period
+0     99:84       del
+0     83:36       dst
+0     35:0        zero
+1     119:0       EI, EQ, PI, PQ, LI (accumulator j at 24*j+23 : 24*j)
+2     119:0       LQ, AI, AQ, SI, SQ
+====  ==========  ===========================================
+
+Bits 127:120 of beats 1 and 2 are zero. Records from one band keep their
+order. Records of different bands are merged in the order in which their
+first partition beat reached the top, lowest band first on a tie.
+
+A record is dropped whole when, at the cycle its first beat is assembled, the
+output FIFO (16 beats) has fewer than three free places. ``DUMP_DROPS`` counts
+dropped records. The gaps in the period counts of a channel's records show the
+host which dumps were lost.
+
+Clocks
+------
+
+=========  ========  =====================================================
+Clock      Period    Relation
+=========  ========  =====================================================
+clk_core   1.0 ns    top and partitions
+clk_cfg    2.0 ns    clk_core divided by 2 at the PLL, rising edges aligned
+clk_smp0-3 8.0 ns    each band's ADC, asynchronous to all others
+=========  ========  =====================================================
+
+Setup uncertainty is 3% of the period and hold uncertainty 10 ps. In the
+``shift`` mode (``scan_en`` = 1, ``scan_mode`` = 1) every clock runs at 10 ns.
+
+clk_cfg and clk_core are synchronous, and static timing covers the paths
+between them. Timing alone does not make a one-cycle event count once, so a
+clk_cfg flip-flop that toggles every cycle is sampled in clk_core and marks
+the core cycle that ends on a clk_cfg edge. The core side takes a cfg request
+only in that cycle, and holds a response until a clk_cfg edge has sampled it.
+
+Crossings
+~~~~~~~~~
+
+===============================  ==============================================
+Crossing                         Scheme
+===============================  ==============================================
+bank_full, bank_nearly_full      toggles, two-stage synchronizers into clk_core
+bank_released                    toggle, two-stage synchronizer into clk_smp
+epoch number                     Gray count, two-stage synchronizers into clk_smp
+epoch sample record              held in clk_smp, read in clk_core after full
+ingress running                  level, two-stage synchronizer into clk_core
+resets                           asserted asynchronously, released by synchronizers
+===============================  ==============================================
+
+Resets
+------
+
+All resets are active low. ``rst_smp{k}_n`` is asserted asynchronously and
+released through a two-stage clk_smp synchronizer. ``rst_core_n`` and
+``rst_cfg_n`` are asserted and released through two-stage synchronizers in
+their own clocks, since the PLL clocks run during reset. Only reset
+synchronizers have asynchronous resets; every other flip-flop resets
+synchronously from its domain's synchronized reset.
+
+=================  ===========================================================
+Reset alone        Effect
+=================  ===========================================================
+rst_smp{k}_n       Band k's ingress restarts on bank 0 with cleared toggles
+                   and counters. The band's core-side receivers and bank
+                   pointer are held in reset until the ingress has left
+                   reset and that is seen in clk_core, so a stopped ADC clock
+                   or a short reset cannot produce a false bank-full. The
+                   block in progress and its epoch are abandoned: channels
+                   already processed keep their new state, the channel in
+                   its slot is not written back, and no band record is sent.
+                   The sequencer returns to the idle part. Other bands and
+                   the top go on.
+rst_core_n         Every clk_core register is reset, and every ingress is
+                   held in reset with it. Channel macros keep their contents
+                   but are not valid until written. The dump stream is empty
+                   and ``dump_valid`` is low. A host access to the core side
+                   that is in flight completes with SLVERR once the core
+                   reset has ended. The AXI port itself stays up.
+rst_cfg_n          The AXI slave resets and accepts nothing until it leaves
+                   reset. A core-side access in flight is finished on the
+                   core side and its response is discarded; no new core-side
+                   access is accepted until the bridge is empty.
+=================  ===========================================================
+
+No port takes a transfer while the logic behind it is in reset:
+``s_axi_*ready`` are low in clk_cfg reset and while a core-side access waits
+for the core reset to end; ``dump_valid`` is low in core reset.
+
+Floorplan
+---------
+
+The die is a strip of five tiles in a row, west to east ``u_band1``,
+``u_band0``, the hub, ``u_band3``, ``u_band2``. Bands 0 and 3 use memory codes
+and sit next to the hub. The western pair is placed R0 and the eastern pair
+MY, so each partition's top-facing pins are on its north edge, on the side
+nearer the hub.
+
+Partition
+~~~~~~~~~
+
+=============================================  ===========
+Item                                           um2
+=============================================  ===========
+Two 128x64 macros (8.36 x 33.6)                562
+Two 64x256 macros (33.25 x 46.8)               3,112
+Standard cells after scan, tree and repair     about 3,700
+Core at 54% utilization                        about 13,700
+=============================================  ===========
+
+The partition is 111 um wide and 124 um tall. The two 64x256 macros are
+stacked on the edge away from the hub, from the north corner down (93.6 um of
+macro plus halos), pins facing inward. The two 128x64 macros are a mirrored
+pair on the south edge beside that column, their pins facing a shared channel
+next to the ingress. The lanes fill the middle and the ports to the top are at
+the north-east corner (north-west once mirrored). Sample pins are on the south
+edge. Partitions use M1 to M6.
+
+Top
+~~~
+
+The strip is 140 um tall: a 12 um north corridor, the 124 um partitions and
+a 4 um south channel. The partitions are 12 um apart. The hub is 236 um wide
+and holds the eight top macros in a row along its south part, in mirrored
+pairs whose pins face a shared channel: the history banks of bands 1 and 0 at
+the west end, the four code tables in the middle, and the history banks of
+bands 3 and 2 at the east end. The top logic and the host and dump ports are
+in the hub's north part. The die is then about 4 x 111 + 4 x 12 + 236 = 728 um
+by 140 um, close to 5:1. The top routes to M7; over a partition it has only
+M7, which is vertical, so the end partitions' buses, the clock trunk and the
+epoch and reset nets run east-west in the north corridor.
+
+Clock tree and skew schedule
+----------------------------
+
+=========  ==============================================  ==========
+Clock      Insertion                                       Skew
+=========  ==============================================  ==========
+clk_core   at most 600 ps; balanced part at most 450 ps    100 ps
+           (partition 230 ps, top to partition pins 220)   outside groups
+clk_smp    at most 600 ps                                  100 ps
+clk_cfg    at most 350 ps, hub only                        80 ps
+=========  ==============================================  ==========
+
+The scheduled groups are listed in the skew schedule
+(constraints/skew_schedule.tcl) with their planned offsets and reasons. Each
+offset stays within 150 ps of balanced and must land within 20 ps of plan. A
+late group gains setup on the paths it captures, loses it on the paths it
+launches, and costs hold at the fast corner and in shift on the paths it
+captures; an early group is the reverse. The accumulator loop has both ends in
+one register, so skew cannot help it.
+
+Power
+-----
+
+Partitions use M1 rails, M5 and M6 straps and supply pins on M6. The macros'
+M4 pins join M5 straps drawn over each macro. The top routes to M7 and drops
+M7 straps onto the partitions' M6 pins. It is fed where an assumed chip grid
+of M8 straps at a 20 um pitch crosses its M7 straps.
+
+The 2% static drop budget of each rail is split as 0.5% inside a partition
+and 1.5% in the top, since the drops add. IR analysis assumes 2 mW for each
+128x64 macro, 1 mW for each 64x256 and 256x256 macro and 0.5 mW for each
+256x128 macro. At the top, each partition instance is loaded with the power of
+its own sign-off run (cells and macros), so the top's M7 straps carry the
+partitions' current.
+
+Scan
+----
+
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+location after global placement. Each chain stays within one clock domain, so
+no lockup latches are needed. A partition has four clk_core chains and one
+clk_smp chain; the top adds two clk_core chains and one clk_cfg chain, 23 in
+all. Reset synchronizers stay out of the chains, and no chain ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
