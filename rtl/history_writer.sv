@@ -1,0 +1,95 @@
+// Writes one band's epoch records into its history bank. A channel record's
+// first beat is held until its second beat arrives, and the entry is then
+// written at slot * 48 + channel. A band record is written at 240 + slot and
+// marks the band's epoch complete. The slot is the epoch number modulo 5.
+module history_writer (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Epoch record beats
+  input  logic         epoch_valid,
+  input  logic [63:0]  epoch_data,
+  input  logic         epoch_last,
+
+  // Bank write, which has priority over host reads
+  output logic         wr_valid,
+  output logic [7:0]   wr_entry,
+  output logic [127:0] wr_data,
+
+  // Last complete epoch
+  output logic [7:0]   last_epoch,
+  output logic         epoch_seen
+);
+
+  logic        second;
+  logic [3:0]  kind;
+  logic [7:0]  number;
+  logic [2:0]  slot;
+  logic [5:0]  held_channel;
+  logic [7:0]  held_number;
+  logic [15:0] held_period;
+  logic [19:0] held_chip;
+  logic [2:0]  held_slot;
+  logic [7:0]  slot_base;
+
+  assign kind = epoch_data[63:60];
+
+  // Channel records carry the number at 53:46, band records at 59:52
+  always_comb begin
+    if (kind == 4'd3) begin
+      number = epoch_data[59:52];
+    end else begin
+      number = epoch_data[53:46];
+    end
+  end
+
+  assign slot = 3'(number % 8'd5);
+  assign slot_base = {held_slot, 5'd0} + {1'b0, held_slot, 4'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second <= 1'b0;
+      wr_valid <= 1'b0;
+      last_epoch <= '0;
+      epoch_seen <= 1'b0;
+    end else begin
+      wr_valid <= 1'b0;
+      if (epoch_valid) begin
+        if (second) begin
+          second <= 1'b0;
+          wr_valid <= 1'b1;
+        end else if (kind == 4'd2) begin
+          second <= !epoch_last;
+        end else if (kind == 4'd3) begin
+          wr_valid <= 1'b1;
+          last_epoch <= number;
+          epoch_seen <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (epoch_valid & !second) begin
+      held_channel <= epoch_data[59:54];
+      held_number <= number;
+      held_period <= epoch_data[45:30];
+      held_chip <= epoch_data[29:10];
+      held_slot <= slot;
+    end
+  end
+
+  // Entry
+  always_ff @(posedge clk) begin
+    if (epoch_valid) begin
+      if (second) begin
+        wr_entry <= slot_base + {2'd0, held_channel};
+        wr_data <= {held_number, held_period, held_chip, epoch_data, 20'd0};
+      end else begin
+        wr_entry <= {5'b11110, slot};
+        wr_data <= {number, epoch_data[51], 87'd0, epoch_data[31:0]};
+      end
+    end
+  end
+
+endmodule
