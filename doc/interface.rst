@@ -74,6 +74,7 @@ Offset   Name         Type  Fields
 0x018    EPOCH_VALID  RO    [k] band k has completed an epoch since reset
 =======  ===========  ====  ==============================================
 
+A write to a global register completes with SLVERR and changes nothing.
 The counters and epoch registers are kept in clk_core and read through the
 bridge. They clear only on ``rst_core_n``.
 

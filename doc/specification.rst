@@ -52,8 +52,8 @@ Bank-ready (synchronized) to first read     9
 47 switches of 8 cycles                     376
 Busy part (ready to last correlation)       6,528
 Write-back step after slot 47               8
-Idle part (host commands)                   about 630
-Nearly-full mark to next bank-ready         1,024
+Idle part (host commands)                   about 690
+Nearly-full mark to next bank-ready         960
 =========================================  =============
 
 The bench figure ``block_busy_cycles`` is the number of clk_core cycles from
@@ -487,7 +487,8 @@ rst_smp{k}_n       Band k's ingress restarts on bank 0 with cleared toggles
                    its slot is not written back, and no band record is sent.
                    The sequencer returns to the idle part. Other bands and
                    the top go on.
-rst_core_n         Every clk_core register is reset, and every ingress is
+rst_core_n         Every clk_core control register is reset (wide data
+                   registers are not), and every ingress is
                    held in reset with it. Channel macros keep their contents
                    but are not valid until written. The dump stream is empty
                    and ``dump_valid`` is low. A host access to the core side
@@ -531,6 +532,25 @@ pair on the south edge beside that column, their pins facing a shared channel
 next to the ingress. The lanes fill the middle and the ports to the top are at
 the north-east corner (north-west once mirrored). Sample pins are on the south
 edge. Partitions use M1 to M6.
+
+Pins
+~~~~
+
+=========  ===========  =====================================================  ====
+Level      Edge         Ports                                                  Pins
+=========  ===========  =====================================================  ====
+corr_band  north        fetch_* (79), res_* (67), cmd_* (80), epoch (8),       236
+                        clk_core, rst_core_n
+corr_band  south        smp_data (8), clk_smp, rst_smp_n, scan (12)            22
+naryn_corr north (hub)  dump_* (130), s_axi_* (128), epoch, clk_core,          263
+                        clk_cfg, rst_core_n, rst_cfg_n
+naryn_corr south        smp{k}_data, clk_smp{k}, rst_smp{k}_n (40), scan (48)  88
+=========  ===========  =====================================================  ====
+
+The partition's 236 north pins sit in the half of the north edge nearer the
+hub. On alternate 48 nm tracks of M5 (vertical) they take about 23 um of edge, so
+they fit in the corner next to the 12 um gap to the hub or the next
+partition. The hub's 263 pins fit along its 236 um north edge on one layer.
 
 Top
 ~~~
