@@ -205,13 +205,14 @@ off), the positive pulse spans 3k/64 chip either side of the edge (6k/64 in
 all) and the negative pulse spans the next 2k/64 chip. For a sample at
 position ``f`` in prompt chip ``p``, with ``v(x)`` the +1/-1 value of chip x:
 
-- if chip ``p`` differs from chip ``p - 1``: the strobe is ``+v(p)`` for
-  ``f < 3k``, and ``-v(p)`` for ``3k <= f < 5k``;
-- else if chip ``p + 1`` differs from chip ``p`` and ``f >= 64 - 3k``: the
-  strobe is ``+v(p + 1)``;
+- if chip ``p`` differs from chip ``p - 1`` and ``f < 5k``: the strobe is
+  ``+v(p)`` for ``f < 3k`` and ``-v(p)`` for ``3k <= f < 5k``;
+- if chip ``p + 1`` differs from chip ``p`` and ``f >= 64 - 3k``: the strobe
+  is ``+v(p + 1)``;
 - otherwise 0.
 
-Since 5k <= 35 and 64 - 3k >= 43, the two edges never overlap. Each tap
+The two edges of a chip are judged apart. Since 5k <= 35 and
+64 - 3k >= 43, they never overlap. Each tap
 product is ``wi * replica`` and ``wq * replica``.
 
 Accumulation and dump

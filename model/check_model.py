@@ -128,6 +128,19 @@ def check_strobe(width_scale=1):
                     want = -v_new
                 expect(got == want, "k %d chips %s position %d: strobe %d, want %d" % (k, seq, x, got, want))
 
+        # chips 0 1 0: both edges of chip 1 give their pulses
+        seq = [0, 1, 0]
+        for f in range(64):
+            got = strobe_value(seq, 1, f, k)
+            want = 0
+            if f < 3 * k * width_scale:
+                want = -1
+            elif f < 5 * k * width_scale:
+                want = 1
+            elif k and f >= 64 - 3 * k * width_scale:
+                want = 1
+            expect(got == want, "k %d chips %s position %d: strobe %d, want %d" % (k, seq, f, got, want))
+
 
 def check_dump_split(start_chip=190):
     """A code epoch splits the sums; dumped plus restarted equals the unsplit sums."""
@@ -196,8 +209,8 @@ def direct_dumps(case):
                 replicas.append(-v if sig.boc and (position + offset) & 32 else v)
             p, f, k = phase >> 32, position & 63, sig.strobe_k
             strobe = 0
-            if k and value(p) != value(p - 1):
-                strobe = value(p) if f < 3 * k else -value(p) if f < 5 * k else 0
+            if k and value(p) != value(p - 1) and f < 5 * k:
+                strobe = value(p) if f < 3 * k else -value(p)
             elif k and value(p + 1) != value(p) and f >= 64 - 3 * k:
                 strobe = value(p + 1)
             replicas.append(-strobe if sig.boc and f & 32 else strobe)

@@ -135,12 +135,10 @@ def tap_value(seq, p, f, offset, boc):
 def strobe_value(seq, p, f, k):
     if k == 0:
         return 0
-    if seq[p] != seq[p - 1]:
+    if seq[p] != seq[p - 1] and f < 5 * k:
         if f < 3 * k:
             return 1 - 2 * seq[p]
-        if f < 5 * k:
-            return 2 * seq[p] - 1
-        return 0
+        return 2 * seq[p] - 1
     if seq[p + 1] != seq[p] and f >= 64 - 3 * k:
         return 1 - 2 * seq[p + 1]
     return 0
