@@ -1,0 +1,133 @@
+# Clock insertion delay, skew and scheduled offsets on propagated clocks
+
+# A sink's latency is its rising clock arrival from report_arrival, early and
+# late. Insertion is the latest late arrival, skew the spread of the mid
+# arrivals, and a group's offset is its mean mid arrival less that of the
+# balanced clk_core sinks, which is how the skew schedule measures itself.
+# CHECK_SPEF is read when given; otherwise parasitics are estimated from
+# placement, which serves a database after the clock tree.
+
+source [file join [file dirname [info script]] check_views.tcl]
+
+proc sink_latency {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set head "([get_name $clock] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no rising [get_name $clock] arrival at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+check_run clocks {
+    set def [check_file [check_env CHECK_DEF]]
+    set level [check_env CHECK_LEVEL]
+    set role [check_env CHECK_CORNER slow]
+    set sdc [check_file [check_env CHECK_SDC $check_root/constraints/$level.sdc]]
+    set schedule [check_file [check_env CHECK_SCHEDULE $check_root/constraints/skew_schedule.tcl]]
+
+    # Design and parasitics
+    suppress_message STA 1212
+    check_read_lefs
+    foreach lib [check_lib_files $role] { read_liberty $lib }
+    read_def $def
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        set spef [check_file $::env(CHECK_SPEF)]
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+        read_spef $spef
+        sta::set_path_divider /
+        figure parasitics spef
+    } else {
+        source [check_file $check_platform/setRC.tcl]
+        estimate_parasitics -placement
+        figure parasitics estimated
+    }
+    if {abs([sta::unit_scale time] - 1e-12) > 1e-15} { error "the time unit is not ps" }
+
+    # Constraints
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    source $schedule
+    if {![dict exists $::skew_schedule $level]} { error "the skew schedule has no groups for $level" }
+    set groups {}
+    dict for {group plan} [dict get $::skew_schedule $level] {
+        set pins [[dict get $plan members]]
+        if {![llength $pins]} { error "skew group $group finds no clock pin" }
+        dict set groups $group $pins
+    }
+    set members [concat {*}[dict values $groups]]
+
+    # Limits in ps: insertion, then skew outside the scheduled groups
+    set limits {
+        clk_core {600 100}
+        clk_smp* {600 100}
+        clk_cfg {350 80}
+    }
+
+    set misses {}
+    set balanced {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {![$clock is_propagated]} { error "$name is not propagated" }
+        set limit {}
+        dict for {pattern values} $limits {
+            if {[string match $pattern $name]} { set limit $values; break }
+        }
+        if {$limit eq ""} { error "no limit is given for clock $name" }
+        lassign $limit insertion_limit skew_limit
+
+        set sinks [all_registers -clock $name -clock_pins]
+        if {![llength $sinks]} { error "$name reaches no register" }
+        set late_max -1e9
+        set mids {}
+        foreach pin $sinks {
+            lassign [sink_latency $clock $pin] early late
+            set late_max [expr {max($late_max, $late)}]
+            if {$name eq "clk_core" && $pin in $members} continue
+            lappend mids [expr {($early + $late) / 2.0}]
+        }
+        if {![llength $mids]} { error "$name has no sink outside the scheduled groups" }
+        set skew [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
+        if {$name eq "clk_core"} { set balanced [mean $mids] }
+
+        figure ${name}_sinks [llength $sinks]
+        figure ${name}_insertion_ps [format %.1f $late_max]
+        figure ${name}_skew_ps [format %.1f $skew]
+        if {$late_max > $insertion_limit} {
+            lappend misses [format "%s insertion %.1f ps is over %d ps" $name $late_max $insertion_limit]
+        }
+        if {$skew > $skew_limit} {
+            lappend misses [format "%s skew %.1f ps is over %d ps" $name $skew $skew_limit]
+        }
+    }
+    if {$balanced eq ""} { error "the design has no clk_core" }
+    figure clk_core_balanced_ps [format %.1f $balanced]
+
+    # Scheduled offsets
+    dict for {group pins} $groups {
+        set plan [dict get $::skew_schedule $level $group]
+        set offset [dict get $plan offset]
+        if {[dict get $plan direction] eq "early"} { set offset [expr {-$offset}] }
+        set mids {}
+        foreach pin $pins {
+            lassign [sink_latency [get_clocks clk_core] $pin] early late
+            lappend mids [expr {($early + $late) / 2.0}]
+        }
+        set landed [expr {[mean $mids] - $balanced}]
+        figure skew_${group}_pins [llength $pins]
+        figure skew_${group}_plan_ps $offset
+        figure skew_${group}_offset_ps [format %.1f $landed]
+        if {abs($landed) > 150} {
+            lappend misses [format "group %s is %+.1f ps from balanced, more than 150 ps" $group $landed]
+        }
+        if {abs($landed - $offset) > 20} {
+            lappend misses [format "group %s landed at %+.1f ps against a plan of %+d ps" $group $landed $offset]
+        }
+    }
+    return $misses
+}

@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# Runs every check script on its cases in tests/cases/checks and compares the verdicts
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases/checks
+scripts=$root/scripts
+scratch=${CHECK_SCRATCH:-$(mktemp -d)}
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+# expect NAME VERDICT PATTERN COMMAND...: the last PASS or FAIL line must match
+# "VERDICT .*PATTERN", and the exit code must agree with the verdict.
+expect() {
+  local name=$1 verdict=$2 pattern=$3
+  shift 3
+  local log=$scratch/$name.log
+  "$@" > "$log" 2>&1
+  local code=$?
+  local last
+  last=$(grep -E '^(PASS|FAIL) ' "$log" | tail -1)
+  local want_code=0
+  [ "$verdict" = FAIL ] && want_code=1
+  if [ "$code" -eq "$want_code" ] && grep -qE "^$verdict .*$pattern" <<< "$last"; then
+    echo "ok   $name: $last"
+    passed=$((passed + 1))
+  else
+    echo "MISS $name: exit $code, wanted $verdict matching '$pattern'; see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+openroad_run() {
+  env "$@" openroad -no_init -no_splash -threads 1 -exit "$script"
+}
+
+# Utilization
+script=$scripts/check_utilization.tcl
+expect utilization_placed PASS 'utilization' openroad_run CHECK_DEF=$cases/small_placed.def
+expect utilization_crowded FAIL 'is over 54%' openroad_run CHECK_DEF=$cases/util_crowded.def
+expect utilization_truncated FAIL 'cannot run' openroad_run CHECK_DEF=$cases/truncated.def
+expect utilization_missing FAIL 'cannot read' openroad_run CHECK_DEF=$cases/no_such.def
+
+# SLVT share
+script=$scripts/check_vt_share.tcl
+expect vt_share_small PASS 'vt_share' openroad_run CHECK_DEF=$cases/small_hold.def
+expect vt_share_heavy FAIL 'SLVT share .* is over 35%' openroad_run CHECK_DEF=$cases/vt_slvt_heavy.def
+expect vt_share_unknown FAIL 'cannot run' openroad_run CHECK_DEF=$cases/vt_unknown_flavour.def
+
+# Hold buffer area
+script=$scripts/check_hold_area.tcl
+expect hold_area_placed PASS 'hold_area' openroad_run CHECK_DEF=$cases/small_placed.def
+expect hold_area_repaired FAIL 'hold buffers take' openroad_run CHECK_DEF=$cases/small_hold.def
+expect hold_area_named_flop FAIL 'matches the hold names' openroad_run CHECK_DEF=$cases/hold_named_flop.def
+
+# Clocks
+script=$scripts/check_clocks.tcl
+clock_case="CHECK_DEF=$cases/small_hold.def CHECK_LEVEL=small CHECK_SDC=$cases/clocks/small.sdc"
+expect clocks_balanced PASS 'clocks' openroad_run $clock_case CHECK_SCHEDULE=$cases/clocks/schedule_balanced.tcl
+expect clocks_spef PASS 'clocks' openroad_run $clock_case CHECK_SCHEDULE=$cases/clocks/schedule_balanced.tcl \
+  CHECK_SPEF=$cases/flat_timing/band/parasitics/SS.spef
+expect clocks_off_plan FAIL 'landed at .* against a plan of \+60 ps' openroad_run $clock_case \
+  CHECK_SCHEDULE=$cases/clocks/schedule.tcl
+expect clocks_no_level FAIL 'no groups for corr_band' openroad_run CHECK_DEF=$cases/small_hold.def \
+  CHECK_LEVEL=corr_band CHECK_SDC=$cases/clocks/small.sdc CHECK_SCHEDULE=$cases/clocks/schedule.tcl
+
+# Flat timing
+flat_case="FLAT_TOP_OUT=$cases/flat_timing/top FLAT_BAND_OUT=$cases/flat_timing/band FLAT_TOP=tinytop"
+flat_run() {
+  env $flat_case FLAT_INSTANCES="u_band0 u_band1" "$@" sta -no_init -exit $scripts/flat_timing.tcl
+}
+expect flat_timing_clean PASS 'flat_timing' flat_run FLAT_SDC=$cases/flat_timing/top.sdc
+expect flat_timing_short FAIL 'func_slow: setup slack -[0-9.]+ ps in func at slow' flat_run FLAT_SDC=$cases/flat_timing/top_short.sdc
+expect flat_timing_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_run FLAT_SDC=$cases/flat_timing/top.sdc \
+  FLAT_BAND_OUT=$cases/flat_timing/no_such
+
+echo "check_tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
