@@ -1,0 +1,259 @@
+# Planned clk_core skew groups, applied after the clock tree (ps)
+#
+# Each offset is counted from the balanced clk_core latency of the level and
+# must land within 20 ps of plan. A late group gains setup on the paths it
+# captures and pays hold on them; an early group does the reverse for the
+# paths it launches.
+
+set ::skew_schedule {
+    corr_band {
+        bank_read {
+            offset 60
+            direction late
+            members skew_bank_read_pins
+            reason "The bank word register captures the register file's 240 ps clock-to-output after the bank select and the wire from the south edge. It launches only into the lane fan-out stage, which has a whole cycle."
+        }
+        state_macro {
+            offset 80
+            direction early
+            members skew_state_macro_pins
+            reason "The 256-bit context read of both 64x256 macros crosses the partition into the datapath's load muxes. Clocking the macros early gives that read the time, and it also covers the 50 ps hold of their inputs, which would otherwise need buffers."
+        }
+        code_window {
+            offset 50
+            direction early
+            members skew_code_window_pins
+            reason "The chip fraction, chip index and window fan out to the replica taps of all eight lanes. The loop itself has both ends in the group, and its load comes from the state macros, which are early too."
+        }
+    }
+    naryn_corr {
+        table_read {
+            offset 80
+            direction early
+            members skew_table_read_pins
+            reason "The code tables' word select and the fetch response register must leave half a cycle for the wire to the far partitions. Clocking the tables early gives the read that time and covers the 50 ps hold of their inputs."
+        }
+        cfg_boundary {
+            offset 100
+            direction early
+            members skew_cfg_boundary_pins
+            reason "clk_cfg reaches the hub after at most 350 ps against 450 ps for balanced clk_core. The core registers that talk to clk_cfg registers are brought to the cfg tree, so that neither direction pays 100 ps of setup or hold."
+        }
+    }
+}
+
+# Members
+
+proc skew_register_clock_pins {pins} {
+    set cells {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} continue
+        dict set cells [get_full_name [$pin instance]] 1
+    }
+    set found {}
+    foreach clock_pin [all_registers -clock_pins] {
+        if {[dict exists $cells [get_full_name [$clock_pin instance]]]} { lappend found $clock_pin }
+    }
+    return $found
+}
+
+proc skew_macro_clock_pins {master clock_pin} {
+    set pins {}
+    foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+        lappend pins [get_pins [get_full_name $cell]/$clock_pin]
+    }
+    return $pins
+}
+
+proc skew_bank_read_pins {} {
+    set words {}
+    foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+        lappend words {*}[get_pins [get_full_name $cell]/rdata_out*]
+    }
+    skew_register_clock_pins [get_fanout -from $words -endpoints_only -flat]
+}
+
+proc skew_state_macro_pins {} {
+    skew_macro_clock_pins fakeram7_64x256 clk
+}
+
+# The code loop: chip fraction, chip index and period count of the code NCO,
+# and the window, LFSRs and word pointer of the chip source. Their pipeline
+# copies (_q1, _q2) and the loaded settings are left out.
+proc skew_code_window_pins {} {
+    set loop {u_code_nco[./](fraction|chip|period)\[|u_code_gen[./](window|lfsr_a|lfsr_b|pointer)\[}
+    set pins {}
+    foreach clock_pin [all_registers -clock clk_core -clock_pins] {
+        if {[regexp $loop [get_full_name $clock_pin]]} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
+proc skew_table_read_pins {} {
+    skew_macro_clock_pins fakeram7_256x256 clk
+}
+
+proc skew_cfg_boundary_pins {} {
+    set core_pins [all_registers -clock clk_core -clock_pins]
+    set core_data [all_registers -clock clk_core -data_pins]
+    set cfg_pins [all_registers -clock clk_cfg -clock_pins]
+    set cfg_data [all_registers -clock clk_cfg -data_pins]
+    set outputs [all_registers -clock clk_cfg -output_pins]
+    set found {}
+    foreach pin [get_fanin -to $cfg_data -startpoints_only -flat] {
+        if {$pin in $core_pins} { lappend found $pin }
+    }
+    set captures {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        if {$pin in $core_data} { lappend captures $pin }
+    }
+    concat $found [skew_register_clock_pins $captures]
+}
+
+# Measurement
+
+proc skew_pin_latency {pin} {
+    sta::redirect_string_begin
+    report_arrival $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "skew schedule: no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc skew_mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [skew_pin_latency $pin]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# Application
+#
+# A late group gets a buffer ahead of its pins on each leaf net. An early
+# group is moved up the tree one buffer at a time, onto the net that feeds its
+# leaf buffer, and never past a clock gate. A buffer that overshoots by more
+# than the tolerance is taken out again. Moving sinks loads the nets above
+# them, so the groups are adjusted in a few passes against the balanced
+# latency as it then stands. The tree builder ignores latencies set on pins,
+# so this runs after the tree and before timing repair, and detailed
+# placement follows.
+
+proc skew_buffer_group {group pins cell round} {
+    set by_net {}
+    foreach pin $pins {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set added {}
+    set index 0
+    dict for {net loads} $by_net {
+        set name skew_${group}_${round}_$index
+        insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins $loads \
+            -buffer_name $name -net_name $name
+        lappend added [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
+        incr index
+    }
+    return $added
+}
+
+proc skew_remove_buffers {added} {
+    foreach output $added {
+        set buffer [$output getInst]
+        set source [[$buffer findITerm A] getNet]
+        set net [$output getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $source
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+# Returns 0 when some pin sits below a cell that is not a plain buffer.
+proc skew_lift_group {pins} {
+    set moves {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        lappend moves $iterm [[[$driver getInst] findITerm A] getNet] $driver
+    }
+    set emptied {}
+    foreach {iterm parent driver} $moves {
+        $iterm disconnect
+        $iterm connect $parent
+        dict set emptied [[$driver getInst] getName] $driver
+    }
+
+    # A leaf buffer left without loads goes too.
+    dict for {name driver} $emptied {
+        set net [$driver getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+    }
+    return 1
+}
+
+proc skew_offset {level group} {
+    set plan [dict get $::skew_schedule $level $group]
+    expr {[dict get $plan direction] eq "early" ? -[dict get $plan offset] : [dict get $plan offset]}
+}
+
+proc apply_skew_schedule {level {cell BUFx2_ASAP7_75t_R} {tolerance 15} {passes 3}} {
+    if {![dict exists $::skew_schedule $level]} {
+        error "skew schedule: no groups for $level"
+    }
+    set grouped {}
+    dict for {group plan} [dict get $::skew_schedule $level] {
+        set pins [[dict get $plan members]]
+        if {![llength $pins]} {
+            error "skew schedule: group $group finds no clock pin"
+        }
+        dict set grouped $group $pins
+    }
+    set all_members [concat {*}[dict values $grouped]]
+    set others {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        if {$pin ni $all_members} { lappend others $pin }
+    }
+
+    set round 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set balanced [skew_mean_latency $others]
+        dict for {group pins} $grouped {
+            set target [expr {$balanced + [skew_offset $level $group]}]
+            while {[skew_mean_latency $pins] > $target + $tolerance} {
+                if {![skew_lift_group $pins]} break
+            }
+            while {[skew_mean_latency $pins] < $target - $tolerance} {
+                set added [skew_buffer_group $group $pins $cell [incr round]]
+                if {[skew_mean_latency $pins] > $target + $tolerance} {
+                    skew_remove_buffers $added
+                    break
+                }
+            }
+        }
+    }
+
+    set balanced [skew_mean_latency $others]
+    set missed {}
+    dict for {group pins} $grouped {
+        set offset [skew_offset $level $group]
+        set landed [expr {[skew_mean_latency $pins] - $balanced}]
+        puts [format "skew group %s: %d pins, %+.1f ps from balanced, plan %+d ps" \
+            $group [llength $pins] $landed $offset]
+        if {abs($landed - $offset) > 20} { lappend missed $group }
+    }
+    if {[llength $missed]} {
+        error "skew schedule: [join $missed {, }] landed more than 20 ps from plan"
+    }
+}

@@ -1,0 +1,109 @@
+include = "signoff/naryn_corr.limits.toml"
+design = "designs/naryn_corr.json"
+
+# clk_cfg is clk_core divided by two at the PLL, rising edges aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# Views of the routed partition; an early run may take the placed one's
+# (-D band_views=build/corr_band/abstract)
+[vars]
+band_views = "build/corr_band/views"
+
+[files]
+synth = "build/synth/naryn_corr/naryn_corr.v"
+def = "build/naryn_corr/final.def"
+gds = "build/naryn_corr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/naryn_corr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/naryn_corr.sdc"]
+
+# Raw resets arrive at the clock edge and are bounded by set_max_delay
+[[timing.port]]
+name = "rst_*"
+input_pct = [0.0, 0.0]
+
+# Scan ports, and every port in shift, where budgets scale with the period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Band partition, hardened once and placed four times
+[[macro]]
+name = "corr_band"
+lef = "$band_views/corr_band.lef"
+gds = "build/corr_band/final.gds"
+lib = { slow = "$band_views/corr_band_slow.lib", typical = "$band_views/corr_band_typical.lib", fast = "$band_views/corr_band_fast.lib" }
+model = [
+  "macros/fakeregfile_128x64.sv",
+  "macros/fakeram7_64x256.sv",
+  "rtl/cdc_sync.sv",
+  "rtl/reset_sync.sv",
+  "rtl/lane_offsets.sv",
+  "rtl/carrier_nco.sv",
+  "rtl/carrier_wipe.sv",
+  "rtl/code_nco.sv",
+  "rtl/code_gen.sv",
+  "rtl/replica_gen.sv",
+  "rtl/tap_accum.sv",
+  "rtl/epoch_latch.sv",
+  "rtl/chan_datapath.sv",
+  "rtl/smp_ingress.sv",
+  "rtl/smp_bank.sv",
+  "rtl/bank_tracker.sv",
+  "rtl/band_regs.sv",
+  "rtl/chan_state.sv",
+  "rtl/chan_accum.sv",
+  "rtl/chan_prefetch.sv",
+  "rtl/chan_sequencer.sv",
+  "rtl/cmd_port.sv",
+  "rtl/fetch_port.sv",
+  "rtl/result_port.sv",
+  "rtl/corr_band.sv",
+]
+
+# Memories of the top and of the partitions
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# Crossings
+# The sample clocks reach only the partitions, whose crossings are judged at
+# their own level. The top's own crossings are its resets.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_smp*_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released by two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_smp*_n"]
+modes = ["shift"]
+reason = "resets are held inactive by the tester during shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
