@@ -1,0 +1,20 @@
+# Naryn-CORR build
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD ?= build
+
+.PHONY: all model check-model cases bench ci signoff clean-signoff
+
+all: model
+
+# Reference model and test cases
+model: check-model cases
+
+check-model:
+	$(PYTHON) model/check_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+-include tools/tools.mk
+-include flow/flow.mk

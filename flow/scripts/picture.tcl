@@ -1,0 +1,6 @@
+# Picture of a layout without its supply nets
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -resolution 0.1 -display_option {Nets/Power false} $::env(PICTURE_PNG)

@@ -1,0 +1,3 @@
+# DEF of one stage's database
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+write_def $::env(RESULTS_DIR)/$::env(STAGE).def

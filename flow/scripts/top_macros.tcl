@@ -1,0 +1,60 @@
+# Top: partitions west to east u_band1, u_band0, hub, u_band3, u_band2, and the hub's memories
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+proc width_of { name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  return [expr {double([[$inst getMaster] getWidth]) / [$block getDbUnitsPerMicron]}]
+}
+
+# Partitions
+# The western pair is R0 and the eastern pair MY, so that every partition's
+# top-facing pins, at its north-east corner, lie on the side nearer the hub.
+set gap 12.0
+set band_y [expr {$core_y0 + 4.0}]
+set band_width [width_of u_band0]
+set hub_x0 [expr {$core_x0 + 2 * ($band_width + $gap)}]
+set hub_x1 [expr {$hub_x0 + 236.0}]
+place_macro -macro_name u_band1 -location [list $core_x0 $band_y] -orientation R0
+place_macro -macro_name u_band0 -location [list [expr {$core_x0 + $band_width + $gap}] $band_y] -orientation R0
+place_macro -macro_name u_band3 -location [list [expr {$hub_x1 + $gap}] $band_y] -orientation MY
+place_macro -macro_name u_band2 -location [list [expr {$hub_x1 + 2 * $gap + $band_width}] $band_y] -orientation MY
+
+# Hub memories
+# Pairs along the hub's south edge: history banks of bands 1 and 0, the four
+# code tables, history banks of bands 3 and 2. In each pair the west memory is
+# MY and the east one R0, so both pin edges face the channel between them.
+set pairs {
+  {g_history[1].u_bank.u_ram g_history[0].u_bank.u_ram}
+  {g_table[0].u_table.u_ram g_table[1].u_table.u_ram}
+  {g_table[2].u_table.u_ram g_table[3].u_table.u_ram}
+  {g_history[3].u_bank.u_ram g_history[2].u_bank.u_ram}
+}
+set memory_width 0.0
+foreach pair $pairs {
+  foreach name $pair {
+    set memory_width [expr {$memory_width + [width_of $name]}]
+  }
+}
+set channel [expr {floor(($hub_x1 - $hub_x0 - $memory_width) / [llength $pairs] / 0.054) * 0.054}]
+
+set x $hub_x0
+foreach pair $pairs {
+  lassign $pair west east
+  place_macro -macro_name $west -location [list $x $core_y0] -orientation MY
+  set x [expr {$x + [width_of $west] + $channel}]
+  place_macro -macro_name $east -location [list $x $core_y0] -orientation R0
+  set x [expr {$x + [width_of $east]}]
+}
+utl::report [format "Hub %.1f to %.1f um, memory channels %.2f um" $hub_x0 $hub_x1 $channel]
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus FIRM
+  }
+}
