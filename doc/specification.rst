@@ -517,22 +517,32 @@ nearer the hub.
 Partition
 ~~~~~~~~~
 
-=============================================  ===========
-Item                                           um2
-=============================================  ===========
-Two 128x64 macros (8.36 x 33.6)                562
-Two 64x256 macros (33.25 x 46.8)               3,112
-Standard cells after scan, tree and repair     about 3,700
-Core at 54% utilization                        about 13,700
-=============================================  ===========
+The partition is sized from its synthesized netlist so that the cells after
+scan, clock tree and repair fill 54% of the core together with the macros.
+The plan's estimate of 3,700 um2 of cells is below what the logic needs, so
+the partition is about 6% larger than planned in each direction.
 
-The partition is 111 um wide and 124 um tall. The two 64x256 macros are
-stacked on the edge away from the hub, from the north corner down (93.6 um of
-macro plus halos), pins facing inward. The two 128x64 macros are a mirrored
-pair on the south edge beside that column, their pins facing a shared channel
-next to the ingress. The lanes fill the middle and the ports to the top are at
-the north-east corner (north-west once mirrored). Sample pins are on the south
-edge. Partitions use M1 to M6.
+=============================================  ===========  ===========
+Item                                           Plan (um2)   Synthesis
+=============================================  ===========  ===========
+Two 128x64 macros (8.36 x 33.6)                562          562
+Two 64x256 macros (33.25 x 46.8)               3,112        3,112
+Standard cells after synthesis                              3,537
+Scan flops in place of plain flops                          +408
+Clock tree, taps and repair (10%)                           +395
+Standard cells in all                          3,700        4,340
+Core at 54%                                    13,700       14,848
+=============================================  ===========  ===========
+
+The synthesis column is from the first synthesis of the full RTL (run
+``synth-1`` in runs/). The core is 115.3 x 128.8 um and the partition, with
+four rows of margin, 117.5 x 131.0 um. The two 64x256 macros are stacked on
+the edge away from the hub, from the north corner down (93.6 um of macro plus
+halos), pins facing inward. The two 128x64 macros sit on the south edge
+beside that column, their pins facing a channel next to the ingress. The lanes
+fill the middle and the ports to the top are in the north-east corner
+(north-west once mirrored). Sample and scan pins are on the south edge.
+Partitions use M1 to M6.
 
 Pins
 ~~~~
@@ -556,14 +566,14 @@ partition. The hub's 263 pins fit along its 236 um north edge on one layer.
 Top
 ~~~
 
-The strip is 140 um tall: a 12 um north corridor, the 124 um partitions and
+The strip is 147 um tall: a 12 um north corridor, the 131 um partitions and
 a 4 um south channel. The partitions are 12 um apart. The hub is 236 um wide
 and holds the eight top macros in a row along its south part, in mirrored
 pairs whose pins face a shared channel: the history banks of bands 1 and 0 at
 the west end, the four code tables in the middle, and the history banks of
 bands 3 and 2 at the east end. The top logic and the host and dump ports are
-in the hub's north part. The die is then about 4 x 111 + 4 x 12 + 236 = 728 um
-by 140 um, close to 5:1. The top routes to M7; over a partition it has only
+in the hub's north part. The die is then about 4 x 117.5 + 4 x 12 + 236 = 754 um
+by 147 um, or 5.1:1. The top routes to M7; over a partition it has only
 M7, which is vertical, so the end partitions' buses, the clock trunk and the
 epoch and reset nets run east-west in the north corridor.
 

@@ -8,7 +8,7 @@ import re
 import sys
 
 # Floorplan of the band partition
-DIE_UM = (111.0, 124.0)
+DIE_UM = (117.5, 131.0)
 DIE_TOLERANCE = 0.02
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
@@ -26,8 +26,8 @@ SCAN_CHAINS = {
 # The top's chains 0 to 19 run through the partitions, which check their own.
 OWN_CHAINS = {"corr_band": range(0, 5), "naryn_corr": range(20, 23)}
 
-NORTH_PORTS = ["clk_core", "rst_core_n", "epoch*", "fetch_*", "res_*", "cmd_*", "scan_*"]
-SOUTH_PORTS = ["clk_smp", "rst_smp_n", "smp_data*"]
+NORTH_PORTS = ["clk_core", "rst_core_n", "epoch*", "fetch_*", "res_*", "cmd_*"]
+SOUTH_PORTS = ["clk_smp", "rst_smp_n", "smp_data*", "scan_*"]
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out", "rdata_out"}
 

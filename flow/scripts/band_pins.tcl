@@ -1,4 +1,4 @@
-# Partition pins: the top's ports at the north-east corner, samples on the south edge
+# Partition pins: the top's ports at the north-east corner, samples and scan on the south edge
 
 proc port_names { patterns } {
   set names {}
@@ -18,7 +18,7 @@ set die_x1 [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set north_begin [expr {$die_x1 / 2}]
 set north_end [expr {$die_x1 - 2.0}]
 set_io_pin_constraint -region top:$north_begin-$north_end \
-  -pin_names [port_names {clk_core rst_core_n epoch* fetch_* res_* cmd_* scan_*}]
+  -pin_names [port_names {clk_core rst_core_n epoch* fetch_* res_* cmd_*}]
 
 # Sample ports
 # Over the channel between the two sample banks, where the ingress sits.
@@ -32,3 +32,10 @@ foreach inst [$block getInsts] {
 set bank_x [lsort -real $bank_x]
 set_io_pin_constraint -region bottom:[lindex $bank_x 1]-[lindex $bank_x 2] \
   -pin_names [port_names {clk_smp rst_smp_n smp_data*}]
+
+# Scan ports
+# East of the sample banks, on the south edge with the top's scan ports below.
+set scan_begin [expr {[lindex $bank_x 3] + 2.0}]
+set scan_end [expr {$die_x1 - 2.0}]
+set_io_pin_constraint -region bottom:$scan_begin-$scan_end \
+  -pin_names [port_names {scan_*}]

@@ -3,12 +3,12 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN corr_band ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 130000 124000 ) ;
+DIEAREA ( 0 0 ) ( 130000 131000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2367 BY 1 STEP 54 0 ;
-ROW ROW_450 asap7sc7p5t 1080 122580 N DO 2367 BY 1 STEP 54 0 ;
+ROW ROW_450 asap7sc7p5t 1080 129580 N DO 2367 BY 1 STEP 54 0 ;
 COMPONENTS 39 ;
-    - u_accum.u_ram fakeram7_64x256 + FIXED ( 1080 76050 ) FN ;
-    - u_state.u_ram fakeram7_64x256 + FIXED ( 1080 29250 ) FN ;
+    - u_accum.u_ram fakeram7_64x256 + FIXED ( 1080 83050 ) FN ;
+    - u_state.u_ram fakeram7_64x256 + FIXED ( 1080 36250 ) FN ;
     - u_bank0.u_regfile fakeregfile_128x64 + FIXED ( 38330 1080 ) FN ;
     - u_bank1.u_regfile fakeregfile_128x64 + FIXED ( 62690 1080 ) N ;
     - fill_0 TESTFILL + PLACED ( 40000 40000 ) N ;
@@ -51,63 +51,63 @@ PINS 25 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 128000 124000 ) N ;
+        + PLACED ( 128000 131000 ) N ;
     - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 127400 124000 ) N ;
+        + PLACED ( 127400 131000 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 126800 124000 ) N ;
+        + PLACED ( 126800 0 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 126200 124000 ) N ;
+        + PLACED ( 126200 0 ) N ;
     - cmd_valid + NET cmd_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 125600 124000 ) N ;
+        + PLACED ( 125600 131000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 125000 124000 ) N ;
+        + PLACED ( 125000 0 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 124400 124000 ) N ;
+        + PLACED ( 124400 0 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 123800 124000 ) N ;
+        + PLACED ( 123800 0 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 123200 124000 ) N ;
+        + PLACED ( 123200 0 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 122600 124000 ) N ;
+        + PLACED ( 122600 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 122000 124000 ) N ;
+        + PLACED ( 122000 0 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 121400 124000 ) N ;
+        + PLACED ( 121400 0 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 120800 124000 ) N ;
+        + PLACED ( 120800 0 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 120200 124000 ) N ;
+        + PLACED ( 120200 0 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 119600 124000 ) N ;
+        + PLACED ( 119600 0 ) N ;
     - clk_smp + NET clk_smp + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )

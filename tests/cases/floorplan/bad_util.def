@@ -3,12 +3,12 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN corr_band ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 111000 124000 ) ;
+DIEAREA ( 0 0 ) ( 117500 131000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2015 BY 1 STEP 54 0 ;
-ROW ROW_450 asap7sc7p5t 1080 122580 N DO 2015 BY 1 STEP 54 0 ;
+ROW ROW_450 asap7sc7p5t 1080 129580 N DO 2015 BY 1 STEP 54 0 ;
 COMPONENTS 54 ;
-    - u_accum.u_ram fakeram7_64x256 + FIXED ( 1080 76050 ) FN ;
-    - u_state.u_ram fakeram7_64x256 + FIXED ( 1080 29250 ) FN ;
+    - u_accum.u_ram fakeram7_64x256 + FIXED ( 1080 83050 ) FN ;
+    - u_state.u_ram fakeram7_64x256 + FIXED ( 1080 36250 ) FN ;
     - u_bank0.u_regfile fakeregfile_128x64 + FIXED ( 38330 1080 ) FN ;
     - u_bank1.u_regfile fakeregfile_128x64 + FIXED ( 62690 1080 ) N ;
     - fill_0 TESTFILL + PLACED ( 40000 40000 ) N ;
@@ -66,63 +66,63 @@ PINS 25 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 109000 124000 ) N ;
+        + PLACED ( 109000 131000 ) N ;
     - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 108400 124000 ) N ;
+        + PLACED ( 108400 131000 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 107800 124000 ) N ;
+        + PLACED ( 107800 0 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 107200 124000 ) N ;
+        + PLACED ( 107200 0 ) N ;
     - cmd_valid + NET cmd_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 106600 124000 ) N ;
+        + PLACED ( 106600 131000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 106000 124000 ) N ;
+        + PLACED ( 106000 0 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 105400 124000 ) N ;
+        + PLACED ( 105400 0 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 104800 124000 ) N ;
+        + PLACED ( 104800 0 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 104200 124000 ) N ;
+        + PLACED ( 104200 0 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 103600 124000 ) N ;
+        + PLACED ( 103600 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 103000 124000 ) N ;
+        + PLACED ( 103000 0 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 102400 124000 ) N ;
+        + PLACED ( 102400 0 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 101800 124000 ) N ;
+        + PLACED ( 101800 0 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 101200 124000 ) N ;
+        + PLACED ( 101200 0 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 100600 124000 ) N ;
+        + PLACED ( 100600 0 ) N ;
     - clk_smp + NET clk_smp + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
