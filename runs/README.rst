@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS)
+with the functional clocks; hold, routing overflow and DRC count appear once
+those stages exist. Area is standard-cell area without macros.
+
+=======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
+Run      Commit   Level       Stage reached     WNS (ps)   TNS (ps)     Hold    Overflow  DRC    Area
+=======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
+synth-1  6f6a044  corr_band   synthesis         n/a        n/a          n/a     n/a       n/a    23,017 cells, 3,448 um2
+synth-1  6f6a044  naryn_corr  synthesis         n/a        n/a          n/a     n/a       n/a    23,892 cells (own)
+place-1  6f6a044  corr_band   detailed place    -2.5       -2.5         n/a     n/a       n/a    24,723 cells, 53%
+place-1  6f6a044  naryn_corr  detailed place    -341.7     -23,002.8    n/a     n/a       n/a    28,886 cells (own)
+=======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
+
+Records:
+
+- synth-1.rst: first synthesis at full size, and the choice of LANES.
+- place-1.rst: first placement of both levels.
