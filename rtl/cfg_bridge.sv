@@ -98,10 +98,11 @@ module cfg_bridge (
   logic                 take;
   logic                 core_write;
   logic [1:0]           core_region;
-  logic [14:0]          core_addr;
+  logic [10:0]          core_addr;
   logic [31:0]          core_wdata;
   logic [31:0]          core_rdata;
   logic                 core_error;
+  logic [1:0]           req_target;
   logic [1:0]           target;
   logic [127:0]         hold;
   logic                 hist_read;
@@ -197,28 +198,29 @@ module cfg_bridge (
   assign core_busy = (core_state != CORE_IDLE);
   assign core_rsp_valid = (core_state == CORE_RESPONSE);
 
+  // Band, table or history bank number, decoded as the request is taken
+  always_comb begin
+    case (req_region)
+      BAND: begin
+        req_target = req_addr[12:11];
+      end
+      TABLE: begin
+        req_target = req_addr[14:13];
+      end
+      default: begin
+        req_target = req_addr[13:12];
+      end
+    endcase
+  end
+
   always_ff @(posedge clk_core) begin
     if (take) begin
       core_write <= req_write;
       core_region <= req_region;
-      core_addr <= req_addr;
+      core_addr <= req_addr[10:0];
       core_wdata <= req_wdata;
+      target <= req_target;
     end
-  end
-
-  // Band, table or history bank number
-  always_comb begin
-    case (core_region)
-      BAND: begin
-        target = core_addr[12:11];
-      end
-      TABLE: begin
-        target = core_addr[14:13];
-      end
-      default: begin
-        target = core_addr[13:12];
-      end
-    endcase
   end
 
   assign cmd_write = core_write;

@@ -62,6 +62,9 @@ module result_port #(
   logic         push_band;
   logic         advance;
   logic         pop;
+  logic [1:0]   pop_if;
+  logic [1:0][2:0][1:0] order_queue;
+  logic [1:0][1:0]      order_count;
   logic [2:0]   beat;
   logic [63:0]  beat_data;
   logic         beat_last;
@@ -121,35 +124,40 @@ module result_port #(
     end
   end
 
-  // Arrival order, with a dump first and the band record last within a cycle
+  // Arrival order, with a dump first and the band record last within a cycle.
+  // The next order is formed for both values of res_ready, which arrives late
+  // from the top, and res_ready only selects between them at the registers.
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      order_queue[ready] = queue;
+      order_count[ready] = queue_count;
+      if (pop_if[ready]) begin
+        order_queue[ready][0] = queue[1];
+        order_queue[ready][1] = queue[2];
+        order_count[ready] = order_count[ready] - 2'd1;
+      end
+      if (push_dump) begin
+        order_queue[ready][order_count[ready]] = KIND_DUMP;
+        order_count[ready] = order_count[ready] + 2'd1;
+      end
+      if (push_epoch) begin
+        order_queue[ready][order_count[ready]] = KIND_EPOCH;
+        order_count[ready] = order_count[ready] + 2'd1;
+      end
+      if (push_band) begin
+        order_queue[ready][order_count[ready]] = KIND_BAND;
+        order_count[ready] = order_count[ready] + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue <= '0;
       queue_count <= '0;
     end else begin
-      logic [2:0][1:0] next_queue;
-      logic [1:0]      next_count;
-      next_queue = queue;
-      next_count = queue_count;
-      if (pop) begin
-        next_queue[0] = queue[1];
-        next_queue[1] = queue[2];
-        next_count = next_count - 2'd1;
-      end
-      if (push_dump) begin
-        next_queue[next_count] = KIND_DUMP;
-        next_count = next_count + 2'd1;
-      end
-      if (push_epoch) begin
-        next_queue[next_count] = KIND_EPOCH;
-        next_count = next_count + 2'd1;
-      end
-      if (push_band) begin
-        next_queue[next_count] = KIND_BAND;
-        next_count = next_count + 2'd1;
-      end
-      queue <= next_queue;
-      queue_count <= next_count;
+      queue <= order_queue[res_ready];
+      queue_count <= order_count[res_ready];
     end
   end
 
@@ -181,6 +189,8 @@ module result_port #(
     endcase
   end
 
+  assign pop_if[0] = (queue_count != 2'd0) & ~res_valid & beat_last;
+  assign pop_if[1] = (queue_count != 2'd0) & beat_last;
   assign advance = (queue_count != 2'd0) & (~res_valid | res_ready);
   assign pop = advance & beat_last;
 

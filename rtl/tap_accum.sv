@@ -54,8 +54,12 @@ module tap_accum #(
   logic [9:0]            sum_q_before_q6;
   logic [9:0]            sum_i_after_q6;
   logic [9:0]            sum_q_after_q6;
-  logic [23:0]           base_i;
-  logic [23:0]           base_q;
+  logic [9:0]            addend_i;
+  logic [9:0]            addend_q;
+  logic [23:0]           continue_i;
+  logic [23:0]           continue_q;
+  logic [23:0]           restart_i;
+  logic [23:0]           restart_q;
   logic [23:0]           total_i;
   logic [23:0]           total_q;
 
@@ -116,10 +120,32 @@ module tap_accum #(
   end
 
   // Accumulate
-  assign base_i = first ? pending_i : accum_i;
-  assign base_q = first ? pending_q : accum_q;
-  assign total_i = base_i + (enable ? 24'(signed'(sum_i_before_q6)) : '0);
-  assign total_q = base_q + (enable ? 24'(signed'(sum_q_before_q6)) : '0);
+  // The pending sum gets an adder of its own, so that the first-run select
+  // comes after the add and the loop holds one add and one select.
+  // The addend is a sign-extended 10-bit sum, so only the low 10 bits need an
+  // add. The upper 14 bits are the base, the base plus one or the base minus
+  // one, chosen by that add's carry and the addend's sign.
+  function automatic logic [23:0] add_lane_sum(input logic [23:0] base, input logic [9:0] addend);
+    logic [10:0] low;
+    logic [13:0] high;
+    low = {1'b0, base[9:0]} + {1'b0, addend};
+    high = base[23:10];
+    if (low[10] & !addend[9]) begin
+      high = base[23:10] + 14'd1;
+    end else if (!low[10] & addend[9]) begin
+      high = base[23:10] - 14'd1;
+    end
+    return {high, low[9:0]};
+  endfunction
+
+  assign addend_i = enable ? sum_i_before_q6 : '0;
+  assign addend_q = enable ? sum_q_before_q6 : '0;
+  assign continue_i = add_lane_sum(accum_i, addend_i);
+  assign continue_q = add_lane_sum(accum_q, addend_q);
+  assign restart_i = add_lane_sum(pending_i, addend_i);
+  assign restart_q = add_lane_sum(pending_q, addend_q);
+  assign total_i = first ? restart_i : continue_i;
+  assign total_q = first ? restart_q : continue_q;
 
   always_ff @(posedge clk_core) begin
     if (valid) begin
