@@ -79,10 +79,13 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     set_input_delay -clock clk_core [expr {0.5 * $core_period}] [get_ports {scan_en scan_mode}]
-    # Flow only: no mode switches scan_en at the core period. It is 0 in function and
-    # moves at 10 ns in shift, where sign-off times it, so the flow repairs shift
-    # hold through the scan inputs but no setup from the scan controls.
-    set_false_path -setup -from [get_ports {scan_en scan_mode}]
+    # Flow only: no mode moves scan_en or the chains at the core period. They are
+    # idle in function and move at 10 ns in shift, where sign-off times them, so
+    # the flow repairs shift hold through the scan inputs but no setup from the
+    # scan controls and chain ports.
+    set_false_path -setup -from [get_ports {scan_en scan_mode scan_in*}]
+    # Flow only: the chain outputs likewise move only in shift.
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Derates
