@@ -89,7 +89,8 @@
       "+test=full_code",
       "+test=resets",
       "+test=adc_stop"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/naryn_model.py",
