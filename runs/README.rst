@@ -12,9 +12,12 @@ synth-1  6f6a044  corr_band   synthesis         n/a        n/a          n/a     
 synth-1  6f6a044  naryn_corr  synthesis         n/a        n/a          n/a     n/a       n/a    23,892 cells (own)
 place-1  6f6a044  corr_band   detailed place    -2.5       -2.5         n/a     n/a       n/a    24,723 cells, 53%
 place-1  6f6a044  naryn_corr  detailed place    -341.7     -23,002.8    n/a     n/a       n/a    28,886 cells (own)
+place-2  6521e2f  corr_band   detailed place    +51.9      0.0          n/a     n/a       n/a    25,151 cells, 52%
+place-2  6521e2f  naryn_corr  detailed place    -19.9      -56.0        n/a     n/a       n/a    29,311 cells (own)
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 Records:
 
 - synth-1.rst: first synthesis at full size, and the choice of LANES.
 - place-1.rst: first placement of both levels.
+- place-2.rst: placement after the loop and discriminator changes.
