@@ -501,6 +501,10 @@ rst_cfg_n          The AXI slave resets and accepts nothing until it leaves
                    access is accepted until the bridge is empty.
 =================  ===========================================================
 
+A reset takes effect in its own domain within three cycles of that domain's
+clock, the two synchronizer stages and the register itself, and ends the same
+way after it is released.
+
 No port takes a transfer while the logic behind it is in reset:
 ``s_axi_*ready`` are low in clk_cfg reset and while a core-side access waits
 for the core reset to end; ``dump_valid`` is low in core reset.

@@ -97,12 +97,16 @@ module band_regs #(
       signal_word1 <= '0;
       signal_code_len <= '0;
     end else if (access && write && is_signal) begin
-      case (addr[1:0])
-        2'd0: signal_word0[signal_type] <= wdata;
-        2'd1: signal_word1[signal_type] <= wdata[27:0];
-        2'd2: signal_code_len[signal_type] <= wdata[19:0];
-        default: ;
-      endcase
+      for (int kind = 0; kind < 4; kind++) begin
+        if (signal_type == kind[1:0]) begin
+          case (addr[1:0])
+            2'd0: signal_word0[kind] <= wdata;
+            2'd1: signal_word1[kind] <= wdata[27:0];
+            2'd2: signal_code_len[kind] <= wdata[19:0];
+            default: ;
+          endcase
+        end
+      end
     end
   end
 

@@ -166,7 +166,11 @@ module chan_sequencer #(
 
   always_comb begin
     host_merged = entry;
-    host_merged[32*host_index +: 32] = host_wdata;
+    for (int word = 0; word < 8; word++) begin
+      if (host_index == word[2:0]) begin
+        host_merged[32*word +: 32] = host_wdata;
+      end
+    end
   end
 
   assign host_rdata = entry[32*host_index +: 32];

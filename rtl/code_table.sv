@@ -22,7 +22,11 @@ module code_table (
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      staging[32*stage_word +: 32] <= stage_data;
+      for (int word = 0; word < 8; word++) begin
+        if (stage_word == word[2:0]) begin
+          staging[32*word +: 32] <= stage_data;
+        end
+      end
     end
   end
 

@@ -72,7 +72,11 @@ module smp_ingress (
       write_bank <= 1'b0;
       sample_counter <= '0;
     end else begin
-      word[8*sample_counter[2:0] +: 8] <= smp_data;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (sample_counter[2:0] == lane[2:0]) begin
+          word[8*lane +: 8] <= smp_data;
+        end
+      end
       write_pending <= (sample_counter[2:0] == 3'd7);
       write_addr <= sample_counter[9:3];
       write_bank <= sample_counter[10];
@@ -175,14 +179,18 @@ module smp_ingress (
       mark_counter <= '0;
       mark_skip <= '0;
     end else begin
-      if (mark_now) begin
-        mark_valid[sample_counter[10]] <= 1'b1;
-        mark_index[sample_counter[10]] <= sample_counter[9:0];
-        mark_number[sample_counter[10]] <= epoch_number;
-        mark_counter[sample_counter[10]] <= sample_counter;
-        mark_skip[sample_counter[10]] <= (epoch_step != 8'd1);
-      end else if (sample_counter[9:0] == 10'd0) begin
-        mark_valid[sample_counter[10]] <= 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (sample_counter[10] == bank[0]) begin
+          if (mark_now) begin
+            mark_valid[bank] <= 1'b1;
+            mark_index[bank] <= sample_counter[9:0];
+            mark_number[bank] <= epoch_number;
+            mark_counter[bank] <= sample_counter;
+            mark_skip[bank] <= (epoch_step != 8'd1);
+          end else if (sample_counter[9:0] == 10'd0) begin
+            mark_valid[bank] <= 1'b0;
+          end
+        end
       end
     end
   end

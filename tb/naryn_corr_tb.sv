@@ -1273,7 +1273,10 @@ module naryn_corr_tb;
         wait_core(140);
         @(negedge clk_core);
         rst_cfg_n = 1'b0;
+        // The reset reaches the slave through a two-stage synchronizer, so it
+        // takes effect within three clk_cfg cycles
         wait_core(6);
+        @(negedge clk_core);
         if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0)
           fail($sformatf("AXI outputs in clk_cfg reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                          awready, wready, arready, bvalid, rvalid));
