@@ -4,7 +4,9 @@
 // ends on a clk_cfg edge. The core side takes a request only in a marked cycle
 // and holds its response until the end of one, so each is seen exactly once.
 // The core side then serves the global registers, the band commands, the code
-// tables and the history banks with its shared holding register. A core reset
+// tables and the history banks with its shared holding register. The sources
+// lie far apart, so every response is registered beside its source before it
+// is gathered, and a history read takes two more cycles for that. A core reset
 // during an access is seen by the cfg side, which answers SLVERR once the core
 // is out of reset. After a cfg reset the core side still finishes its access,
 // and the cfg side discards the response and waits until the core is idle.
@@ -76,6 +78,8 @@ module cfg_bridge (
     CORE_BAND,
     CORE_TABLE,
     CORE_HISTORY,
+    CORE_GATHER,
+    CORE_COLLECT,
     CORE_RESPONSE
   } core_state_t;
 
@@ -105,11 +109,19 @@ module cfg_bridge (
   logic [1:0]           req_target;
   logic [1:0]           target;
   logic [127:0]         hold;
-  logic                 hist_read;
-  logic [127:0]         hist_selected;
+  logic [3:0]           hist_read;
+  logic [3:0][127:0]    hist_capture;
   logic [3:0]           band_rsp_valid;
   logic [3:0][31:0]     band_rsp_rdata;
   logic [3:0]           band_rsp_err;
+
+  // Response gather
+  logic [3:0]           pick_band;
+  logic [3:0]           pick_table;
+  logic [31:0]          band_gather;
+  logic                 band_gather_err;
+  logic [31:0]          table_gather;
+  logic [127:0]         hist_gather;
 
   // Phase toggle
   always_ff @(posedge clk_cfg) begin
@@ -250,7 +262,64 @@ module cfg_bridge (
     end
   end
 
-  assign hist_selected = hist_rdata[target];
+  // History bank read data, captured beside each macro
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      hist_read <= '0;
+    end else begin
+      hist_read <= hist_valid & hist_ready;
+    end
+  end
+
+  // Every capture is cleared at dispatch, so only the bank that is read holds
+  // data and the banks are gathered by a plain OR. A pick, as for the bands
+  // and tables, would have to travel to each bank and back within one cycle.
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < 4; b++) begin
+      if (core_state == CORE_DISPATCH) begin
+        hist_capture[b] <= '0;
+      end else if (hist_read[b]) begin
+        hist_capture[b] <= hist_rdata[b];
+      end
+    end
+  end
+
+  // One-hot picks of the bands and tables, set at dispatch. A pick is kept
+  // per source so that no select signal has to reach all eight of them.
+  always_ff @(posedge clk_core) begin
+    if (core_state == CORE_DISPATCH) begin
+      pick_band <= '0;
+      pick_table <= '0;
+      case (core_region)
+        BAND: begin
+          pick_band[target] <= 1'b1;
+        end
+        TABLE: begin
+          pick_table[target] <= 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Gather per kind
+  always_comb begin
+    band_gather = '0;
+    band_gather_err = 1'b0;
+    table_gather = '0;
+    hist_gather = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (pick_band[b]) begin
+        band_gather = band_gather | band_rsp_rdata[b];
+        band_gather_err = band_gather_err | band_rsp_err[b];
+      end
+      if (pick_table[b]) begin
+        table_gather = table_gather | table_rsp_rdata[b];
+      end
+      hist_gather = hist_gather | hist_capture[b];
+    end
+  end
 
   // Core-side access
   always_ff @(posedge clk_core) begin
@@ -259,10 +328,8 @@ module cfg_bridge (
       cmd_valid <= '0;
       table_valid <= '0;
       hist_valid <= '0;
-      hist_read <= 1'b0;
     end else begin
       table_valid <= '0;
-      hist_read <= |(hist_valid & hist_ready);
       case (core_state)
         CORE_IDLE: begin
           if (take) begin
@@ -294,20 +361,26 @@ module cfg_bridge (
         end
         CORE_BAND: begin
           cmd_valid <= cmd_valid & ~cmd_ready;
-          if (band_rsp_valid[target]) begin
+          if (|(band_rsp_valid & pick_band)) begin
             core_state <= CORE_RESPONSE;
           end
         end
         CORE_TABLE: begin
-          if (table_rsp_valid[target]) begin
+          if (|(table_rsp_valid & pick_table)) begin
             core_state <= CORE_RESPONSE;
           end
         end
         CORE_HISTORY: begin
           hist_valid <= hist_valid & ~hist_ready;
-          if (hist_read) begin
-            core_state <= CORE_RESPONSE;
+          if (|hist_read) begin
+            core_state <= CORE_GATHER;
           end
+        end
+        CORE_GATHER: begin
+          core_state <= CORE_COLLECT;
+        end
+        CORE_COLLECT: begin
+          core_state <= CORE_RESPONSE;
         end
         default: begin
           if (mark) begin
@@ -346,14 +419,14 @@ module cfg_bridge (
         end
       end
       CORE_BAND: begin
-        core_rdata <= band_rsp_rdata[target];
-        core_error <= band_rsp_err[target];
+        core_rdata <= band_gather;
+        core_error <= band_gather_err;
       end
       CORE_TABLE: begin
-        core_rdata <= table_rsp_rdata[target];
+        core_rdata <= table_gather;
       end
-      CORE_HISTORY: begin
-        core_rdata <= hist_selected[31:0];
+      CORE_COLLECT: begin
+        core_rdata <= hold[31:0];
       end
       default: begin
       end
@@ -362,8 +435,8 @@ module cfg_bridge (
 
   // Holding register shared by the four banks
   always_ff @(posedge clk_core) begin
-    if (core_state == CORE_HISTORY && hist_read) begin
-      hold <= hist_selected;
+    if (core_state == CORE_GATHER) begin
+      hold <= hist_gather;
     end
   end
 

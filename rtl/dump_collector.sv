@@ -68,6 +68,7 @@ module dump_collector (
   logic [5:0]             work_channel;
   logic [15:0]            work_period;
   logic [239:0]           work_accum;
+  logic                   drops_low_full;
   logic                   disc_start;
   logic                   disc_done;
   logic [15:0]            del;
@@ -189,12 +190,15 @@ module dump_collector (
 
   assign serve = (state == IDLE) ? (first & complete) : 4'b0000;
 
-  // Work sequence
+  // Work sequence. The drop counter counts in two halves, and drops_low_full
+  // marks a low half of all ones so that the upper half does not wait for the
+  // low carry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       disc_start <= 1'b0;
       dump_drops <= '0;
+      drops_low_full <= 1'b0;
     end else begin
       disc_start <= 1'b0;
       case (state)
@@ -214,7 +218,11 @@ module dump_collector (
         end
         BEAT0: begin
           if (nearly_full) begin
-            dump_drops <= dump_drops + 32'd1;
+            dump_drops[15:0] <= dump_drops[15:0] + 16'd1;
+            drops_low_full <= (dump_drops[15:0] == 16'hFFFE);
+            if (drops_low_full) begin
+              dump_drops[31:16] <= dump_drops[31:16] + 16'd1;
+            end
             state <= IDLE;
           end else begin
             state <= BEAT1;

@@ -37,10 +37,12 @@ module fetch_arbiter (
   logic       host_staged;
   logic [4:0] requests;
   logic [4:0] grant;
-  logic [2:0] last;
-  logic [2:0] index;
+  logic [4:0] after_last;
+  logic [4:0] after_next;
+  logic [4:0] masked;
+  logic       taken;
   logic       found;
-  logic [1:0] granted_band;
+  logic [1:0] granted_part;
 
   logic [3:0] s1_band;
   logic [1:0] s1_part;
@@ -62,58 +64,56 @@ module fetch_arbiter (
     end
   end
 
-  // Round-robin grant
+  // Round-robin grant. after_last marks the requesters numbered above the
+  // last grant, which are searched first, lowest number first. Without one of
+  // them the lowest requester wins.
   assign requests = {host_pending, req_valid};
+  assign masked = requests & after_last;
+  assign found = |requests;
 
   always_comb begin
     grant = '0;
-    found = 1'b0;
-    index = last;
-    for (int step = 0; step < 5; step++) begin
-      if (index == 3'd4) begin
-        index = 3'd0;
-      end else begin
-        index = index + 3'd1;
+    taken = 1'b0;
+    for (int r = 0; r < 5; r++) begin
+      if (!taken && masked[r]) begin
+        grant[r] = 1'b1;
+        taken = 1'b1;
       end
-      if (!found && requests[index]) begin
-        grant[index] = 1'b1;
-        found = 1'b1;
+    end
+    for (int r = 0; r < 5; r++) begin
+      if (!taken && requests[r]) begin
+        grant[r] = 1'b1;
+        taken = 1'b1;
       end
     end
   end
 
+  assign after_next = {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last <= 3'd4;
+      after_last <= '0;
     end else if (found) begin
-      for (int r = 0; r < 5; r++) begin
-        if (grant[r]) begin
-          last <= 3'(r);
-        end
-      end
+      after_last <= after_next;
     end
   end
 
   assign req_grant = grant[3:0];
 
-  always_comb begin
-    granted_band = 2'd0;
-    for (int b = 0; b < 4; b++) begin
-      if (grant[b]) begin
-        granted_band = 2'(b);
-      end
-    end
-  end
-
   // Macro access
   assign mem_valid = found;
   assign mem_write = grant[4] & host_write;
 
+  // The grant is one-hot, so the row and part are taken as an OR of the
+  // granted words, which is shorter than encoding the band and selecting.
   always_comb begin
-    if (grant[4]) begin
-      mem_row = host_row;
-    end else begin
-      mem_row = req_word[granted_band][9:2];
+    mem_row = grant[4] ? host_row : 8'd0;
+    granted_part = 2'd0;
+    for (int b = 0; b < 4; b++) begin
+      if (grant[b]) begin
+        mem_row = mem_row | req_word[b][9:2];
+        granted_part = granted_part | req_word[b][1:0];
+      end
     end
   end
 
@@ -133,7 +133,7 @@ module fetch_arbiter (
   end
 
   always_ff @(posedge clk) begin
-    s1_part <= req_word[granted_band][1:0];
+    s1_part <= granted_part;
     s2_part <= s1_part;
   end
 

@@ -25,6 +25,8 @@ module history_writer (
   logic [3:0]  kind;
   logic [7:0]  number;
   logic [2:0]  slot;
+  logic [2:0]  band_slot;
+  logic [2:0]  channel_slot;
   logic [5:0]  held_channel;
   logic [7:0]  held_number;
   logic [15:0] held_period;
@@ -33,6 +35,13 @@ module history_writer (
   logic [7:0]  slot_base;
 
   assign kind = epoch_data[63:60];
+
+  // 16 is 1 modulo 5, so the two nibbles are added before the small modulo
+  function automatic logic [2:0] modulo5(input logic [7:0] value);
+    logic [4:0] folded;
+    folded = {1'b0, value[7:4]} + {1'b0, value[3:0]};
+    return 3'(folded % 5'd5);
+  endfunction
 
   // Channel records carry the number at 53:46, band records at 59:52
   always_comb begin
@@ -43,7 +52,10 @@ module history_writer (
     end
   end
 
-  assign slot = 3'(number % 8'd5);
+  // Both slots are formed before the kind is known
+  assign band_slot = modulo5(epoch_data[59:52]);
+  assign channel_slot = modulo5(epoch_data[53:46]);
+  assign slot = (kind == 4'd3) ? band_slot : channel_slot;
   assign slot_base = {held_slot, 5'd0} + {1'b0, held_slot, 4'd0};
 
   always_ff @(posedge clk) begin
