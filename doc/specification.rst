@@ -593,9 +593,37 @@ clk_smp    at most 600 ps                                  100 ps
 clk_cfg    at most 350 ps, hub only                        80 ps
 =========  ==============================================  ==========
 
-The scheduled groups are listed in the skew schedule
-(constraints/skew_schedule.tcl) with their planned offsets and reasons. Each
-offset stays within 150 ps of balanced and must land within 20 ps of plan. A
+The scheduled groups are kept in the skew schedule
+(constraints/skew_schedule.tcl) with their offsets and reasons, and are
+applied after the clock tree. Each offset stays within 150 ps of balanced and
+must land within 20 ps of plan.
+
+============  ==========  ======  =========================================================
+Group         Level       Offset  Members and reason
+============  ==========  ======  =========================================================
+bank_read     corr_band   +60     Registers that capture the sample banks' read word. They
+                                  take the 218 ps access, the bank select and the wire
+                                  from the south edge, and launch only into the lane
+                                  fan-out stage, which has a whole cycle.
+state_macro   corr_band   -80     Clock pins of the two 64x256 macros. The switch reads
+                                  feed the context load and the rate-offset adds, and the
+                                  early clock also covers the macros' 50 ps input hold.
+code_window   corr_band   -50     Chip fraction, chip index, period count and window of
+                                  the code NCO. Both ends of the one-cycle loop are in the
+                                  group, so the loop is unchanged, and its launch into the
+                                  eight lanes' replica taps gains 50 ps.
+table_read    naryn_corr  -80     Clock pins of the code tables. The fetch response must
+                                  cross to the far partitions.
+cfg_boundary  naryn_corr  -100    Hub clk_core registers that exchange with clk_cfg, whose
+                                  tree is about 100 ps shorter than balanced clk_core.
+============  ==========  ======  =========================================================
+
+Two groups differ from the first plan. ``bank_read`` was planned as an early
+clock on the banks' read port; moving the capture registers late gains the
+same time on the access path and leaves the macro on the balanced tree.
+``code_window`` was planned as a late clock on the window alone. Placement
+showed the loop itself with margin and the fan-out into the replica taps as
+the longer path, so the whole loop is clocked early instead. A
 late group gains setup on the paths it captures, loses it on the paths it
 launches, and costs hold at the fast corner and in shift on the paths it
 captures; an early group is the reverse. The accumulator loop has both ends in
