@@ -21,3 +21,4 @@ Records:
 - synth-1.rst: first synthesis at full size, and the choice of LANES.
 - place-1.rst: first placement of both levels.
 - place-2.rst: placement after the loop and discriminator changes.
+- bench-1.rst: the bench under sign-off and the first mutant runs.
