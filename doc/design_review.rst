@@ -14,7 +14,7 @@ passes; the bench's status is in the README.
 ======  ====  ===========================================  ==========================================  ==========================================
 Case    Sev   Failing case                                 Fix                                         Covered by
 ======  ====  ===========================================  ==========================================  ==========================================
-R1      High  Channel 0's code words were fetched in       A write-back step after slot 47 leaves      Bench run ``host_race``: writes to
+R1      High  Channel 0's code words were fetched in       A write-back step after slot 47 leaves      Bench run ``host_writes``: writes to
               slot 47, so a host write to channel 0 in     every channel in the macros. The            channels 0 and 47 in the idle part and
               the idle part left slot 0 on stale words.    nearly-full mark (word 112) stops host      right after the mark. Workload run
               Fetching at bank-ready instead made the      commands and starts the channel 0           prints ``block_busy_cycles`` and
@@ -22,7 +22,7 @@ R1      High  Channel 0's code words were fetched in       A write-back step aft
               6,535 cycles. Channel 47 sat in registers    after bank-ready and the busy part is
               through the idle part, so host writes to     6,528 cycles.
               it were lost.
-R2      High  clk_cfg is half of clk_core. A cfg request   A clk_cfg toggle flop sampled in clk_core   Bench run ``axi_phase``: back-to-back
+R2      High  clk_cfg is half of clk_core. A cfg request   A clk_cfg toggle flop sampled in clk_core   Bench run ``axi``: back-to-back
               held for 2 ns was taken twice, and a         marks the cfg phase. Requests are taken     reads and writes on both phases, each
               one-cycle core response launched on a        once, in the marked cycle, and responses    taken once.
               shared edge was never seen. STA passes       are held until a cfg edge.
@@ -36,30 +36,30 @@ R4      High  Balanced clk_core latency of 580 ps plus a   Balanced latency at m
               600 ps limit. clk_cfg at 350 ps against a    clk_core registers at the cfg boundary      flat timing (not run yet).
               580 ps hub clk_core left a 230 ps gap that   form the early group ``cfg_boundary``.
               hold buffers must fill.
-R5      High  ``rst_smp2_n`` alone mid-block: the ingress  A band's crossings reset as one unit. A     Bench run ``resets_smp``: each sample
+R5      High  ``rst_smp2_n`` alone mid-block: the ingress  A band's crossings reset as one unit. A     Bench run ``resets``: each sample
               restarted on bank 0 while the core read it,  sample reset also resets the band's         reset alone mid-block and
               the falling toggle looked like a bank-full,  core-side receivers and bank pointer and    ``rst_core_n`` alone mid-block.
               and a phantom epoch left band 2's history    abandons the block and its epoch. A core
               out of step.                                 reset holds every ingress in reset.
-R6      Med   ``rst_cfg_n`` asserted asynchronously while  ``rst_core_n`` and ``rst_cfg_n`` are        Bench run ``resets_host``: cfg reset
+R6      Med   ``rst_cfg_n`` asserted asynchronously while  ``rst_core_n`` and ``rst_cfg_n`` are        Bench run ``axi``: cfg reset
               a write crossed could land with a partly     asserted and released through               during a write burst, core reset with a
               cleared address. ``rst_core_n`` alone with   synchronizers. A core-side access pending   read pending, an access in the first
               a host read waiting left RVALID low for      at a core reset ends with SLVERR.           cycle after each reset.
               good.
-R7      Med   Epoch as a bare toggle: a stopped sample     Epochs are numbered and cross as a Gray     Bench run ``epochs``: two close
+R7      Med   Epoch as a bare toggle: a stopped sample     Epochs are numbered and cross as a Gray     Bench runs ``history`` and ``adc_stop``: two close
               clock made a phantom epoch, and two epochs   count. A step of more than one is           epochs, a stopped sample clock with
               5 us apart were kept by one band and merged  flagged. Strobes within two blocks are      epochs during the stop, history reads
               by another. History entries had no epoch     dropped and counted. Entries carry the      right after an epoch.
               tag, so reads could be stale or torn.        epoch number, each band has a
                                                            last-complete register, and a word-0 read
                                                            holds the whole entry.
-R8      Med   The 256x256 table has no write mask, so a    A 256-bit row staging register, written on  Bench run ``table_load``: a full
+R8      Med   The 256x256 table has no write mask, so a    A 256-bit row staging register, written on  Bench run ``full_code``: a full
               32-bit write cleared the other 224 bits of   the row's last word. Host writes to the     memory code over AXI, then one state word
               the row. The state macros have none either.  state macros are read-modify-writes.        written and the other seven read back.
-R9      Med   With ``dump_ready`` low for 100 us, lost     Every dump carries the period count, and    Bench run ``stall``: stalled stream,
+R9      Med   With ``dump_ready`` low for 100 us, lost     Every dump carries the period count, and    Bench run ``dump_stall``: stalled stream,
               dumps could not be tied to channels.         only whole records are dropped, decided on  gaps in period counts against
                                                            the first beat.                             ``DUMP_DROPS``.
-R10     Med   Epoch records shared the dump path, so a     Records are split by kind at the top's      Bench run ``stall``: stall across an
+R10     Med   Epoch records shared the dump path, so a     Records are split by kind at the top's      Bench run ``dump_stall``: stall across an
               stalled stream dropped them.                 input. Epoch records go to the history      epoch block, every history entry
                                                            writer and are never dropped.               checked.
 R11     Med   An L2C channel needs about 257 bits of       Static configuration moved to entries 48    Bench run ``lfsr_wrap`` with A and B
@@ -73,17 +73,17 @@ S1      Med   The top's IR analysis gave power only to     Each partition instan
               partitions carried almost no current.        the sign-off command's default for a
                                                            hardened block. The specification states
                                                            it under "Power".
-S2      High  Scanned ingress registers need a clk_smp     The core-side receivers and bank pointer    Bench run ``resets_smp``: reset pulse
+S2      High  Scanned ingress registers need a clk_smp     The core-side receivers and bank pointer    Bench run ``resets``: reset pulse
               edge to clear. A sample reset pulsed while   stay in reset until the ingress's running   with the sample clock stopped, and a
               the ADC clock is stopped, or a 4 ns core     level, set only after its reset has been    4 ns core reset between two sample
               reset between two sample edges, let the      released by clk_smp edges, is seen in       edges.
               core see a stale full toggle as a new        clk_core.
               block.
-S3      Med   After ``rst_cfg_n``, an old band command's   The bridge finishes an access in flight on  Bench run ``resets_host``: cfg reset
+S3      Med   After ``rst_cfg_n``, an old band command's   The bridge finishes an access in flight on  Bench run ``axi``: cfg reset
               response could answer a new host read.       the core side, discards its response, and   with a band command waiting, then a new
                                                            takes no new core-side access until it is   read.
                                                            empty.
-S4      Med   The epoch sample differs by a sample or      The ingress keeps a 32-bit sample counter.  Bench run ``epochs``: band records
+S4      Med   The epoch sample differs by a sample or      The ingress keeps a 32-bit sample counter.  Bench run ``history``: band records
               more between bands as the clocks drift,      Its value at the epoch sample goes into     checked against the marked sample, and
               and nothing recorded which sample was        the band record, one for each of the five   channel entries against the model.
               latched.                                     epochs in the history bank.
@@ -92,7 +92,7 @@ S5      Med   A sample clock that stops after the          If bank-ready does no
               good and hung the AXI bus.                   ``stall``, serves host commands again, and
                                                            prepares channel 0 again before the next
                                                            block.
-S6      Med   After a sample reset the ingress compared    After reset the ingress waits four cycles   Bench run ``resets_smp``: no epoch mark
+S6      Med   After a sample reset the ingress compared    After reset the ingress waits four cycles   Bench run ``resets``: no epoch mark
               the shared epoch count with a cleared        and loads the synchronized number without   and no ``epoch_skip`` after a sample
               previous value and marked a false epoch.     marking or flagging.                        reset.
 ======  ====  ===========================================  ==========================================  ==========================================

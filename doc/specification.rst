@@ -264,7 +264,7 @@ Each history bank holds five epochs. Epoch e uses slot ``e % 5``. Entry
 ``slot * 48 + channel`` holds a channel record and entry ``240 + slot`` the
 band record. Entries 245 to 255 are unused and read as written.
 
-===========  ===================================
+===========  ===========================================
 Bits         Channel entry
 ===========  ===========================================
 127:120      epoch number
@@ -434,13 +434,13 @@ host which dumps were lost.
 Clocks
 ------
 
-=========  ========  =====================================================
-Clock      Period    Relation
-=========  ========  =====================================================
-clk_core   1.0 ns    top and partitions
-clk_cfg    2.0 ns    clk_core divided by 2 at the PLL, rising edges aligned
-clk_smp0-3 8.0 ns    each band's ADC, asynchronous to all others
-=========  ========  =====================================================
+===========  ========  =====================================================
+Clock        Period    Relation
+===========  ========  =====================================================
+clk_core     1.0 ns    top and partitions
+clk_cfg      2.0 ns    clk_core divided by 2 at the PLL, rising edges aligned
+clk_smp0-3   8.0 ns    each band's ADC, asynchronous to all others
+===========  ========  =====================================================
 
 Setup uncertainty is 3% of the period and hold uncertainty 10 ps. In the
 ``shift`` mode (``scan_en`` = 1, ``scan_mode`` = 1) every clock runs at 10 ns.
@@ -551,16 +551,16 @@ Partitions use M1 to M6.
 Pins
 ~~~~
 
-=========  ===========  =====================================================  ====
-Level      Edge         Ports                                                  Pins
-=========  ===========  =====================================================  ====
-corr_band  north        fetch_* (79), res_* (67), cmd_* (80), epoch (8),       236
-                        clk_core, rst_core_n
-corr_band  south        smp_data (8), clk_smp, rst_smp_n, scan (12)            22
-naryn_corr north (hub)  dump_* (130), s_axi_* (128), epoch, clk_core,          263
-                        clk_cfg, rst_core_n, rst_cfg_n
-naryn_corr south        smp{k}_data, clk_smp{k}, rst_smp{k}_n (40), scan (48)  88
-=========  ===========  =====================================================  ====
+==========  ===========  =====================================================  ====
+Level       Edge         Ports                                                  Pins
+==========  ===========  =====================================================  ====
+corr_band   north        fetch_* (79), res_* (67), cmd_* (80), epoch (8),       236
+                         clk_core, rst_core_n
+corr_band   south        smp_data (8), clk_smp, rst_smp_n, scan (12)            22
+naryn_corr  north (hub)  dump_* (130), s_axi_* (128), epoch, clk_core,          263
+                         clk_cfg, rst_core_n, rst_cfg_n
+naryn_corr  south        smp{k}_data, clk_smp{k}, rst_smp{k}_n (40), scan (48)  88
+==========  ===========  =====================================================  ====
 
 The partition's 236 north pins sit in the half of the north edge nearer the
 hub. On alternate 48 nm tracks of M5 (vertical) they take about 23 um of edge, so
