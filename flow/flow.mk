@@ -77,7 +77,11 @@ FLOW_ARGS_naryn_corr = SDC_FILE=$(SDC_naryn_corr) \
   SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth/naryn_corr/naryn_corr.v \
   BAND_ABSTRACT_DIR=$(BUILD_DIR)/corr_band/abstract
 
-FLOW_INPUTS := $(wildcard $(FLOW_DIR)/scripts/*.tcl)
+# Scripts of the partition's clock tree, routing and views, which leave
+# placement as it is
+BACK_END_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/, band_rc.tcl band_cts_pre.tcl \
+  band_cts_post.tcl band_cts_repair.tcl band_report.tcl band_fastroute.tcl band_views.tcl)
+FLOW_INPUTS := $(filter-out $(BACK_END_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 
 # Partition
 place-corr_band: $(BUILD_DIR)/corr_band/place.def
@@ -134,3 +138,98 @@ equiv-corr_band: $(BUILD_DIR)/corr_band/place.def
 	$(call flow_make,corr_band) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_netlist.tcl \
 	  RUN_LOG_NAME_STEM=write_netlist NETLIST_FILE=$(BUILD_DIR)/corr_band/place.v
 	$(call equiv_run,corr_band,$(BUILD_DIR)/corr_band/place.v)
+
+# Partition clock tree, routing and views
+.PHONY: cts-corr_band grt-corr_band route-corr_band views-corr_band
+
+BAND_DIR := $(BUILD_DIR)/corr_band
+BAND_RESULTS := $(call results,corr_band)
+BAND_REPORTS := $(BAND_DIR)/reports/asap7/corr_band/base
+BAND_INPUTS := $(FLOW_DIR)/corr_band/config.mk $(SDC_corr_band) \
+  $(NARYN_ROOT)/constraints/skew_schedule.tcl
+DROUTE_THREADS ?= 8
+
+# band_report STAGE PARASITICS NAME: timing and clock tree at each corner, one
+# corner a session. The stage's own SDC names the slow library in its driving
+# cells, so the session starts from the synthesis SDC and reads the committed
+# one again.
+define band_report
+	for corner in slow fast; do \
+	  $(call flow_make,corr_band) run RUN_SCRIPT=$(FLOW_DIR)/scripts/band_report.tcl \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=report_$(3)_$$corner STAGE=$(1) \
+	    PARASITICS=$(2) REPORT_FILE=$(BAND_DIR)/$(3)_$$corner.rpt > /dev/null || exit 1; \
+	done
+	for corner in slow fast; do sed -n '1,/scan_en/p' $(BAND_DIR)/$(3)_$$corner.rpt; done
+endef
+
+# Clock tree
+# The tree and the skew schedule are built at the slow corner alone, since
+# the schedule's latency probe takes one corner. Repair then runs with both.
+cts-corr_band: $(BAND_DIR)/cts.def
+
+# The stages below start from the placed database, not from place.def, so that
+# edits elsewhere in the RTL do not send them back to synthesis.
+$(BAND_DIR)/cts.def: $(BAND_RESULTS)/3_place.odb $(BAND_INPUTS) \
+    $(addprefix $(FLOW_DIR)/scripts/, band_rc.tcl band_cts_pre.tcl band_cts_post.tcl band_cts_repair.tcl)
+	rm -f $(BAND_RESULTS)/4_*
+	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) cts CORNERS=slow
+	$(call flow_make,corr_band) run RUN_SCRIPT=$(FLOW_DIR)/scripts/band_cts_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_2_cts_repair > /dev/null
+	STAGE=4_cts $(call flow_make,corr_band) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_def.tcl \
+	  RUN_LOG_NAME_STEM=def_4_cts > /dev/null
+	$(call band_report,4_cts,placement,cts)
+	cp $(BAND_RESULTS)/4_cts.def $@
+
+# Global route
+# The stage stops if more than GRT_OVERFLOW_EDGES gcell edges stay over
+# capacity, or setup at the slow corner is worse than GRT_SETUP_FLOOR (ps), so
+# that detailed routing starts only from a layout worth finishing. Seven edges
+# east of the state macro column stay one track over the derated capacity with
+# physical tracks free, and detailed routing closes there without faults, so
+# seven are let through.
+GRT_OVERFLOW_EDGES ?= 7
+GRT_SETUP_FLOOR ?= -20
+grt-corr_band: $(BAND_DIR)/grt_slow.rpt
+
+$(BAND_DIR)/grt_slow.rpt: $(BAND_DIR)/cts.def $(FLOW_DIR)/scripts/band_fastroute.tcl
+	rm -f $(BAND_RESULTS)/5_* $(BAND_RESULTS)/6_* $(BAND_RESULTS)/route.guide
+	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) grt
+	$(call band_report,5_1_grt,global_routing,grt)
+	edges=$$(grep -c "violation type" $(BAND_REPORTS)/congestion_post_recover_power.rpt); \
+	echo "global route: $$edges gcell edges over capacity"; \
+	if [ $$edges -gt $(GRT_OVERFLOW_EDGES) ]; then rm $@; exit 1; fi
+	awk '/setup WNS/ { if ($$3 < $(GRT_SETUP_FLOOR)) { print "setup WNS " $$3 " ps"; exit 1 } }' $@ \
+	  || { rm $@; exit 1; }
+
+# Detailed route, fill cells, GDS and picture
+# Detailed routing alone takes DROUTE_THREADS.
+route-corr_band: $(BAND_DIR)/final.gds $(BAND_DIR)/final.png $(BAND_DIR)/route_slow.rpt
+
+$(BAND_DIR)/final.def: $(BAND_DIR)/grt_slow.rpt
+	rm -f $(BAND_RESULTS)/5_2_* $(BAND_RESULTS)/5_3_* $(BAND_RESULTS)/5_route.* $(BAND_RESULTS)/6_*
+	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) NUM_CORES=$(DROUTE_THREADS) 5_2_route
+	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) finish
+	cp $(BAND_RESULTS)/6_final.def $@
+
+$(BAND_DIR)/final.gds: $(BAND_DIR)/final.def
+	cp $(BAND_RESULTS)/6_final.gds $@
+
+$(BAND_DIR)/route_slow.rpt: $(BAND_DIR)/final.def
+	$(call band_report,6_final,extraction,route)
+
+$(BAND_DIR)/final.png: $(BAND_DIR)/final.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS_corr_band)" \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit $(FLOW_DIR)/scripts/picture.tcl \
+	  > $(BAND_DIR)/final_picture.log 2>&1
+
+# Views of the routed partition for the top, one corner a session, since a
+# session with several corners gives every view the slow clock-to-output
+views-corr_band: $(BAND_DIR)/views/corr_band.lef
+
+$(BAND_DIR)/views/corr_band.lef: $(BAND_DIR)/final.def $(FLOW_DIR)/scripts/band_views.tcl
+	mkdir -p $(BAND_DIR)/views
+	for corner in slow typical fast; do \
+	  $(call flow_make,corr_band) run RUN_SCRIPT=$(FLOW_DIR)/scripts/band_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(BAND_DIR)/views \
+	    > /dev/null || exit 1; \
+	done

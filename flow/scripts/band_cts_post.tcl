@@ -1,0 +1,190 @@
+# Partition behind the clock tree
+
+set block [ord::get_db_block]
+
+# Leaf nets of a clock: nets reached from the port through buffers alone that
+# drive register clock pins
+proc clock_leaf_nets { net } {
+  set leaves {}
+  set queue [list $net]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [string match BUF* [$master getName]] } {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif { [$master isSequential] && ![string match ICG* [$master getName]] } {
+        set has_register 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $has_register && $driver != "NULL"
+         && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Center of the cell that holds a pin
+proc cell_center { iterm } {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Memory clock pins back on the tree
+# Each gets a tree buffer of its own beside the pin, fed from the net above
+# the nearest leaf buffer, so that it sits one level down like the registers.
+# Hung on a leaf itself, the two sample banks' write clocks put 67 fF and a
+# long wire on one clk_smp leaf, and its registers saw 83 ps of slew at the
+# typical corner.
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set index 0
+foreach entry $::band_memory_clocks {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+    lassign [cell_center [$leaf getFirstOutput]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    error "no leaf net of $net_name for $inst_name/$pin_name"
+  }
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report "$inst_name/$pin_name on [$buffer getName], fed from [$parent getName]"
+  incr index
+}
+global_connect
+
+# Clock gates of early groups
+# The schedule never moves a register past its clock gate, and the code loop's
+# registers all sit behind gates, some with a buffer between. A gate whose
+# sinks all belong to one early group is moved one level up the tree instead,
+# and the schedule then trims the group with buffers.
+proc gate_above { iterm } {
+  set driver [[$iterm getNet] getFirstOutput]
+  while { $driver != "NULL" } {
+    set name [[[$driver getInst] getMaster] getName]
+    if { [string match ICG* $name] } {
+      return [$driver getInst]
+    }
+    if { ![string match BUF* $name] } {
+      break
+    }
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return ""
+}
+
+proc gate_sinks { gate } {
+  set sinks {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+source $::env(BAND_SKEW_SCHEDULE)
+dict for {group plan} [dict get $::skew_schedule corr_band] {
+  if { [dict get $plan direction] ne "early" } {
+    continue
+  }
+  set members {}
+  set gates {}
+  foreach pin [[dict get $plan members]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set members $iterm 1
+    set gate [gate_above $iterm]
+    if { $gate ne "" } {
+      dict set gates $gate 1
+    }
+  }
+  set lifted 0
+  set mixed 0
+  foreach gate [dict keys $gates] {
+    set outside 0
+    foreach sink [gate_sinks $gate] {
+      if { ![dict exists $members $sink] } {
+        incr outside
+      }
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set leaf [$clock_iterm getNet]
+    set driver [$leaf getFirstOutput]
+    if { $outside || $driver == "NULL"
+         || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      incr mixed
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [[[$driver getInst] findITerm A] getNet]
+    if { [llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0 } {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $leaf
+    }
+    incr lifted
+  }
+  utl::report "Skew group $group: $lifted clock gates moved up the tree, $mixed left in place"
+}
+
+# Skew schedule
+# The schedule trims each group with one buffer cell. The tree's levels are
+# about 40 ps apart and a BUFx2 adds as much before a macro's clock pin, so a
+# lifted group can land outside the tolerance from either side. Stronger
+# cells take smaller steps and are tried first. Each try starts from where
+# the last one left the groups.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set landed 0
+foreach cell {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
+  if { ![catch { apply_skew_schedule corr_band $cell } message] } {
+    set landed 1
+    break
+  }
+  utl::warn FLW 1 "Skew schedule with $cell: $message"
+}
+if { !$landed } {
+  error "skew schedule: no buffer cell lands every group"
+}
+detailed_placement
+check_placement
+
+# Port budgets now follow the tree.
+set ::clock_tree_built 1
+source $::env(BAND_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup
