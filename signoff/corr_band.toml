@@ -89,3 +89,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+# Ports that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode reaches every partition with the other scan controls; the partition has no test-mode bypass to select, because its flops reset synchronously and its reset synchronizers stay out of the chains"
