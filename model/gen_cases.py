@@ -411,7 +411,7 @@ def lfsr_wrap():
 
 
 def memcode():
-    case = Case("memcode", 5, 15, "bands 0 and 3, memory codes in every table, chips across the code end")
+    case = Case("memcode", 5, 15, "every band, memory codes in every table, chips across the code end")
     case.noise[0] = case.noise[3] = 5000
     case.signal_type(0, 0, 127, memcode=1, boc=1, strobe=3)
     case.signal_type(0, 1, 1023, memcode=1, boc=0, strobe=5)
@@ -445,6 +445,29 @@ def memcode():
     kr = code_rate(5.5)
     period = 255 << 32
     case.channel(3, 3, e6_boc, (period - 2 * BLOCK * kr + 1) % period, kr, 0, 0)
+
+    # Bands 1 and 2 take their codes from the tables of bands 0 and 3, and
+    # every channel of bands 0 to 2 is on, so fetches of several bands and
+    # the host meet in the table arbiters.
+    case.noise[1] = case.noise[2] = 5000
+    case.signal_type(1, 0, 511, memcode=1, boc=0, strobe=1)
+    case.signal_type(1, 1, 1023, memcode=1, boc=1, strobe=6)
+    case.signal_type(2, 0, 255, memcode=1, boc=0, strobe=0)
+    case.signal_type(2, 1, 767, memcode=1, boc=1, strobe=4)
+    shared = {1: [case.memory_code(1, 0, 0, base=100), case.memory_code(1, 1, 3)],
+              2: [case.memory_code(2, 0, 1), case.memory_code(2, 1, 3)]}
+    for band, codes in shared.items():
+        sats = []
+        for code, mcps in zip(codes, (5.115, 6.9)):
+            kr = code_rate(mcps * case.rng.uniform(0.999, 1.001))
+            phase = case.phase_for_epoch(len(code), kr, case.rng.randrange(500, 4500))
+            sats.append(case.satellite(band, code, 20, phase, kr, case.rng.getrandbits(32), doppler(case)))
+        for ch in range(CHANNELS):
+            case.track(band, ch, sats[ch % 2], code_error=case.rng.randrange(-(1 << 33), 1 << 33),
+                       half_spacing=case.rng.choice((8, 16, 32, 63)), aux=case.rng.randrange(-128, 128))
+    for ch in range(8, CHANNELS):
+        case.track(0, ch, (sat_short, sat_long)[ch % 2], code_error=case.rng.randrange(-(1 << 33), 1 << 33),
+                   half_spacing=case.rng.choice((8, 16, 32)), aux=case.rng.randrange(-96, 96))
     return case
 
 

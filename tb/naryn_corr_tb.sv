@@ -537,8 +537,15 @@ module naryn_corr_tb;
 
   int epoch_mark_index [4];
 
-  task automatic pulse_epoch();
-    after_edge();
+  // phase 0 and 1 start the strobe in the first or second clk_core cycle of
+  // a clk_cfg period, -1 in whichever comes next
+  task automatic pulse_epoch(input int phase = -1);
+    if (phase < 0) after_edge();
+    else begin
+      @(posedge clk_cfg);
+      if (phase == 1) @(posedge clk_core);
+      #(core_ns / 4.0);
+    end
     for (int band = 0; band < 4; band++) epoch_mark_index[band] = src_index(band);
     epoch = 1'b1;
     wait_core(3);
@@ -982,6 +989,12 @@ module naryn_corr_tb;
     check_outputs_known("after reset");
     rd_expect(ID_ADDR, 32'h4E43_0001, "ID");
     rd_expect(CONFIG_ADDR, {20'd0, 8'd48, 4'd8}, "CONFIG");
+    rd_expect(EPOCH_ADDR, 32'h0, "EPOCH after reset");
+    rd_expect(EPOCH_DROPS_ADDR, 32'h0, "EPOCH_DROPS after reset");
+    rd_expect(DUMP_DROPS_ADDR, 32'h0, "DUMP_DROPS after reset");
+    rd_expect(EPOCH_VALID_ADDR, 32'h0, "EPOCH_VALID after reset");
+    for (int band = 0; band < 4; band++)
+      rd_expect(band_addr(band, FLAGS_WORD), 32'h0, $sformatf("band %0d FLAGS after reset", band));
   endtask
 
   task automatic check_outputs_known(input string when);
@@ -1026,28 +1039,107 @@ module naryn_corr_tb;
     if (switch_cycles > SWITCH_GOAL) fail($sformatf("switch_cycles %0d above the goal %0d", switch_cycles, SWITCH_GOAL));
   endtask
 
-  // A case run with one epoch in block 1, checked in every band in use
+  // Random dump_ready
+  bit dump_throttle = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (dump_throttle) begin
+      #(core_ns / 4.0);
+      dump_ready = 1'($urandom_range(1));
+    end
+  end
+
+  // Code table words of the case, and host rows next to them
+  localparam int MAX_TABLE_WORDS = 1024;
+  localparam int SCRATCH_ROW = 200;
+
+  logic [19:0] table_word_addr [MAX_TABLE_WORDS];
+  logic [31:0] table_word_data [MAX_TABLE_WORDS];
+  int          table_words;
+
+  task automatic collect_table_words();
+    table_words = 0;
+    for (int i = 0; i < MAX_SETUP && setup_mem[i] !== '1; i++) begin
+      if (setup_mem[i][51:32] < 20'h40000 || setup_mem[i][51:32] >= 20'h60000) continue;
+      if (table_words == MAX_TABLE_WORDS) break;
+      table_word_addr[table_words] = setup_mem[i][51:32];
+      table_word_data[table_words] = setup_mem[i][31:0];
+      table_words++;
+    end
+    if (table_words == 0) fail("the case writes no code table word");
+  endtask
+
+  // Host rows written and read back while the partitions fetch from the same
+  // tables. The rows are above every code of the case. Word patterns cycle
+  // through a walking one, a walking zero, all ones and random data.
+  task automatic table_traffic(input int band, input int until_index, inout int passes);
+    logic [31:0] row [8];
+    int tab, r, k;
+    while (src_index(band) < until_index) begin
+      tab = passes % 4;
+      r = SCRATCH_ROW + (passes / 4) % 48;
+      for (int j = 0; j < 8; j++) begin
+        case ((passes / 4 + j) % 4)
+          0: row[j] = 32'h1 << ((passes + 3 * j) % 32);
+          1: row[j] = ~(32'h1 << ((passes + 5 * j) % 32));
+          2: row[j] = 32'hFFFF_FFFF;
+          default: row[j] = $urandom;
+        endcase
+        wr(table_addr(tab, r, j), row[j]);
+      end
+      for (int j = 0; j < 8; j++)
+        rd_expect(table_addr(tab, r, j), row[j], $sformatf("table %0d row %0d word %0d written during fetches", tab, r, j));
+      k = $urandom_range(table_words - 1);
+      rd_expect(table_word_addr[k], table_word_data[k], "code table word of the case during fetches");
+      passes++;
+    end
+  endtask
+
+  // A case run with one epoch in block 1, checked in every band in use. The
+  // dump stream takes beats on random cycles, so beats are pushed into a
+  // part-full output FIFO while others leave it.
   task automatic test_case(input string name);
-    int first_band;
+    int first_band, passes, busy, switch_cycles;
+    bit traffic;
     watchdog_us = 200.0;
     load_case(name);
     apply_setup();
+    traffic = name == "memcode";
+    if (traffic) begin
+      collect_table_words();
+      host.random_timing = 1'b1;
+      host.seed = 5;
+    end
+    passes = 0;
+    dump_throttle = 1'b1;
     start_streams(case_mask);
     first_band = 0;
     while (!case_mask[first_band]) first_band++;
+    if (traffic) table_traffic(first_band, 1024 + 200, passes);
     if (case_blocks >= 2) begin
       wait_sample(first_band, 1024 + 300);
       pulse_epoch();
       for (int band = 0; band < 4; band++)
         if (case_mask[band]) check_epoch_case(band, 1);
     end
+    if (traffic) begin
+      table_traffic(first_band, (case_blocks - 1) * 1024 + 500, passes);
+      $display("%0d host table rows written during fetches", passes);
+      host.random_timing = 1'b0;
+    end
     check_case_end();
+    read_perf(busy, switch_cycles);
+    if (busy > BUSY_GOAL) fail($sformatf("block_busy_cycles %0d above the goal %0d", busy, BUSY_GOAL));
+    if (switch_cycles > SWITCH_GOAL) fail($sformatf("switch_cycles %0d above the goal %0d", switch_cycles, SWITCH_GOAL));
+    dump_throttle = 1'b0;
+    after_edge();
+    dump_ready = 1'b1;
     rd_expect(EPOCH_ADDR, case_blocks >= 2 ? 32'd1 : 32'd0, "EPOCH");
   endtask
 
-  // History case: epochs in blocks 0, 2 and 4, a strobe dropped between
-  // them, and reads that race the history writer. The entries are checked
-  // after the last epoch, since each epoch has its own slot.
+  // History case: epochs in blocks 0, 2 and 4, a strobe dropped after each
+  // of the first two, and reads that race the history writer. The entries
+  // are checked after the last epoch, since each epoch has its own slot.
   task automatic test_history();
     logic [127:0] old_entry [48];
     logic [127:0] race_entry [64];
@@ -1067,7 +1159,7 @@ module naryn_corr_tb;
 
     // Second strobe within two blocks
     wait_core(5000);
-    pulse_epoch();
+    pulse_epoch(0);
     wait_core(200);
     rd_expect(EPOCH_ADDR, 32'd1, "EPOCH after a strobe within two blocks");
     rd_expect(EPOCH_DROPS_ADDR, 32'd1, "EPOCH_DROPS after a strobe within two blocks");
@@ -1084,6 +1176,13 @@ module naryn_corr_tb;
       read_history(0, 2 * 48 + race_channel[races], race_entry[races]);
       races++;
     end
+
+    // A second dropped strobe, on the other clk_core phase
+    wait_sample(0, 3 * 1024 + 950);
+    pulse_epoch(1);
+    wait_core(200);
+    rd_expect(EPOCH_ADDR, 32'd2, "EPOCH after a second strobe within two blocks");
+    rd_expect(EPOCH_DROPS_ADDR, 32'd2, "EPOCH_DROPS after a second strobe within two blocks");
 
     // Epoch 3, then every entry of the three epochs
     wait_sample(0, 4 * 1024 + 500);
@@ -1110,7 +1209,7 @@ module naryn_corr_tb;
 
     check_case_end();
     rd_expect(EPOCH_ADDR, 32'd3, "EPOCH at the end");
-    rd_expect(EPOCH_DROPS_ADDR, 32'd1, "EPOCH_DROPS at the end");
+    rd_expect(EPOCH_DROPS_ADDR, 32'd2, "EPOCH_DROPS at the end");
     rd(EPOCH_VALID_ADDR, data);
     if (data[3:0] !== 4'(case_mask)) fail($sformatf("EPOCH_VALID %h, expected %h", data, case_mask));
     rd(LAST_EPOCH_ADDR, data);
@@ -1736,7 +1835,7 @@ module naryn_corr_tb;
   task automatic test_adc_stop();
     logic [31:0] data, flags;
     logic [127:0] entry;
-    int blocks_before [4], blocks_after [4], counter, stop_index;
+    int blocks_before [4], blocks_after [4], stall_index [4], counter, stop_index;
     watchdog_us = 300.0;
 
     for (int band = 0; band < 4; band++) begin
@@ -1793,14 +1892,33 @@ module naryn_corr_tb;
     rd_expect(band_addr(2, FLAGS_WORD), 32'h0, "band 2 FLAGS after write 1 to clear");
     rd_expect(EPOCH_VALID_ADDR, 32'hF, "EPOCH_VALID");
     rd_expect(LAST_EPOCH_ADDR, 32'h0202_0202, "LAST_EPOCH");
-    for (int band = 0; band < 4; band++) src_stop_at(band, src_index(band) + 16);
-    wait_core(9000);
+
+    // Every band stops past its mark and stalls. FLAGS is write 1 to clear,
+    // bit by bit.
+    for (int band = 0; band < 4; band++) begin
+      stop_index = src_index(band) + 16;
+      stop_index += (940 - stop_index % 1024 + 1024) % 1024;
+      src_stop_at(band, stop_index);
+      stall_index[band] = stop_index;
+    end
+    for (int band = 0; band < 4; band++) wait_sample(band, stall_index[band]);
+    wait_core(3000);
+    for (int band = 0; band < 4; band++) begin
+      rd_expect(band_addr(band, FLAGS_WORD), 32'h2, $sformatf("band %0d FLAGS after a stop past the mark", band));
+      wr(band_addr(band, FLAGS_WORD), 32'h0);
+      rd_expect(band_addr(band, FLAGS_WORD), 32'h2, $sformatf("band %0d FLAGS after writing 0", band));
+      wr(band_addr(band, FLAGS_WORD), 32'h5);
+      rd_expect(band_addr(band, FLAGS_WORD), 32'h2, $sformatf("band %0d FLAGS after writing 1 to the other flags", band));
+      wr(band_addr(band, FLAGS_WORD), 32'h2);
+      rd_expect(band_addr(band, FLAGS_WORD), 32'h0, $sformatf("band %0d FLAGS after writing 1 to stall", band));
+    end
     for (int band = 0; band < 4; band++) begin
       model_to_blocks(band);
       check_channel_state(band, 3, "channel 3 at the end");
     end
     check_dumps_exact();
   endtask
+
 
   // ------------------------------------------------------------------
   // Service process
