@@ -14,6 +14,7 @@ place-1  6f6a044  corr_band   detailed place    -2.5       -2.5         n/a     
 place-1  6f6a044  naryn_corr  detailed place    -341.7     -23,002.8    n/a     n/a       n/a    28,886 cells (own)
 place-2  6521e2f  corr_band   detailed place    +51.9      0.0          n/a     n/a       n/a    25,151 cells, 52%
 place-2  6521e2f  naryn_corr  detailed place    -19.9      -56.0        n/a     n/a       n/a    29,311 cells (own)
+route-1  84888f9  corr_band   sign-off          +39.0      0.0          +11.3   7 edges   0      28,602 cells, 55.1%
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 Records:
@@ -22,3 +23,4 @@ Records:
 - place-1.rst: first placement of both levels.
 - place-2.rst: placement after the loop and discriminator changes.
 - bench-1.rst: the bench under sign-off and the first mutant runs.
+- route-1.rst: the partition to GDS and its first whole sign-off run.
