@@ -295,8 +295,10 @@ For every dump the top computes two discriminators from the dumped sums:
   when E + L is 0.
 - Strobe times prompt: ``dst = SI*PI + SQ*PQ``, a signed 48-bit value.
 
-The divider is iterative and takes 16 cycles, so one discriminator unit serves
-a dump every 16 cycles. The four bands together dump at most 4 times in 136
+The divider is iterative, one quotient bit a cycle, and a unit takes about 25
+cycles from taking a record to handing on its results. Two units take dumps in
+turn, so the discriminator accepts a dump every 12 or 13 cycles, within the 16
+that the plan asks. The four bands together dump at most 4 times in 136
 cycles.
 
 Partition units
@@ -533,14 +535,15 @@ Two 128x64 macros (8.36 x 33.6)                562          562
 Two 64x256 macros (33.25 x 46.8)               3,112        3,112
 Standard cells after synthesis                              3,537
 Scan flops in place of plain flops                          +408
-Clock tree, taps and repair (10%)                           +395
-Standard cells in all                          3,700        4,340
-Core at 54%                                    13,700       14,848
+Clock tree, taps and repair (16%)                           +631
+Standard cells in all                          3,700        4,576
+Core at 54%                                    13,700       15,278
 =============================================  ===========  ===========
 
 The synthesis column is from the first synthesis of the full RTL (run
-``synth-1`` in runs/). The core is 115.3 x 128.8 um and the partition, with
-four rows of margin, 117.5 x 131.0 um. The two 64x256 macros are stacked on
+``synth-1`` in runs/), with the growth from scan to routing measured on the
+first routed partition (run ``route-1``). The core is about 117 x 131 um and
+the partition, with four rows of margin, about 119 x 133 um. The two 64x256 macros are stacked on
 the edge away from the hub, from the north corner down (93.6 um of macro plus
 halos), pins facing inward. The two 128x64 macros sit on the south edge
 beside that column, their pins facing a channel next to the ingress. The lanes
@@ -570,14 +573,14 @@ partition. The hub's 263 pins fit along its 236 um north edge on one layer.
 Top
 ~~~
 
-The strip is 147 um tall: a 12 um north corridor, the 131 um partitions and
+The strip is 149 um tall: a 12 um north corridor, the 133 um partitions and
 a 4 um south channel. The partitions are 12 um apart. The hub is 236 um wide
 and holds the eight top macros in a row along its south part, in mirrored
 pairs whose pins face a shared channel: the history banks of bands 1 and 0 at
 the west end, the four code tables in the middle, and the history banks of
 bands 3 and 2 at the east end. The top logic and the host and dump ports are
-in the hub's north part. The die is then about 4 x 117.5 + 4 x 12 + 236 = 754 um
-by 147 um, or 5.1:1. The top routes to M7; over a partition it has only
+in the hub's north part. The die is then about 4 x 119 + 4 x 12 + 236 = 760 um
+by 149 um, or 5.1:1. The top routes to M7; over a partition it has only
 M7, which is vertical, so the end partitions' buses, the clock trunk and the
 epoch and reset nets run east-west in the north corridor.
 

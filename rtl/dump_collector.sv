@@ -1,8 +1,9 @@
 // Result records of the four partitions. Each band's beats pass a two-beat
 // skid and are split by record kind: epoch records go straight to the band's
 // history writer, which never stalls, and dump records fill the band's record
-// buffer. Complete records go to the discriminator in the order in which their
-// first beat was taken, lowest band first on a tie. Each record then leaves as
+// buffer. Complete records are handed in turn to two discriminator units, in
+// the order in which their first beat was taken, lowest band first on a tie,
+// and come back from the units in that same order. Each record then leaves as
 // three 128-bit beats, or is dropped whole and counted when the output FIFO has
 // fewer than three free places as its first beat is assembled.
 module dump_collector (
@@ -28,14 +29,15 @@ module dump_collector (
   output logic [31:0]          dump_drops
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    LOAD,
-    DISCRIMINATE,
     BEAT0,
     BEAT1,
     BEAT2
   } state_t;
+
+  // Least number of cycles from one serve to the next
+  localparam int SERVE_SPACING = 12;
 
   // Skid heads
   logic [3:0]             head_valid;
@@ -62,17 +64,31 @@ module dump_collector (
   logic [3:0]             first;
   logic [3:0]             serve;
 
-  // Record in work
+  // Discriminator units
+  logic                   load_unit;
+  logic [3:0]             serve_wait;
+  logic [1:0]             unit_busy;
+  logic [1:0]             unit_ready;
+  logic [1:0]             disc_start;
+  logic [1:0]             disc_done;
+  logic [1:0][1:0]        work_band;
+  logic [1:0][5:0]        work_channel;
+  logic [1:0][15:0]       work_period;
+  logic [1:0][239:0]      work_accum;
+  logic [1:0][15:0]       del;
+  logic [1:0][47:0]       dst;
+
+  // Record leaving
   state_t                 state;
-  logic [1:0]             work_band;
-  logic [5:0]             work_channel;
-  logic [15:0]            work_period;
-  logic [239:0]           work_accum;
+  logic                   out_unit;
+  logic                   handoff;
+  logic [1:0]             out_band;
+  logic [5:0]             out_channel;
+  logic [15:0]            out_period;
+  logic [15:0]            out_del;
+  logic [47:0]            out_dst;
+  logic [239:0]           out_accum;
   logic                   drops_low_full;
-  logic                   disc_start;
-  logic                   disc_done;
-  logic [15:0]            del;
-  logic [47:0]            dst;
 
   // Output
   logic                   push;
@@ -188,31 +204,109 @@ module dump_collector (
     end
   end
 
-  assign serve = (state == IDLE) ? (first & complete) : 4'b0000;
+  // A record is served only to a free unit. Back to back, the two units would
+  // take records a cycle apart and then leave a gap of almost a whole unit
+  // period, so serves are spaced to keep the units half a period out of step.
+  assign serve = (!unit_busy[load_unit] && serve_wait == '0) ? (first & complete) : 4'b0000;
 
-  // Work sequence. The drop counter counts in two halves, and drops_low_full
+  // Units in turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_unit <= 1'b0;
+      serve_wait <= '0;
+      disc_start <= 2'b00;
+    end else begin
+      disc_start <= 2'b00;
+      if (|serve) begin
+        load_unit <= !load_unit;
+        serve_wait <= 4'(SERVE_SPACING - 1);
+        disc_start[load_unit] <= 1'b1;
+      end else if (serve_wait != '0) begin
+        serve_wait <= serve_wait - 4'd1;
+      end
+    end
+  end
+
+  for (genvar u = 0; u < 2; u++) begin : g_unit
+
+    // Busy from serve to hand-off, ready from done to hand-off
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        unit_busy[u] <= 1'b0;
+        unit_ready[u] <= 1'b0;
+      end else if (handoff && out_unit == 1'(u)) begin
+        unit_busy[u] <= 1'b0;
+        unit_ready[u] <= 1'b0;
+      end else begin
+        if (|serve && load_unit == 1'(u)) begin
+          unit_busy[u] <= 1'b1;
+        end
+        if (disc_done[u]) begin
+          unit_ready[u] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 4; b++) begin
+        if (serve[b] && load_unit == 1'(u)) begin
+          work_band[u] <= 2'(b);
+          work_channel[u] <= buffer_channel[b];
+          work_period[u] <= buffer_period[b];
+          work_accum[u] <= buffer_accum[b];
+        end
+      end
+    end
+
+    discriminator u_discriminator (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .start    (disc_start[u]),
+      .early_i  (work_accum[u][23:0]),
+      .early_q  (work_accum[u][47:24]),
+      .prompt_i (work_accum[u][71:48]),
+      .prompt_q (work_accum[u][95:72]),
+      .late_i   (work_accum[u][119:96]),
+      .late_q   (work_accum[u][143:120]),
+      .strobe_i (work_accum[u][215:192]),
+      .strobe_q (work_accum[u][239:216]),
+      .done     (disc_done[u]),
+      .del      (del[u]),
+      .dst      (dst[u])
+    );
+
+  end
+
+  // Hand-off to the output, in the order the units were loaded
+  assign handoff = unit_ready[out_unit] & ((state == IDLE) | (state == BEAT2));
+
+  always_ff @(posedge clk) begin
+    if (handoff) begin
+      out_band <= work_band[out_unit];
+      out_channel <= work_channel[out_unit];
+      out_period <= work_period[out_unit];
+      out_del <= del[out_unit];
+      out_dst <= dst[out_unit];
+      out_accum <= work_accum[out_unit];
+    end
+  end
+
+  // Output sequence. The drop counter counts in two halves, and drops_low_full
   // marks a low half of all ones so that the upper half does not wait for the
   // low carry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      disc_start <= 1'b0;
+      out_unit <= 1'b0;
       dump_drops <= '0;
       drops_low_full <= 1'b0;
     end else begin
-      disc_start <= 1'b0;
+      if (handoff) begin
+        out_unit <= !out_unit;
+      end
       case (state)
         IDLE: begin
-          if (|serve) begin
-            state <= LOAD;
-          end
-        end
-        LOAD: begin
-          disc_start <= 1'b1;
-          state <= DISCRIMINATE;
-        end
-        DISCRIMINATE: begin
-          if (disc_done) begin
+          if (handoff) begin
             state <= BEAT0;
           end
         end
@@ -232,39 +326,15 @@ module dump_collector (
           state <= BEAT2;
         end
         default: begin
-          state <= IDLE;
+          if (handoff) begin
+            state <= BEAT0;
+          end else begin
+            state <= IDLE;
+          end
         end
       endcase
     end
   end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (serve[b]) begin
-        work_band <= 2'(b);
-        work_channel <= buffer_channel[b];
-        work_period <= buffer_period[b];
-        work_accum <= buffer_accum[b];
-      end
-    end
-  end
-
-  discriminator u_discriminator (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (disc_start),
-    .early_i  (work_accum[23:0]),
-    .early_q  (work_accum[47:24]),
-    .prompt_i (work_accum[71:48]),
-    .prompt_q (work_accum[95:72]),
-    .late_i   (work_accum[119:96]),
-    .late_q   (work_accum[143:120]),
-    .strobe_i (work_accum[215:192]),
-    .strobe_q (work_accum[239:216]),
-    .done     (disc_done),
-    .del      (del),
-    .dst      (dst)
-  );
 
   // Beat assembly
   assign push = ((state == BEAT0) & !nearly_full) | (state == BEAT1) | (state == BEAT2);
@@ -272,13 +342,13 @@ module dump_collector (
   always_comb begin
     case (state)
       BEAT0: begin
-        push_data = {4'h1, work_band, work_channel, work_period, del, dst, 36'd0};
+        push_data = {4'h1, out_band, out_channel, out_period, out_del, out_dst, 36'd0};
       end
       BEAT1: begin
-        push_data = {8'd0, work_accum[119:0]};
+        push_data = {8'd0, out_accum[119:0]};
       end
       default: begin
-        push_data = {8'd0, work_accum[239:120]};
+        push_data = {8'd0, out_accum[239:120]};
       end
     endcase
   end

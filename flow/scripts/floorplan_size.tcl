@@ -37,9 +37,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock tree, taps and repair are taken as 10% of the logic and scan flops. At
-# placement they had added 5%.
-set final_cells [expr {($cell_area + $scan_area) * 1.10}]
+# Clock tree, taps and repair are taken as 16% of the logic and scan flops. The
+# first routed partition grew by 15.6% after scan (hold buffers alone 4.9%).
+set final_cells [expr {($cell_area + $scan_area) * 1.16}]
 set core_area [expr {($final_cells + $macro_area) / $utilization}]
 
 set core_width [expr {sqrt($core_area / $aspect)}]
