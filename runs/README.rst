@@ -24,3 +24,4 @@ Records:
 - place-2.rst: placement after the loop and discriminator changes.
 - bench-1.rst: the bench under sign-off and the first mutant runs.
 - route-1.rst: the partition to GDS and its first whole sign-off run.
+- bench-2.rst: better tests for the surviving mutants.
