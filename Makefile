@@ -18,3 +18,4 @@ cases:
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include tools/sim.mk
