@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Scan shift of a routed corr_band netlist in Poppy
+# usage: scan_shift.sh NETLIST WORK_DIR [CHAIN_TABLE]
+set -euo pipefail
+
+netlist=$1
+work=$2
+table=${3:-}
+root=$(cd "$(dirname "$0")/.." && pwd)
+models=${ASAP7_MODEL_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
+threads=${SIM_THREADS:-4}
+seed=${SIM_SEED:-1}
+python=${PYTHON:-python3}
+
+command -v poppy >/dev/null || { echo "scan_shift: poppy not found" >&2; exit 1; }
+[[ -s $netlist ]] || { echo "scan_shift: no netlist at $netlist" >&2; exit 1; }
+cell_models=("$models"/asap7sc7p5t_*.v)
+[[ -f ${cell_models[0]} ]] || { echo "scan_shift: no cell models in $models" >&2; exit 1; }
+mkdir -p "$work"
+
+# Chain table from the netlist, unless one is given
+if [[ -z $table ]]; then
+  table=$work/chains.txt
+  "$python" "$root/tests/scan/scan_chains.py" "$netlist" -o "$table"
+fi
+
+# The kit's models cover RVT only, and the L and SL cells have the same function.
+sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$netlist" > "$work/netlist.v"
+
+printf '%s\n' "${cell_models[@]}" "$root"/macros/*.sv "$work/netlist.v" \
+  "$root/tests/scan/scan_shift_tb.sv" > "$work/files.f"
+
+status=0
+poppy sim -f "$work/files.f" --top scan_shift_tb --seed "$seed" \
+  --threads "$threads" --build-threads "$threads" -nospecify \
+  +chains="$table" +seed="$seed" > "$work/sim.log" 2>&1 || status=$?
+grep -E "^chain |^SCAN " "$work/sim.log" || true
+grep -m 5 "^ERROR" "$work/sim.log" || true
+if [[ $status -ne 0 ]] || ! grep -qx "SCAN PASS" "$work/sim.log"; then
+  echo "scan_shift: FAIL (exit $status), see $work/sim.log" >&2
+  exit 1
+fi
