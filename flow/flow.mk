@@ -75,7 +75,7 @@ FLOW_ARGS_corr_band = SDC_FILE=$(SDC_corr_band) \
   SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth/corr_band/corr_band.v
 FLOW_ARGS_naryn_corr = SDC_FILE=$(SDC_naryn_corr) \
   SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth/naryn_corr/naryn_corr.v \
-  BAND_ABSTRACT_DIR=$(BUILD_DIR)/corr_band/abstract
+  BAND_VIEWS_DIR=$(BUILD_DIR)/corr_band/views
 
 # Scripts of the partition's clock tree, routing and views, which leave
 # placement as it is
@@ -119,7 +119,7 @@ $(BUILD_DIR)/corr_band/abstract/corr_band.lef: $(BUILD_DIR)/corr_band/place.def
 place-naryn_corr: $(BUILD_DIR)/naryn_corr/place.def
 
 $(BUILD_DIR)/naryn_corr/place.def: $(BUILD_DIR)/synth/naryn_corr/naryn_corr.v \
-    $(FLOW_DIR)/naryn_corr/config.mk $(FLOW_INPUTS) $(BUILD_DIR)/corr_band/abstract/corr_band.lef
+    $(FLOW_DIR)/naryn_corr/config.mk $(FLOW_INPUTS) $(BUILD_DIR)/corr_band/views/corr_band.lef
 	$(call stage_in,naryn_corr)
 	$(call flow_make,naryn_corr) $(call ORFS_KEEP,naryn_corr) place
 	$(call stage_defs,naryn_corr)
@@ -131,7 +131,7 @@ PICTURE_LEFS_corr_band = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeram7_64x256.lef
 PICTURE_LEFS_naryn_corr = $(PICTURE_LEFS_corr_band) \
   $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef \
-  $(BUILD_DIR)/corr_band/abstract/corr_band.lef
+  $(BUILD_DIR)/corr_band/views/corr_band.lef
 
 # Equivalence of the placed partition with the RTL, scan held off
 equiv-corr_band: $(BUILD_DIR)/corr_band/place.def
@@ -183,19 +183,22 @@ $(BAND_DIR)/cts.def: $(BAND_RESULTS)/3_place.odb $(BAND_INPUTS) \
 # Global route
 # The stage stops if more than GRT_OVERFLOW_EDGES gcell edges stay over
 # capacity, or setup at the slow corner is worse than GRT_SETUP_FLOOR (ps), so
-# that detailed routing starts only from a layout worth finishing. Seven edges
-# east of the state macro column stay one track over the derated capacity with
-# physical tracks free, and detailed routing closes there without faults, so
-# seven are let through.
-GRT_OVERFLOW_EDGES ?= 7
+# that detailed routing starts only from a layout worth finishing.
+# The router writes a congestion report only where some edge is over capacity,
+# so the old reports go first and a missing one counts as none, once the log
+# shows that the last incremental route ran.
+GRT_OVERFLOW_EDGES ?= 0
 GRT_SETUP_FLOOR ?= -20
 grt-corr_band: $(BAND_DIR)/grt_slow.rpt
 
 $(BAND_DIR)/grt_slow.rpt: $(BAND_DIR)/cts.def $(FLOW_DIR)/scripts/band_fastroute.tcl
-	rm -f $(BAND_RESULTS)/5_* $(BAND_RESULTS)/6_* $(BAND_RESULTS)/route.guide
+	rm -f $(BAND_RESULTS)/5_* $(BAND_RESULTS)/6_* $(BAND_RESULTS)/route.guide \
+	  $(BAND_REPORTS)/congestion*.rpt
 	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) grt
 	$(call band_report,5_1_grt,global_routing,grt)
-	edges=$$(grep -c "violation type" $(BAND_REPORTS)/congestion_post_recover_power.rpt); \
+	grep -q "congestion_post_recover_power.rpt" $(BAND_DIR)/logs/asap7/corr_band/base/5_1_grt.log \
+	  || { echo "global route: the last incremental route is missing from the log"; rm $@; exit 1; }
+	edges=$$(cat $(BAND_REPORTS)/congestion_post_recover_power.rpt 2>/dev/null | grep -c "violation type"); \
 	echo "global route: $$edges gcell edges over capacity"; \
 	if [ $$edges -gt $(GRT_OVERFLOW_EDGES) ]; then rm $@; exit 1; fi
 	awk '/setup WNS/ { if ($$3 < $(GRT_SETUP_FLOOR)) { print "setup WNS " $$3 " ps"; exit 1 } }' $@ \
@@ -233,3 +236,94 @@ $(BAND_DIR)/views/corr_band.lef: $(BAND_DIR)/final.def $(FLOW_DIR)/scripts/band_
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(BAND_DIR)/views \
 	    > /dev/null || exit 1; \
 	done
+
+# Top clock tree, routing and GDS
+.PHONY: cts-naryn_corr grt-naryn_corr route-naryn_corr
+
+TOP_DIR := $(BUILD_DIR)/naryn_corr
+TOP_RESULTS := $(call results,naryn_corr)
+TOP_REPORTS := $(TOP_DIR)/reports/asap7/naryn_corr/base
+# The partition's views come in through placement. They are no prerequisite
+# here, so that these targets never start a rebuild of the partition.
+TOP_INPUTS := $(FLOW_DIR)/naryn_corr/config.mk $(SDC_naryn_corr) \
+  $(NARYN_ROOT)/constraints/skew_schedule.tcl $(FLOW_DIR)/scripts/top_rc.tcl
+
+# The stages below start from the placed database. make is told to take the
+# netlist and the partition's views as up to date, so that the stock flow
+# never goes back to placement from here.
+TOP_KEEP = $(call ORFS_KEEP,naryn_corr) -o $(BUILD_DIR)/synth/naryn_corr/naryn_corr.v \
+  $(foreach view,corr_band.lef corr_band_slow.lib corr_band_fast.lib corr_band_typical.lib, \
+    -o $(BAND_DIR)/views/$(view))
+
+# The partitions' balanced clk_core latency at the slow corner (ps), from
+# their routed report
+TOP_BAND_LATENCY = $(shell awk '$$1 == "clk_core" && $$5 == "mean" { print $$6 }' \
+  $(BAND_DIR)/route_slow.rpt 2> /dev/null)
+
+# top_report STAGE PARASITICS NAME: as band_report, for the top
+define top_report
+	for corner in slow fast; do \
+	  $(call flow_make,naryn_corr) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_report.tcl \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=report_$(3)_$$corner STAGE=$(1) \
+	    PARASITICS=$(2) REPORT_FILE=$(TOP_DIR)/$(3)_$$corner.rpt > /dev/null || exit 1; \
+	done
+	for corner in slow fast; do sed -n '1,/scan_en/p' $(TOP_DIR)/$(3)_$$corner.rpt; done
+endef
+
+# Clock tree
+# As in the partition, the tree and the skew schedule are built at the slow
+# corner, and repair runs with both.
+cts-naryn_corr: $(TOP_DIR)/cts.def
+
+$(TOP_DIR)/cts.def: $(TOP_RESULTS)/3_place.odb $(TOP_INPUTS) \
+    $(addprefix $(FLOW_DIR)/scripts/, top_cts_pre.tcl top_cts_post.tcl top_cts_repair.tcl top_report.tcl)
+	@[ -n "$(TOP_BAND_LATENCY)" ] || { echo "no clk_core latency in $(BAND_DIR)/route_slow.rpt"; exit 1; }
+	rm -f $(TOP_RESULTS)/4_*
+	$(call flow_make,naryn_corr) $(TOP_KEEP) cts CORNERS=slow \
+	  TOP_BAND_LATENCY=$(TOP_BAND_LATENCY)
+	$(call flow_make,naryn_corr) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_cts_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_2_cts_repair > /dev/null
+	STAGE=4_cts $(call flow_make,naryn_corr) run RUN_SCRIPT=$(FLOW_DIR)/scripts/stage_def.tcl \
+	  RUN_LOG_NAME_STEM=def_4_cts > /dev/null
+	$(call top_report,4_cts,placement,cts)
+	cp $(TOP_RESULTS)/4_cts.def $@
+
+# Global route
+# As for the partition, the stage stops on any gcell edge over capacity or on
+# setup at the slow corner worse than TOP_GRT_SETUP_FLOOR (ps).
+TOP_GRT_SETUP_FLOOR ?= -20
+grt-naryn_corr: $(TOP_DIR)/grt_slow.rpt
+
+# The router writes a congestion report only where edges stay over capacity,
+# so the old ones go first.
+$(TOP_DIR)/grt_slow.rpt: $(TOP_DIR)/cts.def $(FLOW_DIR)/scripts/top_fastroute.tcl
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_RESULTS)/route.guide $(TOP_REPORTS)/congestion*.rpt
+	$(call flow_make,naryn_corr) $(TOP_KEEP) grt
+	$(call top_report,5_1_grt,global_routing,grt)
+	edges=$$(cat $(TOP_REPORTS)/congestion_post_recover_power.rpt 2> /dev/null | grep -c "violation type"); \
+	echo "global route: $$edges gcell edges over capacity"; \
+	if [ $$edges -gt 0 ]; then rm $@; exit 1; fi
+	awk '/setup WNS/ { if ($$3 < $(TOP_GRT_SETUP_FLOOR)) { print "setup WNS " $$3 " ps"; exit 1 } }' $@ \
+	  || { rm $@; exit 1; }
+
+# Detailed route, fill cells, GDS and picture
+# Detailed routing alone takes DROUTE_THREADS. The GDS takes in the
+# partition's own, build/corr_band/final.gds.
+route-naryn_corr: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/route_slow.rpt
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/grt_slow.rpt
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(call flow_make,naryn_corr) $(TOP_KEEP) NUM_CORES=$(DROUTE_THREADS) 5_2_route
+	$(call flow_make,naryn_corr) $(TOP_KEEP) finish
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_DIR)/route_slow.rpt: $(TOP_DIR)/final.def
+	$(call top_report,6_final,extraction,route)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PICTURE_LEFS_naryn_corr)" \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit $(FLOW_DIR)/scripts/picture.tcl \
+	  > $(TOP_DIR)/final_picture.log 2>&1

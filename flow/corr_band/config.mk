@@ -47,21 +47,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Timing views and repair
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/band_rc.tcl
-export HOLD_SLACK_MARGIN = 20
+# Routing took about 13 ps of a 20 ps hold margin on input ports at the fast
+# corner, so repair keeps 30 ps.
+export HOLD_SLACK_MARGIN = 30
 export BAND_SDC = $(SDC_FILE)
 export BAND_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
-
-# Macro shifts
-# At the floorplan's x the east sample bank (R0) left about 300 M4 spacing
-# faults and shorts against its own supply bars along its pin edge after
-# detailed routing, as it did 48 nm east, and 111 at 12 nm west. At 12 nm east
-# the router closed there (at 24 nm three faults stayed), so the bank goes
-# 12 nm east.
-# The two state macros abut, and the access to the upper one's lowest pin
-# broke M4 spacing to the lower one. The lower macro goes down by 0.768 um,
-# one period of its supply bars, so that the grid's vias still land on them.
-export BAND_MACRO_SHIFTS = u_bank1.u_regfile 0.012 0 \
-                           u_state.u_ram 0 -0.768
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL

@@ -1,10 +1,10 @@
 # Global routing capacity of the partition
 
-# The edges that stay over capacity all lie east of the state macro column,
-# where the 256-bit context read leaves the macro pins. Each misses by one
-# track on M3, M5 or M6 and still has free tracks. A lighter adjustment than
-# the platform's 0.25 on those layers takes them from 12 to 7 after repair,
-# and detailed routing then shows whether the spot is really short of tracks.
+# M3, M5 and M6 are derated less than the platform's 0.25. The memory buses
+# run north and south in front of the state column, and the denser M5 straps
+# take tracks from them. In the trials with the column's channel blockages,
+# the platform's derating left one to five edges one track over capacity
+# there, next to M5 straps, and these settings none after repair.
 set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.15

@@ -169,15 +169,64 @@ foreach clock [dict keys $flops] {
   }
 }
 
-foreach {index clock chain} $chains {
-  # A chain must not end on a first synchronizer stage.
-  set last [expr {[llength $chain] - 1}]
-  for { set k $last } { $k > 0 && [first_stage [lindex $chain $k] $clock] } { incr k -1 } {}
-  if { $k != $last } {
-    set end [lindex $chain $k]
-    set chain [linsert [lreplace $chain $k $k] end $end]
-    utl::report "Scan: chain $index would end on a first synchronizer stage, so [$end getName] goes last"
+# Skew group members
+# A chain's first and last flops are port registers, which sign-off holds to
+# 5% of the period from the mean clock arrival. The scheduled groups are
+# clocked 50 to 80 ps off it, so their members are kept off both ends. They
+# are found by the schedule's own queries.
+if { [info exists ::env(BAND_SKEW_SCHEDULE)] } {
+  source $::env(BAND_SKEW_SCHEDULE)
+} else {
+  source [file join [file dirname [info script]] ../../constraints/skew_schedule.tcl]
+}
+set skewed {}
+if { [dict exists $::skew_schedule [$block getName]] } {
+  dict for {group plan} [dict get $::skew_schedule [$block getName]] {
+    set count 0
+    foreach pin [[dict get $plan members]] {
+      dict set skewed [[sta::sta_to_db_pin $pin] getInst] $group
+      incr count
+    }
+    utl::report "Scan: skew group $group has $count clock pins"
   }
+}
+
+# Index of the first flop from one end of a list that may stand at a chain's end
+proc end_index { chain from step clock skewed check_stage } {
+  for { set k $from } { $k >= 0 && $k < [llength $chain] } { incr k $step } {
+    set inst [lindex $chain $k]
+    if { [dict exists $skewed $inst] } {
+      continue
+    }
+    if { $check_stage && [first_stage $inst $clock] } {
+      continue
+    }
+    return $k
+  }
+  error "Scan: no flop of a $clock chain may stand at its end"
+}
+
+foreach {index clock chain} $chains {
+  # Neither end may be a skew group member, and the last flop may not be a
+  # first synchronizer stage.
+  set k [end_index $chain 0 1 $clock $skewed 0]
+  if { $k != 0 } {
+    set start [lindex $chain $k]
+    set chain [linsert [lreplace $chain $k $k] 0 $start]
+    utl::report "Scan: chain $index would start on a skew group member, so [$start getName] goes first"
+  }
+
+  # The chain ends on its lowest flop that may stand there, since the scan
+  # outputs are on the south edge and the walk ends at the column's top. The
+  # output ports are timed at half the period in the functional mode, and a
+  # wire across the partition missed that.
+  set by_height [lsort -integer -index 1 [lmap inst [lrange $chain 1 end] {
+    list $inst [lindex [$inst getLocation] 1]
+  }]]
+  set k [end_index [lmap entry $by_height { lindex $entry 0 }] 0 1 $clock $skewed 1]
+  set end [lindex $by_height $k 0]
+  set chain [lsearch -all -inline -not -exact $chain $end]
+  lappend chain $end
 
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $chain {
@@ -189,5 +238,5 @@ foreach {index clock chain} $chains {
     }
   }
   connect_port $block "scan_out\[$index\]" $net
-  utl::report "Scan: chain $index on $clock, [llength $chain] flops, ends at [[lindex $chain end] getName]"
+  utl::report "Scan: chain $index on $clock, [llength $chain] flops, starts at [[lindex $chain 0] getName], ends at [[lindex $chain end] getName]"
 }
