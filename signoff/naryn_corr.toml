@@ -40,6 +40,7 @@ load_ff = 10
 name = "corr_band"
 lef = "$band_views/corr_band.lef"
 gds = "build/corr_band/final.gds"
+report = "build/signoff_run/corr_band/report.json"
 lib = { slow = "$band_views/corr_band_slow.lib", typical = "$band_views/corr_band_typical.lib", fast = "$band_views/corr_band_fast.lib" }
 model = [
   "macros/fakeregfile_128x64.sv",
