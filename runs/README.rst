@@ -15,7 +15,7 @@ place-1  6f6a044  naryn_corr  detailed place    -341.7     -23,002.8    n/a     
 place-2  6521e2f  corr_band   detailed place    +51.9      0.0          n/a     n/a       n/a    25,151 cells, 52%
 place-2  6521e2f  naryn_corr  detailed place    -19.9      -56.0        n/a     n/a       n/a    29,311 cells (own)
 route-1  84888f9  corr_band   sign-off          +39.0      0.0          +11.3   7 edges   0      28,602 cells, 55.1%
-route-2  7ffcda5  corr_band   SIGNOFF PASS      +32.6      0.0          +21.5   0         0      32,113 cells, 55.5%
+route-2  b7305c9  corr_band   SIGNOFF PASS      +32.6      0.0          +21.5   0         0      32,113 cells, 55.5%
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 Records:

@@ -4,7 +4,7 @@ route-2: partition signed off
 route-1 left three items open. The partition was rebuilt from synthesis with
 four changes and run whole through the sign-off command twice: once with
 ``--record`` to write runs/signoff.csv, and once more after the open rows were
-cleared (run signoff-3, commit 7ffcda5, 6 jobs).
+cleared (commit b7305c9, 6 jobs).
 
 ::
 
