@@ -16,6 +16,10 @@ check-model:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
+# Both levels to GDS, the sign-off command on each, and the project's own checks
+signoff:
+	bash scripts/signoff_all.sh
+
 -include tools/tools.mk
 -include flow/flow.mk
 -include tools/sim.mk

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Rebuild both levels to GDS, sign each off, and run the project's own checks
+set -uo pipefail
+
+cd "$(dirname "$(dirname "$(readlink -f "$0")")")"
+export TMPDIR=/tmp
+JOBS=${SIGNOFF_JOBS:-8}
+
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one step, records its result and goes on
+step() {
+    local name=$1
+    shift
+    echo "=== ${name}"
+    if "$@"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("${name}")
+        echo "=== ${name}: FAILED"
+    fi
+}
+
+# own_check LEVEL SCRIPT: one of the project's layout checks on a routed level
+own_check() {
+    CHECK_DEF=build/$1/final.def CHECK_LEVEL=$1 \
+        CHECK_SPEF=build/signoff_run/$1/parasitics/SS.spef \
+        openroad -no_init -exit "scripts/$2.tcl"
+}
+
+# Partition
+step "layout corr_band" make --no-print-directory synth-corr_band place-corr_band \
+    cts-corr_band grt-corr_band route-corr_band views-corr_band
+step "signoff corr_band" signoff run signoff/corr_band.toml -j "$JOBS" --out build/signoff_run/corr_band
+for check in check_utilization check_vt_share check_hold_area check_clocks; do
+    step "${check} corr_band" own_check corr_band "$check"
+done
+step "scan shift corr_band" make --no-print-directory scan-corr_band
+
+# Top
+step "layout naryn_corr" make --no-print-directory synth-naryn_corr place-naryn_corr \
+    cts-naryn_corr grt-naryn_corr route-naryn_corr
+step "signoff naryn_corr" signoff run signoff/naryn_corr.toml -j "$JOBS" --out build/signoff_run/naryn_corr
+for check in check_vt_share check_hold_area; do
+    step "${check} naryn_corr" own_check naryn_corr "$check"
+done
+step "flat timing" env FLAT_TOP_OUT=build/signoff_run/naryn_corr FLAT_BAND_OUT=build/signoff_run/corr_band \
+    sta -no_init -exit scripts/flat_timing.tcl
+step "four-state reset check" make --no-print-directory xcheck
+
+if ((failed)); then
+    printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "${passed} passed, ${failed} failed"
+((failed == 0))
