@@ -8,7 +8,7 @@ import re
 import sys
 
 # Floorplan of the band partition
-DIE_UM = (117.5, 131.0)
+DIE_UM = (119.3, 133.1)
 DIE_TOLERANCE = 0.02
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
