@@ -2,7 +2,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
-BAND_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/corr_band/abstract
+BAND_VIEWS_DIR ?= $(PROJECT_DIR)/build/corr_band/views
 
 export PLATFORM = asap7
 export DESIGN_NAME = naryn_corr
@@ -12,28 +12,34 @@ export DESIGN_NICKNAME = naryn_corr
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/naryn_corr/naryn_corr.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/naryn_corr.sdc
 
-# Cells, memories and the partition's views
+# Cells, memories and the routed partition's views
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(BAND_ABSTRACT_DIR)/corr_band.lef
+                         $(BAND_VIEWS_DIR)/corr_band.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x256.lib \
                          $(LIB_DIR)/fakeram_256x128.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BAND_ABSTRACT_DIR)/corr_band_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BAND_ABSTRACT_DIR)/corr_band_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BAND_VIEWS_DIR)/corr_band_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BAND_VIEWS_DIR)/corr_band_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BAND_VIEWS_DIR)/corr_band_typical.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export CORE_MARGIN = 1.08
+export TOP_TABLE_CHANNEL = 20
+export TOP_HISTORY_CHANNEL = 10
 export CORE_AREA = 0 0 0 0
 export DIE_AREA = 0 0 0 0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 2
+# Rows stop 8 um short of a macro's side, so the memory channels and the
+# gaps beside the partitions hold no cells. Logic and repair buffers there
+# left the code tables' channels one track short in global routing.
+export MACRO_ROWS_HALO_X = 8
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -45,3 +51,30 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing views and repair
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
+export HOLD_SLACK_MARGIN = 20
+export TOP_SDC = $(SDC_FILE)
+export TOP_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
+
+# Clock tree
+# Latencies in ps at the slow corner. TOP_BAND_LATENCY is the partitions'
+# balanced clk_core latency, which the flow reads from their routed report.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export TOP_TRUNK_STEP = 80
+export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export TOP_DELAY_CELL = BUFx4f_ASAP7_75t_SL
+export TOP_TRUNK_LATENCY_MAX = 220
+export TOP_CORE_LATENCY_MAX = 450
+export TOP_CFG_LATENCY_MAX = 350
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
+
+# Final: the partition's own GDS is merged in
+BAND_GDS ?= $(PROJECT_DIR)/build/corr_band/final.gds
+export ADDITIONAL_GDS = $(BAND_GDS)

@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
 
 proc width_of { name } {
   set block [ord::get_db_block]
@@ -19,7 +20,7 @@ set gap 12.0
 set band_y [expr {$core_y0 + 4.0}]
 set band_width [width_of u_band0]
 set hub_x0 [expr {$core_x0 + 2 * ($band_width + $gap)}]
-set hub_x1 [expr {$hub_x0 + 236.0}]
+set hub_x1 [expr {$core_x1 - 2 * ($band_width + $gap)}]
 place_macro -macro_name u_band1 -location [list $core_x0 $band_y] -orientation R0
 place_macro -macro_name u_band0 -location [list [expr {$core_x0 + $band_width + $gap}] $band_y] -orientation R0
 place_macro -macro_name u_band3 -location [list [expr {$hub_x1 + $gap}] $band_y] -orientation MY
@@ -29,29 +30,36 @@ place_macro -macro_name u_band2 -location [list [expr {$hub_x1 + 2 * $gap + $ban
 # Pairs along the hub's south edge: history banks of bands 1 and 0, the four
 # code tables, history banks of bands 3 and 2. In each pair the west memory is
 # MY and the east one R0, so both pin edges face the channel between them.
-set pairs {
-  {g_history[1].u_bank.u_ram g_history[0].u_bank.u_ram}
-  {g_table[0].u_table.u_ram g_table[1].u_table.u_ram}
-  {g_table[2].u_table.u_ram g_table[3].u_table.u_ram}
-  {g_history[3].u_bank.u_ram g_history[2].u_bank.u_ram}
-}
+# The code tables' channels are the wider, since their 256-bit buses leave
+# twice the pins of a history bank into them. Whatever the hub has beyond the
+# channels' widths is shared out in the same proportion.
+set pairs [list \
+  {g_history[1].u_bank.u_ram g_history[0].u_bank.u_ram} $::env(TOP_HISTORY_CHANNEL) \
+  {g_table[0].u_table.u_ram g_table[1].u_table.u_ram} $::env(TOP_TABLE_CHANNEL) \
+  {g_table[2].u_table.u_ram g_table[3].u_table.u_ram} $::env(TOP_TABLE_CHANNEL) \
+  {g_history[3].u_bank.u_ram g_history[2].u_bank.u_ram} $::env(TOP_HISTORY_CHANNEL)]
 set memory_width 0.0
-foreach pair $pairs {
+set channel_width 0.0
+foreach {pair channel} $pairs {
   foreach name $pair {
     set memory_width [expr {$memory_width + [width_of $name]}]
   }
+  set channel_width [expr {$channel_width + $channel}]
 }
-set channel [expr {floor(($hub_x1 - $hub_x0 - $memory_width) / [llength $pairs] / 0.054) * 0.054}]
+set scale [expr {($hub_x1 - $hub_x0 - $memory_width) / $channel_width}]
 
 set x $hub_x0
-foreach pair $pairs {
+set channels {}
+foreach {pair channel} $pairs {
   lassign $pair west east
+  set channel [expr {floor($channel * $scale / 0.054) * 0.054}]
+  lappend channels [format %.2f $channel]
   place_macro -macro_name $west -location [list $x $core_y0] -orientation MY
   set x [expr {$x + [width_of $west] + $channel}]
   place_macro -macro_name $east -location [list $x $core_y0] -orientation R0
   set x [expr {$x + [width_of $east]}]
 }
-utl::report [format "Hub %.1f to %.1f um, memory channels %.2f um" $hub_x0 $hub_x1 $channel]
+utl::report [format "Hub %.1f to %.1f um, memory channels %s um" $hub_x0 $hub_x1 [join $channels ", "]]
 
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {

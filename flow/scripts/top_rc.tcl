@@ -1,0 +1,8 @@
+# Wire RC of the top: the platform's, with clock wires priced as M5
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# The platform leaves M8 and M9 without resistance, which stops the drop
+# analysis of the final report. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
