@@ -91,14 +91,21 @@ model = ["macros/fakeram7_64x256.sv"]
 # The sample clocks reach only the partitions, whose crossings are judged at
 # their own level. The top's own crossings are its resets.
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp*_n"]
+to = ["u_band*.rst_core_n", "u_band*.rst_smp_n"]
+modes = ["func"]
+reason = "each partition takes its raw resets and synchronizes them itself; the partition's own crossing check proves those synchronizers"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n", "rst_smp*_n"]
+from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "raw resets, asserted asynchronously and released by two-stage synchronizers"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_cfg_n", "rst_smp*_n"]
+from = ["rst_core_n", "rst_smp*_n"]
 modes = ["shift"]
 reason = "resets are held inactive by the tester during shift"
 
@@ -108,3 +115,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+# Host address bits and protection that the slave does not read
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "accesses are whole 32-bit words, so the two byte-address bits select nothing, and the registers grant every protection type alike"
