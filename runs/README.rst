@@ -16,6 +16,8 @@ place-2  6521e2f  corr_band   detailed place    +51.9      0.0          n/a     
 place-2  6521e2f  naryn_corr  detailed place    -19.9      -56.0        n/a     n/a       n/a    29,311 cells (own)
 route-1  84888f9  corr_band   sign-off          +39.0      0.0          +11.3   7 edges   0      28,602 cells, 55.1%
 route-2  b7305c9  corr_band   SIGNOFF PASS      +32.6      0.0          +21.5   0         0      32,113 cells, 55.5%
+top-1    7ffcda5  naryn_corr  sign-off (FAIL)   +96.0      0.0          +14.8   0         0      45,353 cells, 74.4%
+top-1    cf0bd87  naryn_corr  global route      -9.1       n/a          +20.0   62 edges  n/a    35,989 cells placed
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 Records:
@@ -27,3 +29,4 @@ Records:
 - route-1.rst: the partition to GDS and its first whole sign-off run.
 - bench-2.rst: better tests for the surviving mutants.
 - route-2.rst: the partition signed off, with its two missed own targets.
+- top-1.rst: the top to GDS, its first whole sign-off run and the rebuild.
