@@ -568,19 +568,22 @@ naryn_corr  south        smp{k}_data, clk_smp{k}, rst_smp{k}_n (40), scan (48)  
 The partition's 236 north pins sit in the half of the north edge nearer the
 hub. On alternate 48 nm tracks of M5 (vertical) they take about 23 um of edge, so
 they fit in the corner next to the 12 um gap to the hub or the next
-partition. The hub's 263 pins fit along its 236 um north edge on one layer.
+partition. The hub's 263 pins fit along its 260 um north edge on one layer.
 
 Top
 ~~~
 
 The strip is 149 um tall: a 12 um north corridor, the 133 um partitions and
-a 4 um south channel. The partitions are 12 um apart. The hub is 236 um wide
-and holds the eight top macros in a row along its south part, in mirrored
-pairs whose pins face a shared channel: the history banks of bands 1 and 0 at
-the west end, the four code tables in the middle, and the history banks of
-bands 3 and 2 at the east end. The top logic and the host and dump ports are
-in the hub's north part. The die is then about 4 x 119 + 4 x 12 + 236 = 760 um
-by 149 um, or 5.1:1. The top routes to M7; over a partition it has only
+a 4 um south channel. The partitions are 12 um apart. The hub holds the
+eight top macros in a row along its south part, in mirrored pairs whose pins
+face a shared channel: the history banks of bands 1 and 0 at the west end,
+the four code tables in the middle, and the history banks of bands 3 and 2 at
+the east end. The top logic and the host and dump ports are in the hub's
+north part. The plan gave the hub 236 um; global routing overflowed in the
+table channels at that width (run ``top-1``), so the table channels are 20 um
+and the history channels 10 um, which makes the hub 260 um. The die is
+787.4 um by 151.5 um (119,272 um2, 5.2:1), with the partition's outline of
+119.3 x 133.1 um, the corridor, the channel and a core margin. The top routes to M7; over a partition it has only
 M7, which is vertical, so the end partitions' buses, the clock trunk and the
 epoch and reset nets run east-west in the north corridor.
 
