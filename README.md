@@ -9,71 +9,78 @@ host interface, the memory-code tables, the dump stream with its
 discriminators and the measurement-epoch history. The design is described in
 doc/specification.rst and its ports and registers in doc/interface.rst.
 
-<img src="runs/img/place-2_corr_band.png" width="240" alt="Placed corr_band">
+<img src="runs/img/route-2_corr_band.png" width="240" alt="Routed corr_band">
 
-*Placed `corr_band` (run place-2): the channel-state and accumulator macros on
+*Routed `corr_band` (run route-2): the channel-state and accumulator macros on
 the west edge, the two sample banks on the south edge, the lanes in the
 middle.*
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed; the bench passes on the RTL. Clock tree, routing, GDS and the whole
-sign-off run are the next work.
+**Status: not signed off as a whole.** The partition `corr_band` gives
+SIGNOFF PASS (run route-2). The top is routed with GDS; its sign-off is
+open: its first whole sign-off run (top-1) read a layout built from a netlist older than the frozen RTL and failed its rtl check, and the rebuild from the current netlist stops at global route with overflow in the south channel. The RTL is frozen from commit 55859f7; later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from commit 6521e2f (runs place-2 and synth-1 in runs/) unless
-the row says otherwise. "Placed" figures are at detailed placement with ideal
-clocks and are not sign-off figures.
+Each figure names its run in runs/ and the commit it was made from.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, corr_band | slack >= 0 | +51.9 ps placed, TNS 0 | place-2 |
-| Setup at SS, 1.0 GHz, naryn_corr own paths | slack >= 0 | -19.9 ps placed, TNS -56 ps | place-2 |
-| Hold at FF, both modes | slack >= 0 | not run (no clock tree yet) | |
-| Block busy cycles | at most 6,528 | 6,528 | bench workload, commit 49e2710 |
-| Switch cycles | at most 8 | 8 | bench workload, commit 49e2710 |
-| Cells, corr_band | 48,000 planned (72,000 synthesized) | 23,687 synthesized | synth at 6521e2f |
-| Cells, naryn_corr own logic | 28,000 planned (42,000 synthesized) | 24,316 synthesized | synth at 6521e2f |
-| Partition utilization | 54% | 52% placed (before tree and repair) | place-2 |
-| SLVT share | at most 35% of cells | 1.9% corr_band, 5.0% top, placed | place-2 |
-| clk_core insertion / skew | 600 ps / 100 ps | not run | |
-| clk_smp insertion / skew | 600 ps / 100 ps | not run | |
-| clk_cfg insertion / skew | 350 ps / 80 ps | not run | |
-| Scheduled offsets | within 150 ps, landing within 20 ps | not run | |
-| Hold-buffer area | under 10% of cell area | not run | |
-| Static IR drop | 0.5% partition, 1.5% top | not run | |
-| DRC, LVS | no error beyond a stock block's | not run | |
+| Setup at SS, corr_band | slack >= 0 | +32.6 ps (sign-off) | route-2, b7305c9 |
+| Hold at FF, corr_band, both modes | slack >= 0 | +21.5 ps (sign-off) | route-2, b7305c9 |
+| Setup and hold, naryn_corr | slack >= 0 | +96.0 ps setup, +14.8 ps hold, on a stale layout | top-1, 7ffcda5 |
+| Flat timing across the levels | slack >= 0 | not run | |
+| Block busy cycles | at most 6,528 | 6,528 | bench, b7305c9 |
+| Switch cycles | at most 8 | 8 | bench, b7305c9 |
+| Cells, corr_band | 48,000 planned (72,000 synthesized) | 23,467 synthesized | route-2, b7305c9 |
+| Cells, naryn_corr own logic | 28,000 planned (42,000 synthesized) | 29,443 synthesized (plan estimate 14,000) | synthesis at 55859f7 |
+| Partition utilization | 54% | 55.5% (miss) | route-2, b7305c9 |
+| SLVT share | at most 35% of cells | 5.3% corr_band | route-2, b7305c9 |
+| clk_core insertion / skew, partition | 600 ps / 100 ps | 262.8 ps / 35.2 ps | route-2, b7305c9 |
+| clk_smp insertion / skew | 600 ps / 100 ps | 181.5 ps / 18.7 ps | route-2, b7305c9 |
+| clk_cfg insertion / skew | 350 ps / 80 ps | 281 ps / 8.3 ps (flow's extraction, stale layout) | top-1, 7ffcda5 |
+| Scheduled offsets, partition | within 150 ps, landing within 20 ps | bank_read +50.0 (+60), state_macro -69.5 (-80), code_window -41.6 (-50) | route-2, b7305c9 |
+| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -96.8 (-80), cfg_boundary -98.4 (-100), stale layout | top-1, 7ffcda5 |
+| Hold-buffer area, corr_band | under 10% of cell area | 10.6% (miss) | route-2, b7305c9 |
+| Static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.42% top (stale layout) | route-2, top-1 |
+| DRC, LVS | no error beyond a stock block's | clean at both levels (top on the stale layout) | route-2, top-1 |
+| Coverage | 90% of lines and branches | 98.2% and 97.3% (top bench) | 55859f7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | bench-2, 55859f7 |
 
 ## What is closed and what is open
 
 Closed: the specification with its block timing, field layouts, strobe
-definition and reset rules; the design review table (doc/design_review.rst);
-the reference model and its generated cases; the full RTL of both levels at
-LANES = 8; the top-level bench, whose twelve runs pass on the RTL; constraints
-for the `func` and `shift` modes with the skew schedule as a plan; synthesis
-and placement of both levels with scan flops and stitched chains.
+definition and reset rules; the design review (doc/design_review.rst); the
+reference model and its generated cases; the RTL of both levels at
+LANES = 8, frozen; the top-level bench, whose twelve runs pass with coverage
+and mutants above their bars; constraints for the `func` and `shift` modes
+and the skew schedule with its reasons; the partition through clock tree,
+routing, GDS and views with SIGNOFF PASS; the scan shift simulation through
+all five partition chains and the four-state reset check.
 
-Open: the clock tree with the skew schedule, routing, GDS and the partition's
-timing views; every sign-off check that needs a routed layout (listed with its
-reason in signoff/pending); the top's own paths at placement (-19.9 ps); the
-project's clock, hold-area and flat-timing scripts, which have not yet run on a
-routed layout; coverage, which joins CI at RTL freeze.
+Open, each with its figure in signoff/pending: the top's sign-off on a layout of the frozen RTL (its rtl check and its record), after the south-channel overflow is fixed; the partition's
+utilization (55.5% against 54%) and hold-buffer area (10.6% against 10%),
+both from a 30 ps hold margin; flat timing across the hierarchy and the top's
+scan shift, not yet run.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make model` | reference model self-checks and regenerated test cases |
-| `make synth-corr_band`, `make synth-naryn_corr` | synthesized netlists in build/synth/ |
-| `make place-corr_band`, `make place-naryn_corr` | placed databases and DEFs in build/LEVEL/ |
+| `make synth-LEVEL`, `make place-LEVEL` | netlist and placed database, LEVEL = corr_band or naryn_corr |
+| `make cts-LEVEL grt-LEVEL route-LEVEL` | clock tree, global and detailed routing, GDS |
+| `make views-corr_band` | the partition's LEF and Liberty views for the top |
 | `make equiv-corr_band` | equivalence of the placed partition with the RTL |
+| `make scan-corr_band`, `make xcheck` | scan shift through every chain; four-state reset check |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
 | `bash .ci/run` | the CI checks |
 
 `build/` may be a link to a cache folder; the flow creates what it needs.
 
 Required tools: `signoff` (the project's sign-off command; only its
-SIGNOFF PASS counts as signed off), the four team tools for synthesis, place
-and route, simulation and equivalence (versions and steps in tools/README.rst),
+SIGNOFF PASS counts as signed off), the team's tools for synthesis, place and
+route, simulation and equivalence (versions and steps in tools/README.rst),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys, Verilator
 and Python 3.
 
@@ -85,11 +92,11 @@ and Python 3.
 | macros/ | behavioural models of the four SRAM macros |
 | tb/ | the top-level testbench |
 | model/ | the reference model and the case generator |
-| tests/cases/ | generated test cases and inputs of the project's own checks |
+| tests/ | generated test cases, inputs of the project's own checks, scan bench |
 | constraints/ | SDC for both levels and modes, and the skew schedule |
-| flow/ | floorplan, power grid, pins, scan and placement scripts |
+| flow/ | floorplan, power grid, pins, scan, clock tree and routing scripts |
 | tools/ | everything that names the team's tools |
 | signoff/, designs/ | sign-off configurations, locked limits and open items |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and `make signoff` |
 | doc/ | specification, interface and design review |
 | runs/ | run table and records |
