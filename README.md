@@ -15,10 +15,13 @@ doc/specification.rst and its ports and registers in doc/interface.rst.
 the west edge, the two sample banks on the south edge, the lanes in the
 middle.*
 
-**Status: not signed off as a whole.** The partition `corr_band` gives
-SIGNOFF PASS (run route-2). The top is routed with GDS; its sign-off is
-open: its first whole sign-off run (top-1) read a layout built from a netlist older than the frozen RTL and failed its rtl check, and the rebuild from the current netlist stops at global route with overflow in the south channel. The RTL is frozen from commit 55859f7; later RTL changes
-need a reason from a report, a review or a failing test.
+**Status: not signed off as a whole.** The partition `corr_band` gives SIGNOFF
+PASS (run route-2). The top is routed with GDS; its sign-off is open: its
+first whole sign-off run (top-1) read a layout built from a netlist older than
+the frozen RTL and failed its rtl check, and the rebuild from the current
+netlist stops at global route with overflow in the south channel. The RTL is
+frozen from commit 55859f7; later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
@@ -58,10 +61,11 @@ and the skew schedule with its reasons; the partition through clock tree,
 routing, GDS and views with SIGNOFF PASS; the scan shift simulation through
 all five partition chains and the four-state reset check.
 
-Open, each with its figure in signoff/pending: the top's sign-off on a layout of the frozen RTL (its rtl check and its record), after the south-channel overflow is fixed; the partition's
-utilization (55.5% against 54%) and hold-buffer area (10.6% against 10%),
-both from a 30 ps hold margin; flat timing across the hierarchy and the top's
-scan shift, not yet run.
+Open, each with its figure in signoff/pending: the top's sign-off on a layout
+of the frozen RTL (its rtl check and its record), after the south-channel
+overflow is fixed; the partition's utilization (55.5% against 54%) and hold-
+buffer area (10.6% against 10%), both from a 30 ps hold margin; flat timing
+across the hierarchy and the top's scan shift, not yet run.
 
 ## Building
 
