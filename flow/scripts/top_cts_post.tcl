@@ -286,6 +286,7 @@ proc lift_branches { group branches } {
   }
 }
 
+set ::early_branches {}
 dict for {group plan} [dict get $::skew_schedule naryn_corr] {
   if { [dict get $plan direction] ne "early" } {
     continue
@@ -345,6 +346,7 @@ dict for {group plan} [dict get $::skew_schedule naryn_corr] {
   }
   update_clock_timing
   lift_branches $group $branches
+  dict set ::early_branches $group $branches
   utl::report [format "Early group %s: %d branches, %+.1f ps from balanced" \
     $group [dict size $branches] [expr {[skew_mean_latency $pins] - [hub_latency clk_core]}]]
 }
@@ -433,6 +435,17 @@ set hub_delays [balance_hub]
 set balanced [hub_latency clk_core]
 utl::report [format "clk_core: trunks %.1f ps, hub %.1f ps with %d delay buffers" \
   [trunk_latency] $balanced $hub_delays]
+
+# Early groups through the root delay
+# A group whose branch already hangs at the top of the hub tree can only get
+# earlier by leaving the hub's root delay buffers behind it, so its branches
+# are lifted again once those are in place. Each buffer is worth 30 to 40 ps.
+dict for {group branches} $::early_branches {
+  set pins [concat {*}[dict values $branches]]
+  lift_branches $group $branches
+  utl::report [format "Early group %s with the root delay: %+.1f ps from balanced" \
+    $group [expr {[skew_mean_latency $pins] - [hub_latency clk_core]}]]
+}
 
 # Skew schedule
 # Stronger cells take smaller steps and are tried first, each try starting

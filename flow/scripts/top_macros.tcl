@@ -61,6 +61,36 @@ foreach {pair channel} $pairs {
 }
 utl::report [format "Hub %.1f to %.1f um, memory channels %s um" $hub_x0 $hub_x1 [join $channels ", "]]
 
+# South channel
+# Rows below the partitions are kept only across the hub. The 4 um channel
+# under the partitions is left for the bands' wires to the hub, because hub
+# logic placed in its rows took the horizontal tracks under u_band0's east end.
+set band_y0 [expr {round($band_y * $dbu)}]
+set keep_x0 [expr {round($hub_x0 * $dbu)}]
+set keep_x1 [expr {round($hub_x1 * $dbu)}]
+set rows_cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $band_y0 } {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set step [$row getSpacing]
+  set x0 [expr {[$box xMin] + int(ceil(double($keep_x0 - [$box xMin]) / $step)) * $step}]
+  set x0 [expr {max($x0, [$box xMin])}]
+  set sites [expr {(min($keep_x1, [$box xMax]) - $x0) / $step}]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  if { $sites > 0 } {
+    odb::dbRow_create $block $name $site $x0 $y $orient $direction $sites $step
+  }
+  incr rows_cut
+}
+utl::report "South channel: $rows_cut rows kept to the hub"
+
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     $inst setPlacementStatus FIRM
