@@ -83,11 +83,16 @@ BACK_END_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/, band_rc.tcl band_cts_pre.t
   band_cts_post.tcl band_cts_repair.tcl band_report.tcl band_fastroute.tcl band_views.tcl)
 FLOW_INPUTS := $(filter-out $(BACK_END_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 
+# Each level's placement depends on its own scripts and the shared ones only,
+# so an edit to the top's scripts does not send the partition back to placement.
+BAND_FLOW_INPUTS := $(filter-out $(wildcard $(FLOW_DIR)/scripts/top_*.tcl),$(FLOW_INPUTS))
+TOP_FLOW_INPUTS := $(filter-out $(wildcard $(FLOW_DIR)/scripts/band_*.tcl),$(FLOW_INPUTS))
+
 # Partition
 place-corr_band: $(BUILD_DIR)/corr_band/place.def
 
 $(BUILD_DIR)/corr_band/place.def: $(BUILD_DIR)/synth/corr_band/corr_band.v \
-    $(FLOW_DIR)/corr_band/config.mk $(FLOW_INPUTS)
+    $(FLOW_DIR)/corr_band/config.mk $(BAND_FLOW_INPUTS)
 	$(call stage_in,corr_band)
 	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) place
 	$(call stage_defs,corr_band)
@@ -119,7 +124,7 @@ $(BUILD_DIR)/corr_band/abstract/corr_band.lef: $(BUILD_DIR)/corr_band/place.def
 place-naryn_corr: $(BUILD_DIR)/naryn_corr/place.def
 
 $(BUILD_DIR)/naryn_corr/place.def: $(BUILD_DIR)/synth/naryn_corr/naryn_corr.v \
-    $(FLOW_DIR)/naryn_corr/config.mk $(FLOW_INPUTS) $(BUILD_DIR)/corr_band/views/corr_band.lef
+    $(FLOW_DIR)/naryn_corr/config.mk $(TOP_FLOW_INPUTS) $(BUILD_DIR)/corr_band/views/corr_band.lef
 	$(call stage_in,naryn_corr)
 	$(call flow_make,naryn_corr) $(call ORFS_KEEP,naryn_corr) place
 	$(call stage_defs,naryn_corr)

@@ -30,3 +30,4 @@ Records:
 - bench-2.rst: better tests for the surviving mutants.
 - route-2.rst: the partition signed off, with its two missed own targets.
 - top-1.rst: the top to GDS, its first whole sign-off run and the rebuild.
+- top-2.rst: the top routed from the frozen RTL, and its sign-off run.
