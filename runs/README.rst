@@ -18,6 +18,7 @@ route-1  84888f9  corr_band   sign-off          +39.0      0.0          +11.3   
 route-2  b7305c9  corr_band   SIGNOFF PASS      +32.6      0.0          +21.5   0         0      32,113 cells, 55.5%
 top-1    7ffcda5  naryn_corr  sign-off (FAIL)   +96.0      0.0          +14.8   0         0      45,353 cells, 74.4%
 top-1    cf0bd87  naryn_corr  global route      -9.1       n/a          +20.0   62 edges  n/a    35,989 cells placed
+top-2    6a34fdd  naryn_corr  sign-off (FAIL)   -86.4      -237.2       +2.7    0         0      49,104 cells, 75.1%
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 Records:

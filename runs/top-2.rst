@@ -40,5 +40,31 @@ Routed, flow's extraction   +113.8          +7.8            0
 Two figures need attention. ``table_read`` lands 27 ps early of plan after
 routing at SS (the schedule's 20 ps check runs at the tree stage only), and
 both groups fall short of plan at FF. Fast-corner hold is +7.8 ps, below the
-flow's 20 ps margin. The top's whole sign-off run on this layout is
-recorded below.
+flow's 20 ps margin.
+
+Sign-off
+--------
+
+The top's whole sign-off run on this layout (commit 6a34fdd, the frozen RTL,
+8 jobs, with ``--record``) passed every check but one:
+
+::
+
+  SIGNOFF FAIL naryn_corr (not signed off): 28 passed; failed: slack
+  FAIL  slack  output_setup/func/SS: -0.086406 ns (at least 0),
+               u_band0/scan_out[1] to scan_out[1]; 3 of 193 endpoints miss
+
+  setup func SS -86.4 ps (only the scan_out ports), shift SS +337.4 ps
+  hold FF +2.7 ps in both modes, port skew 28.5 ps, clock slew 45.2 ps
+  IR drop 0.62% (share 1.5%), 134.0 mW, DRC 0, router violations 0
+  levels: the partition's passing run on the same GDS and RTL
+  123,267 cells over both levels
+
+The three misses are the ends of scan chains: the partition's view gives
+410 ps from its clock pin to ``scan_out``, and the top adds about 350 ps of
+wire along the south channel, against the 500 ps output budget that the SDC
+gives the scan ports in the ``func`` mode. The chain ends need a buffer at the
+partition's south edge, or the scan outputs a budget that follows how the
+tester samples them in shift; the next run takes that up. Fast-corner hold
+is positive but thin (+2.7 ps), so the hold margin at the top is to be
+raised with it. These figures are the first top row of runs/signoff.csv.

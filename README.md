@@ -16,12 +16,11 @@ the west edge, the two sample banks on the south edge, the lanes in the
 middle.*
 
 **Status: not signed off as a whole.** The partition `corr_band` gives SIGNOFF
-PASS (run route-2). The top is routed with GDS; its sign-off is open: its
-first whole sign-off run (top-1) read a layout built from a netlist older than
-the frozen RTL and failed its rtl check, and the rebuild from the current
-netlist stops at global route with overflow in the south channel. The RTL is
-frozen from commit 55859f7; later RTL changes need a reason from a report, a
-review or a failing test.
+PASS (run route-2). The top is routed from the frozen RTL with GDS, and its
+whole sign-off run (top-2) passes 28 checks and fails one: three scan-chain
+ends miss their output budget in the functional mode by up to 86 ps. The RTL
+is frozen from commit 55859f7; later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
@@ -31,22 +30,22 @@ Each figure names its run in runs/ and the commit it was made from.
 |---|---|---|---|
 | Setup at SS, corr_band | slack >= 0 | +32.6 ps (sign-off) | route-2, b7305c9 |
 | Hold at FF, corr_band, both modes | slack >= 0 | +21.5 ps (sign-off) | route-2, b7305c9 |
-| Setup and hold, naryn_corr | slack >= 0 | +96.0 ps setup, +14.8 ps hold, on a stale layout | top-1, 7ffcda5 |
+| Setup and hold, naryn_corr | slack >= 0 | setup -86.4 ps at three scan_out ports (miss), +337.4 ps in shift; hold +2.7 ps | top-2, 6a34fdd |
 | Flat timing across the levels | slack >= 0 | not run | |
 | Block busy cycles | at most 6,528 | 6,528 | bench, b7305c9 |
 | Switch cycles | at most 8 | 8 | bench, b7305c9 |
 | Cells, corr_band | 48,000 planned (72,000 synthesized) | 23,467 synthesized | route-2, b7305c9 |
-| Cells, naryn_corr own logic | 28,000 planned (42,000 synthesized) | 29,443 synthesized (plan estimate 14,000) | synthesis at 55859f7 |
+| Cells, naryn_corr own logic | 28,000 planned (42,000 synthesized) | 29,431 synthesized (plan estimate 14,000) | top-2, 6a34fdd |
 | Partition utilization | 54% | 55.5% (miss) | route-2, b7305c9 |
 | SLVT share | at most 35% of cells | 5.3% corr_band | route-2, b7305c9 |
 | clk_core insertion / skew, partition | 600 ps / 100 ps | 262.8 ps / 35.2 ps | route-2, b7305c9 |
 | clk_smp insertion / skew | 600 ps / 100 ps | 181.5 ps / 18.7 ps | route-2, b7305c9 |
-| clk_cfg insertion / skew | 350 ps / 80 ps | 281 ps / 8.3 ps (flow's extraction, stale layout) | top-1, 7ffcda5 |
+| clk_cfg insertion / skew | 350 ps / 80 ps | 290.9 ps / 6.9 ps (flow's extraction) | top-2, 6a34fdd |
 | Scheduled offsets, partition | within 150 ps, landing within 20 ps | bank_read +50.0 (+60), state_macro -69.5 (-80), code_window -41.6 (-50) | route-2, b7305c9 |
-| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -96.8 (-80), cfg_boundary -98.4 (-100), stale layout | top-1, 7ffcda5 |
+| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -107.0 (-80, miss), cfg_boundary -108.8 (-100), flow's extraction at SS | top-2, 6a34fdd |
 | Hold-buffer area, corr_band | under 10% of cell area | 10.6% (miss) | route-2, b7305c9 |
-| Static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.42% top (stale layout) | route-2, top-1 |
-| DRC, LVS | no error beyond a stock block's | clean at both levels (top on the stale layout) | route-2, top-1 |
+| Static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.62% top | route-2, top-2 |
+| DRC, LVS | no error beyond a stock block's | clean at both levels | route-2, top-2 |
 | Coverage | 90% of lines and branches | 98.2% and 97.3% (top bench) | 55859f7 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | bench-2, 55859f7 |
 
@@ -61,11 +60,12 @@ and the skew schedule with its reasons; the partition through clock tree,
 routing, GDS and views with SIGNOFF PASS; the scan shift simulation through
 all five partition chains and the four-state reset check.
 
-Open, each with its figure in signoff/pending: the top's sign-off on a layout
-of the frozen RTL (its rtl check and its record), after the south-channel
-overflow is fixed; the partition's utilization (55.5% against 54%) and hold-
-buffer area (10.6% against 10%), both from a 30 ps hold margin; flat timing
-across the hierarchy and the top's scan shift, not yet run.
+Open, each with its figure in signoff/pending: the top's output setup at three
+scan-chain ends in the functional mode (-86.4 ps) and its thin fast-corner
+hold (+2.7 ps); the top's `table_read` group landing 27 ps early of plan after
+routing; the partition's utilization (55.5% against 54%) and hold-buffer area
+(10.6% against 10%), both from a 30 ps hold margin; flat timing across the
+hierarchy and the top's scan shift, not yet run.
 
 ## Building
 
