@@ -47,9 +47,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Timing views and repair
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/band_rc.tcl
-# Routing took about 13 ps of a 20 ps hold margin on input ports at the fast
-# corner, so repair keeps 30 ps.
-export HOLD_SLACK_MARGIN = 30
+# A 30 ps margin more than doubled the hold buffers against 20 ps (6,283 of
+# them, 10.6% of the cell area), while 20 ps left +11 ps at sign-off.
+export HOLD_SLACK_MARGIN = 20
 export BAND_SDC = $(SDC_FILE)
 export BAND_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
 

@@ -37,9 +37,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock tree, taps and repair are taken as 16% of the logic and scan flops. The
-# first routed partition grew by 15.6% after scan (hold buffers alone 4.9%).
-set final_cells [expr {($cell_area + $scan_area) * 1.16}]
+# Clock tree, taps and repair are taken as 22% of the logic and scan flops. The
+# routed partition grew by about 21% after scan at a 20 ps hold margin, and
+# 16% had left it at 55.1% utilization.
+set final_cells [expr {($cell_area + $scan_area) * 1.22}]
 set core_area [expr {($final_cells + $macro_area) / $utilization}]
 
 set core_width [expr {sqrt($core_area / $aspect)}]
