@@ -191,7 +191,9 @@ $(BAND_DIR)/cts.def: $(BAND_RESULTS)/3_place.odb $(BAND_INPUTS) \
 # that detailed routing starts only from a layout worth finishing.
 # The router writes a congestion report only where some edge is over capacity,
 # so the old reports go first and a missing one counts as none, once the log
-# shows that the last incremental route ran.
+# shows that the last incremental route ran. Where that route stored no
+# markers, the router leaves an earlier route's markers in its report and says
+# so in the log (GRT-1279), and the report then counts as none too.
 GRT_OVERFLOW_EDGES ?= 0
 GRT_SETUP_FLOOR ?= -20
 grt-corr_band: $(BAND_DIR)/grt_slow.rpt
@@ -204,6 +206,8 @@ $(BAND_DIR)/grt_slow.rpt: $(BAND_DIR)/cts.def $(FLOW_DIR)/scripts/band_fastroute
 	grep -q "congestion_post_recover_power.rpt" $(BAND_DIR)/logs/asap7/corr_band/base/5_1_grt.log \
 	  || { echo "global route: the last incremental route is missing from the log"; rm $@; exit 1; }
 	edges=$$(cat $(BAND_REPORTS)/congestion_post_recover_power.rpt 2>/dev/null | grep -c "violation type"); \
+	grep -q "stored no congestion markers.*congestion_post_recover_power.rpt, this route" \
+	  $(BAND_DIR)/logs/asap7/corr_band/base/5_1_grt.log && edges=0; \
 	echo "global route: $$edges gcell edges over capacity"; \
 	if [ $$edges -gt $(GRT_OVERFLOW_EDGES) ]; then rm $@; exit 1; fi
 	awk '/setup WNS/ { if ($$3 < $(GRT_SETUP_FLOOR)) { print "setup WNS " $$3 " ps"; exit 1 } }' $@ \
@@ -306,6 +310,8 @@ $(TOP_DIR)/grt_slow.rpt: $(TOP_DIR)/cts.def $(FLOW_DIR)/scripts/top_fastroute.tc
 	$(call flow_make,naryn_corr) $(TOP_KEEP) grt
 	$(call top_report,5_1_grt,global_routing,grt)
 	edges=$$(cat $(TOP_REPORTS)/congestion_post_recover_power.rpt 2> /dev/null | grep -c "violation type"); \
+	grep -q "stored no congestion markers.*congestion_post_recover_power.rpt, this route" \
+	  $(TOP_DIR)/logs/asap7/naryn_corr/base/5_1_grt.log && edges=0; \
 	echo "global route: $$edges gcell edges over capacity"; \
 	if [ $$edges -gt 0 ]; then rm $@; exit 1; fi
 	awk '/setup WNS/ { if ($$3 < $(TOP_GRT_SETUP_FLOOR)) { print "setup WNS " $$3 " ps"; exit 1 } }' $@ \
