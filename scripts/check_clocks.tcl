@@ -4,8 +4,11 @@
 # late. Insertion is the latest late arrival, skew the spread of the mid
 # arrivals, and a group's offset is its mean mid arrival less that of the
 # balanced clk_core sinks, which is how the skew schedule measures itself.
-# CHECK_SPEF is read when given; otherwise parasitics are estimated from
-# placement, which serves a database after the clock tree.
+# On one level, CHECK_DEF is the layout and CHECK_SPEF is read when given;
+# otherwise parasitics are estimated from placement, which serves a database
+# after the clock tree. With CHECK_FLAT_TOP_OUT and CHECK_FLAT_BAND_OUT the
+# check reads both levels' sign-off netlists and parasitics flat, as
+# flat_timing.tcl does, and CHECK_LEVEL lists every level whose groups count.
 
 source [file join [file dirname [info script]] check_views.tcl]
 
@@ -19,32 +22,52 @@ proc sink_latency {clock pin} {
     list $early $late
 }
 
+proc read_level_spef {file args} {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+    read_spef {*}$args $file
+    sta::set_path_divider /
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 check_run clocks {
-    set def [check_file [check_env CHECK_DEF]]
-    set level [check_env CHECK_LEVEL]
+    set levels [check_env CHECK_LEVEL]
     set role [check_env CHECK_CORNER slow]
-    set sdc [check_file [check_env CHECK_SDC $check_root/constraints/$level.sdc]]
+    set sdc [check_file [check_env CHECK_SDC $check_root/constraints/[lindex $levels end].sdc]]
     set schedule [check_file [check_env CHECK_SCHEDULE $check_root/constraints/skew_schedule.tcl]]
+    if {[info commands suppress_message] ne ""} { suppress_message STA 1212 } else { suppress_msg 1212 }
 
-    # Design and parasitics
-    suppress_message STA 1212
-    check_read_lefs
-    foreach lib [check_lib_files $role] { read_liberty $lib }
-    read_def $def
-    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-        set spef [check_file $::env(CHECK_SPEF)]
-        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-        read_spef $spef
-        sta::set_path_divider /
-        figure parasitics spef
+    if {[info exists ::env(CHECK_FLAT_TOP_OUT)]} {
+        # Both levels flat, each partition instance with its own parasitics
+        set top_out [check_env CHECK_FLAT_TOP_OUT]
+        set band_out [check_env CHECK_FLAT_BAND_OUT]
+        set spef_name [dict get {slow SS fast FF} $role]
+        foreach lib [check_lib_files $role] { read_liberty $lib }
+        read_verilog [check_file $band_out/layout/final.v]
+        read_verilog [check_file $top_out/layout/final.v]
+        link_design [check_env CHECK_FLAT_TOP naryn_corr]
+        read_level_spef [check_file $top_out/parasitics/$spef_name.spef]
+        foreach instance [check_env CHECK_FLAT_INSTANCES {u_band0 u_band1 u_band2 u_band3}] {
+            if {[get_cells -quiet $instance] eq ""} { error "the top has no instance $instance" }
+            read_level_spef [check_file $band_out/parasitics/$spef_name.spef] -path $instance
+        }
+        figure parasitics flat
     } else {
-        source [check_file $check_platform/setRC.tcl]
-        estimate_parasitics -placement
-        figure parasitics estimated
+        # One level from its layout
+        set def [check_file [check_env CHECK_DEF]]
+        check_read_lefs
+        foreach lib [check_lib_files $role] { read_liberty $lib }
+        read_def $def
+        if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+            read_level_spef [check_file $::env(CHECK_SPEF)]
+            figure parasitics spef
+        } else {
+            source [check_file $check_platform/setRC.tcl]
+            estimate_parasitics -placement
+            figure parasitics estimated
+        }
     }
     if {abs([sta::unit_scale time] - 1e-12) > 1e-15} { error "the time unit is not ps" }
 
@@ -53,14 +76,19 @@ check_run clocks {
     set ::clock_tree_built 1
     read_sdc $sdc
     source $schedule
-    if {![dict exists $::skew_schedule $level]} { error "the skew schedule has no groups for $level" }
     set groups {}
-    dict for {group plan} [dict get $::skew_schedule $level] {
-        set pins [[dict get $plan members]]
-        if {![llength $pins]} { error "skew group $group finds no clock pin" }
-        dict set groups $group $pins
+    set group_level {}
+    foreach level $levels {
+        if {![dict exists $::skew_schedule $level]} { error "the skew schedule has no groups for $level" }
+        dict for {group plan} [dict get $::skew_schedule $level] {
+            set pins [[dict get $plan members]]
+            if {![llength $pins]} { error "skew group $group finds no clock pin" }
+            dict set groups $group $pins
+            dict set group_level $group $level
+        }
     }
-    set members [concat {*}[dict values $groups]]
+    set members {}
+    foreach pin [concat {*}[dict values $groups]] { dict set members [get_full_name $pin] 1 }
 
     # Limits in ps: insertion, then skew outside the scheduled groups
     set limits {
@@ -88,7 +116,7 @@ check_run clocks {
         foreach pin $sinks {
             lassign [sink_latency $clock $pin] early late
             set late_max [expr {max($late_max, $late)}]
-            if {$name eq "clk_core" && $pin in $members} continue
+            if {$name eq "clk_core" && [dict exists $members [get_full_name $pin]]} continue
             lappend mids [expr {($early + $late) / 2.0}]
         }
         if {![llength $mids]} { error "$name has no sink outside the scheduled groups" }
@@ -110,7 +138,7 @@ check_run clocks {
 
     # Scheduled offsets
     dict for {group pins} $groups {
-        set plan [dict get $::skew_schedule $level $group]
+        set plan [dict get $::skew_schedule [dict get $group_level $group] $group]
         set offset [dict get $plan offset]
         if {[dict get $plan direction] eq "early"} { set offset [expr {-$offset}] }
         set mids {}

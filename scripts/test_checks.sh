@@ -65,6 +65,17 @@ expect clocks_off_plan FAIL 'landed at .* against a plan of \+60 ps' openroad_ru
 expect clocks_no_level FAIL 'no groups for corr_band' openroad_run CHECK_DEF=$cases/small_hold.def \
   CHECK_LEVEL=corr_band CHECK_SDC=$cases/clocks/small.sdc CHECK_SCHEDULE=$cases/clocks/schedule.tcl
 
+flat_clocks_run() {
+  env CHECK_FLAT_TOP_OUT=$cases/flat_timing/top CHECK_FLAT_BAND_OUT=$cases/flat_timing/band \
+    CHECK_FLAT_TOP=tinytop CHECK_FLAT_INSTANCES="u_band0 u_band1" CHECK_SDC=$cases/flat_timing/top_core.sdc \
+    CHECK_LEVEL="tiny tinytop" "$@" sta -no_init -exit $script
+}
+expect clocks_flat PASS 'clocks' flat_clocks_run CHECK_SCHEDULE=$cases/clocks/schedule_flat.tcl
+expect clocks_flat_off_plan FAIL 'group top_flop landed at .* against a plan of -80 ps' flat_clocks_run \
+  CHECK_SCHEDULE=$cases/clocks/schedule_flat_off.tcl
+expect clocks_flat_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_clocks_run \
+  CHECK_SCHEDULE=$cases/clocks/schedule_flat.tcl CHECK_FLAT_BAND_OUT=$cases/flat_timing/no_such
+
 # Flat timing
 flat_case="FLAT_TOP_OUT=$cases/flat_timing/top FLAT_BAND_OUT=$cases/flat_timing/band FLAT_TOP=tinytop"
 flat_run() {
