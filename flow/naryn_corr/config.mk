@@ -54,7 +54,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Timing views and repair
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
-export HOLD_SLACK_MARGIN = 20
+# At 20 ps the routed top kept +2.7 ps of fast-corner hold at sign-off.
+export HOLD_SLACK_MARGIN = 30
 export TOP_SDC = $(SDC_FILE)
 export TOP_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
 

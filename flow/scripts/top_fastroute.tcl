@@ -9,3 +9,10 @@
 set_global_routing_layer_adjustment M2 0.05
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.05
+
+# Clock layers
+# The tree and the skew schedule are built with clock wires priced as M5, so
+# clock nets are kept on M4 to M7, whose resistance is near that price. Routed
+# on any layer, the table_read group came out 27 ps further ahead of the hub's
+# registers than planned.
+set_routing_layers -signal M2-M7 -clock M4-M7

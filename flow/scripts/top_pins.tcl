@@ -8,13 +8,6 @@ proc port_names { patterns } {
   return $names
 }
 
-proc x_range { inst_name } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [[$block findInst $inst_name] getBBox]
-  return [format "%.3f-%.3f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-}
-
 # Hub ports
 # The hub lies between u_band0 and u_band3.
 set block [ord::get_db_block]
@@ -25,15 +18,28 @@ set_io_pin_constraint -region top:$hub_x0-$hub_x1 \
   -pin_names [port_names {clk_core clk_cfg rst_core_n rst_cfg_n epoch dump_* s_axi_*}]
 
 # Sample and scan ports
-# Each band's samples and its five chains sit below its partition, whose own
-# sample and scan pins are on its south edge.
-foreach k {0 1 2 3} {
-  set chains {}
-  for {set i [expr {5 * $k}]} {$i < 5 * $k + 5} {incr i} {
-    lappend chains "scan_in\[$i\]" "scan_out\[$i\]"
+# Each port that meets exactly one partition pin stands right below it, on
+# the die's south edge, so that its wire only crosses the 4 um south channel.
+set pin_window 1.0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    continue
   }
-  set_io_pin_constraint -region bottom:[x_range u_band$k] \
-    -pin_names [concat [port_names [list clk_smp$k rst_smp${k}_n smp${k}_data*]] [port_names $chains]]
+  set band_pins {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock]
+         && [string match u_band* [[$iterm getInst] getName]] } {
+      lappend band_pins $iterm
+    }
+  }
+  if { [llength $band_pins] != 1 } {
+    continue
+  }
+  set box [[lindex $band_pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$x - $pin_window}] [expr {$x + $pin_window}]] \
+    -pin_names [list [$bterm getName]]
 }
 
 # Scan controls and the top's own chains below the hub
