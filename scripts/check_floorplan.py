@@ -8,7 +8,7 @@ import re
 import sys
 
 # Floorplan of the band partition
-DIE_UM = (119.3, 133.1)
+DIE_UM = (121.0, 135.0)
 DIE_TOLERANCE = 0.02
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0
@@ -302,11 +302,13 @@ def scan_chains(design):
             return source_flop(inst_nets[inst].get("A"), depth + 1)
         return None
 
-    # The next link of a chain: a scan input or a scan output behind at most
-    # a few buffers or inverters, which repair may have added.
+    # The next link of a chain: a scan input or a scan output behind up to 12
+    # buffers or inverters, which repair may have added. A flop whose output
+    # also drives a wide select (u_tracker.block_bank) reached its chain
+    # successor through seven of them.
     def next_link(net):
         frontier, seen = [net], {net}
-        for _ in range(6):
+        for _ in range(12):
             following = []
             for current in frontier:
                 for inst, load_pin in loads.get(current, []):
