@@ -69,6 +69,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export TOP_TRUNK_STEP = 80
 export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export TOP_DELAY_CELL = BUFx4f_ASAP7_75t_SL
+# Global-route settings for the tree stage's trial route
+export TOP_GRT_SETTINGS = $(FLOW_SCRIPTS)/top_fastroute.tcl
 export TOP_TRUNK_LATENCY_MAX = 220
 export TOP_CORE_LATENCY_MAX = 450
 export TOP_CFG_LATENCY_MAX = 350

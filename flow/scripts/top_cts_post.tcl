@@ -450,22 +450,69 @@ dict for {group branches} $::early_branches {
 # Skew schedule
 # Stronger cells take smaller steps and are tried first, each try starting
 # from where the last one left the groups.
-update_clock_timing
-set landed 0
-foreach cell {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
-  if { ![catch { apply_skew_schedule naryn_corr $cell } message] } {
-    set landed 1
-    break
+proc land_schedule { tolerance } {
+  update_clock_timing
+  foreach cell {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
+    if { ![catch { apply_skew_schedule naryn_corr $cell $tolerance } message] } {
+      return
+    }
+    utl::warn FLW 1 "Skew schedule with $cell: $message"
   }
-  utl::warn FLW 1 "Skew schedule with $cell: $message"
-}
-if { !$landed } {
   error "skew schedule: no buffer cell lands every group"
 }
+land_schedule 15
 
 # The schedule's buffers load the tree a little, so the hub is balanced again
 # with buffers at its root, which move the groups along.
 set hub_delays [balance_hub]
+
+# Groups on global-route parasitics
+# The placement estimate prices every clock wire as M5. On global-route
+# parasitics table_read then came out 20 ps further ahead of the hub's
+# registers than on that estimate, and 27 ps after detailed routing. So a
+# trial global route measures each group once more, the schedule is applied
+# again with each offset moved by the difference and a tolerance of 8 ps, and
+# the trial is dropped.
+proc landed_offsets {} {
+  set grouped {}
+  dict for {group plan} [dict get $::skew_schedule naryn_corr] {
+    dict set grouped $group [[dict get $plan members]]
+  }
+  set members [concat {*}[dict values $grouped]]
+  set others {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if { $pin ni $members } {
+      lappend others $pin
+    }
+  }
+  set balanced [skew_mean_latency $others]
+  set landed {}
+  dict for {group pins} $grouped {
+    dict set landed $group [expr {[skew_mean_latency $pins] - $balanced}]
+  }
+  return $landed
+}
+
+set on_placement [landed_offsets]
+source $::env(TOP_GRT_SETTINGS)
+global_route
+estimate_parasitics -global_routing
+set on_routing [landed_offsets]
+update_clock_timing
+
+set planned $::skew_schedule
+dict for {group landed} $on_placement {
+  set drift [expr {[dict get $on_routing $group] - $landed}]
+  set aim [expr {round([skew_offset naryn_corr $group] - $drift)}]
+  dict set ::skew_schedule naryn_corr $group offset [expr {abs($aim)}]
+  dict set ::skew_schedule naryn_corr $group direction [expr {$aim < 0 ? "early" : "late"}]
+  utl::report [format "Group %s: %+.1f ps on placement, %+.1f on global routing, aimed at %+d ps" \
+    $group $landed [dict get $on_routing $group] $aim]
+}
+land_schedule 8
+set ::skew_schedule $planned
+incr hub_delays [balance_hub]
+
 set balanced [hub_latency clk_core]
 set trunk [trunk_latency]
 utl::report [format "clk_core: trunks %.1f ps, hub %.1f ps after %d more delay buffers,\

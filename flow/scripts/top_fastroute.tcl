@@ -10,6 +10,12 @@ set_global_routing_layer_adjustment M2 0.05
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.05
 
+# The same holds at the mouth of the channel between the east code tables,
+# where both tables' buses turn north: after hold repair two vertical edges
+# there stayed one track over the platform's 0.25, each with free tracks.
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M5 0.15
+
 # Clock layers
 # The tree and the skew schedule are built with clock wires priced as M5, so
 # clock nets are kept on M4 to M7, whose resistance is near that price. Routed
