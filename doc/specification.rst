@@ -533,17 +533,18 @@ Item                                           Plan (um2)   Synthesis
 =============================================  ===========  ===========
 Two 128x64 macros (8.36 x 33.6)                562          562
 Two 64x256 macros (33.25 x 46.8)               3,112        3,112
-Standard cells after synthesis                              3,537
+Standard cells after synthesis                              3,562
 Scan flops in place of plain flops                          +408
-Clock tree, taps and repair (16%)                           +631
-Standard cells in all                          3,700        4,576
-Core at 54%                                    13,700       15,278
+Clock tree, taps and repair (22%)                           +873
+Standard cells in all                          3,700        4,843
+Core at 54%                                    13,700       15,789
 =============================================  ===========  ===========
 
-The synthesis column is from the first synthesis of the full RTL (run
-``synth-1`` in runs/), with the growth from scan to routing measured on the
-first routed partition (run ``route-1``). The core is about 117 x 131 um and
-the partition, with four rows of margin, about 119 x 133 um. The two 64x256 macros are stacked on
+The synthesis column is from the netlist of the frozen RTL. The growth from
+scan to routing is taken from the routed partitions: run ``route-1`` grew by
+about 21% at a 20 ps hold margin and landed at 55.1% with a 16% allowance,
+so the allowance is now 22%. The core is 118.9 x 132.8 um and the partition,
+with four rows of margin, 121.0 x 135.0 um. The two 64x256 macros are stacked on
 the edge away from the hub, from the north corner down (93.6 um of macro plus
 halos), pins facing inward. The two 128x64 macros sit on the south edge
 beside that column, their pins facing a channel next to the ingress. The lanes
@@ -573,8 +574,8 @@ partition. The hub's 263 pins fit along its 260 um north edge on one layer.
 Top
 ~~~
 
-The strip is 149 um tall: a 12 um north corridor, the 133 um partitions and
-a 4 um south channel. The partitions are 12 um apart. The hub holds the
+The strip is 153.4 um tall: a 12 um north corridor, the 135 um partitions, a
+4 um south channel and the core margins. The partitions are 12 um apart. The hub holds the
 eight top macros in a row along its south part, in mirrored pairs whose pins
 face a shared channel: the history banks of bands 1 and 0 at the west end,
 the four code tables in the middle, and the history banks of bands 3 and 2 at
@@ -582,8 +583,8 @@ the east end. The top logic and the host and dump ports are in the hub's
 north part. The plan gave the hub 236 um; global routing overflowed in the
 table channels at that width (run ``top-1``), so the table channels are 20 um
 and the history channels 10 um, which makes the hub 260 um. The die is
-787.4 um by 151.5 um (119,272 um2, 5.2:1), with the partition's outline of
-119.3 x 133.1 um, the corridor, the channel and a core margin. The top routes to M7; over a partition it has only
+794.1 um by 153.4 um (121,785 um2, 5.2:1), with the partition's outline of
+121.0 x 135.0 um, the corridor, the channel and a core margin. The top routes to M7; over a partition it has only
 M7, which is vertical, so the end partitions' buses, the clock trunk and the
 epoch and reset nets run east-west in the north corridor.
 
