@@ -1,19 +1,19 @@
 name,figure,value
 corr_band,bench_block_busy_cycles,6528
 corr_band,bench_switch_cycles,8
-corr_band,cell_area_um2,4781.58
-corr_band,core_area_um2,15344.7
-corr_band,die_area_um2,15885.3
+corr_band,cell_area_um2,4549.09
+corr_band,core_area_um2,15788.6
+corr_band,die_area_um2,16336.9
 corr_band,excepted_endpoints,492
 corr_band,exceptions,10
-corr_band,hold_slack_ns,0.021481
+corr_band,hold_slack_ns,0.013198
 corr_band,max_delays_ns,1.5
 corr_band,period_ns,1
-corr_band,power_mw,24.6643
-corr_band,setup_slack_ns,0.032602
+corr_band,power_mw,24.3342
+corr_band,setup_slack_ns,0.043726
 corr_band,synth_cells,23467
 corr_band,timed_endpoints,25256
-corr_band,wire_length_um,222976
+corr_band,wire_length_um,221538
 naryn_corr,bench_block_busy_cycles,6528
 naryn_corr,bench_switch_cycles,8
 naryn_corr,cell_area_um2,7598.19
