@@ -13,6 +13,7 @@ CLOCK_GATE = re.compile(r"ICG")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", re.S)
+MACRO_PIN = re.compile(r"\.(\\\S+|\w+)\s*\(\s*([^()]*?)\s*\)", re.S)
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;", re.M)
 DECLARATIONS = {"module", "input", "output", "wire", "inout", "assign", "endmodule"}
 
@@ -21,16 +22,48 @@ class ChainError(Exception):
     pass
 
 
-class Netlist:
+class Ports:
+    """Port bits declared in a netlist, and the range of each bus."""
+
     def __init__(self, text):
         self.inputs = set()
         self.outputs = set()
+        self.buses = {}
         for direction, msb, lsb, name in PORT.findall(text):
             if msb:
-                bits = [f"{name}[{b}]" for b in range(int(lsb), int(msb) + 1)]
+                self.buses[name] = (int(msb), int(lsb))
+                low, high = sorted((int(msb), int(lsb)))
+                bits = [f"{name}[{b}]" for b in range(low, high + 1)]
             else:
                 bits = [name]
             (self.inputs if direction == "input" else self.outputs).update(bits)
+
+    def connect(self, body, instance):
+        """Net of every pin bit of a hard macro instance, bus pins written as concatenations."""
+        pins = {}
+        for pin, connection in MACRO_PIN.findall(body):
+            pin = pin.lstrip("\\")
+            connection = connection.strip()
+            if pin not in self.buses:
+                pins[pin] = connection
+                continue
+            msb, lsb = self.buses[pin]
+            order = range(msb, lsb - 1, -1) if msb >= lsb else range(msb, lsb + 1)
+            if not (connection.startswith("{") and connection.endswith("}")):
+                raise ChainError(f"cannot read pin {pin} of {instance}: {connection[:60]}")
+            nets = [net.strip() for net in connection[1:-1].split(",")]
+            if len(nets) != len(order) or any(":" in net for net in nets):
+                raise ChainError(f"cannot read pin {pin} of {instance}: {len(nets)} nets on {len(order)} bits")
+            pins.update({f"{pin}[{bit}]": net for bit, net in zip(order, nets)})
+        return pins
+
+
+class Netlist:
+    def __init__(self, text, macros=None):
+        ports = Ports(text)
+        self.inputs = ports.inputs
+        self.outputs = ports.outputs
+        macros = macros or {}
 
         self.cells = {}
         self.pins = {}
@@ -39,11 +72,16 @@ class Netlist:
             if cell in DECLARATIONS:
                 continue
             name = name.strip()
-            pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+            if cell in macros:
+                pins = macros[cell].connect(body, name)
+                outputs = macros[cell].outputs
+            else:
+                pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+                outputs = OUTPUT_PINS
             self.cells[name] = cell
             self.pins[name] = pins
             for pin, net in pins.items():
-                if pin in OUTPUT_PINS and net:
+                if pin in outputs and net:
                     if net in self.driver:
                         raise ChainError(f"net {net} has two drivers")
                     self.driver[net] = (name, pin)
@@ -54,7 +92,9 @@ class Netlist:
         return len([p for p in ports if p.startswith(bus + "[")])
 
     def clock_of(self, name):
-        net = self.pins[name].get("CLK")
+        return self.clock_source(self.pins[name].get("CLK"), name)
+
+    def clock_source(self, net, name):
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
@@ -89,6 +129,23 @@ class Netlist:
         if inversions % 2:
             raise ChainError(f"test enable of {name} is {net} inverted")
         return net
+
+    def behind_buffers(self, net):
+        """First net behind a chain of buffers and inverters, and the inversions on the way."""
+        inversions = 0
+        seen = set()
+        while net and net not in self.inputs and net in self.driver:
+            if net in seen:
+                raise ChainError(f"buffers loop at net {net}")
+            seen.add(net)
+            cell_name, _ = self.driver[net]
+            cell = self.cells[cell_name]
+            if INVERTER.match(cell):
+                inversions += 1
+            elif not BUFFER.match(cell):
+                break
+            net = self.pins[cell_name].get("A")
+        return net, inversions
 
     def trace(self, index):
         """Walk back from scan_out[index] to a scan input."""
@@ -128,14 +185,21 @@ class Netlist:
 def read_chains(path):
     with open(path) as handle:
         netlist = Netlist(handle.read())
+    return check_chains(netlist, range(scan_width(netlist)))
 
+
+def scan_width(netlist):
     count = netlist.width("scan_out", netlist.outputs)
     if count == 0 or count != netlist.width("scan_in", netlist.inputs):
         raise ChainError(f"scan ports do not match: {count} outputs")
+    return count
 
+
+def check_chains(netlist, indexes):
+    """Trace the chains of the given indexes, which must hold every scan flop of the netlist."""
     chains = []
     owner = {}
-    for index in range(count):
+    for index in indexes:
         flops, parity = netlist.trace(index)
         if not flops:
             raise ChainError(f"chain {index} holds no scan flop")
