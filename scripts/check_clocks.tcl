@@ -28,6 +28,16 @@ proc read_level_spef {file args} {
     sta::set_path_divider /
 }
 
+# Scope of a pin in a flat reading: the partition instance that holds it, or
+# "top". On one level every pin is in scope "top".
+proc pin_scope {pin} {
+    set name [get_full_name $pin]
+    foreach instance $::flat_instances {
+        if {[string match $instance/* $name]} { return $instance }
+    }
+    return top
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -39,6 +49,7 @@ check_run clocks {
     set schedule [check_file [check_env CHECK_SCHEDULE $check_root/constraints/skew_schedule.tcl]]
     if {[info commands suppress_message] ne ""} { suppress_message STA 1212 } else { suppress_msg 1212 }
 
+    set ::flat_instances {}
     if {[info exists ::env(CHECK_FLAT_TOP_OUT)]} {
         # Both levels flat, each partition instance with its own parasitics
         set top_out [check_env CHECK_FLAT_TOP_OUT]
@@ -49,7 +60,8 @@ check_run clocks {
         read_verilog [check_file $top_out/layout/final.v]
         link_design [check_env CHECK_FLAT_TOP naryn_corr]
         read_level_spef [check_file $top_out/parasitics/$spef_name.spef]
-        foreach instance [check_env CHECK_FLAT_INSTANCES {u_band0 u_band1 u_band2 u_band3}] {
+        set ::flat_instances [check_env CHECK_FLAT_INSTANCES {u_band0 u_band1 u_band2 u_band3}]
+        foreach instance $::flat_instances {
             if {[get_cells -quiet $instance] eq ""} { error "the top has no instance $instance" }
             read_level_spef [check_file $band_out/parasitics/$spef_name.spef] -path $instance
         }
@@ -113,15 +125,21 @@ check_run clocks {
         if {![llength $sinks]} { error "$name reaches no register" }
         set late_max -1e9
         set mids {}
+        set scope_mids {}
         foreach pin $sinks {
             lassign [sink_latency $clock $pin] early late
             set late_max [expr {max($late_max, $late)}]
             if {$name eq "clk_core" && [dict exists $members [get_full_name $pin]]} continue
-            lappend mids [expr {($early + $late) / 2.0}]
+            set mid [expr {($early + $late) / 2.0}]
+            lappend mids $mid
+            dict lappend scope_mids [pin_scope $pin] $mid
         }
         if {![llength $mids]} { error "$name has no sink outside the scheduled groups" }
         set skew [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]
-        if {$name eq "clk_core"} { set balanced [mean $mids] }
+        if {$name eq "clk_core"} {
+            set balanced {}
+            dict for {scope values} $scope_mids { dict set balanced $scope [mean $values] }
+        }
 
         figure ${name}_sinks [llength $sinks]
         figure ${name}_insertion_ps [format %.1f $late_max]
@@ -134,27 +152,38 @@ check_run clocks {
         }
     }
     if {$balanced eq ""} { error "the design has no clk_core" }
-    figure clk_core_balanced_ps [format %.1f $balanced]
+    if {[llength $::flat_instances]} {
+        dict for {scope value} $balanced { figure clk_core_balanced_${scope}_ps [format %.1f $value] }
+    } else {
+        figure clk_core_balanced_ps [format %.1f [dict get $balanced top]]
+    }
 
     # Scheduled offsets
+    # Each group counts from the balanced sinks of its own level: in a flat
+    # reading, a partition's groups from that partition instance's sinks and
+    # the top's groups from the top's own.
     dict for {group pins} $groups {
         set plan [dict get $::skew_schedule [dict get $group_level $group] $group]
         set offset [dict get $plan offset]
         if {[dict get $plan direction] eq "early"} { set offset [expr {-$offset}] }
-        set mids {}
+        set scope_mids {}
         foreach pin $pins {
             lassign [sink_latency [get_clocks clk_core] $pin] early late
-            lappend mids [expr {($early + $late) / 2.0}]
+            dict lappend scope_mids [pin_scope $pin] [expr {($early + $late) / 2.0}]
         }
-        set landed [expr {[mean $mids] - $balanced}]
         figure skew_${group}_pins [llength $pins]
         figure skew_${group}_plan_ps $offset
-        figure skew_${group}_offset_ps [format %.1f $landed]
-        if {abs($landed) > 150} {
-            lappend misses [format "group %s is %+.1f ps from balanced, more than 150 ps" $group $landed]
-        }
-        if {abs($landed - $offset) > 20} {
-            lappend misses [format "group %s landed at %+.1f ps against a plan of %+d ps" $group $landed $offset]
+        dict for {scope mids} $scope_mids {
+            if {![dict exists $balanced $scope]} { error "group $group has pins in $scope, which has no balanced sink" }
+            set landed [expr {[mean $mids] - [dict get $balanced $scope]}]
+            set label [expr {$scope eq "top" ? $group : "${group}_$scope"}]
+            figure skew_${label}_offset_ps [format %.1f $landed]
+            if {abs($landed) > 150} {
+                lappend misses [format "group %s is %+.1f ps from balanced, more than 150 ps" $label $landed]
+            }
+            if {abs($landed - $offset) > 20} {
+                lappend misses [format "group %s landed at %+.1f ps against a plan of %+d ps" $label $landed $offset]
+            }
         }
     }
     return $misses

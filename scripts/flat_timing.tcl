@@ -44,6 +44,7 @@ if {[info exists ::env(FLAT_MODE)]} {
         set top [check_env FLAT_TOP naryn_corr]
         set instances [check_env FLAT_INSTANCES {u_band0 u_band1 u_band2 u_band3}]
         set sdc [check_file [check_env FLAT_SDC $check_root/constraints/naryn_corr.sdc]]
+        set flat_sdc [check_file [check_env FLAT_EXTRA_SDC $check_root/constraints/naryn_corr_flat.sdc]]
 
         # Netlists and parasitics
         suppress_msg 1212
@@ -65,6 +66,7 @@ if {[info exists ::env(FLAT_MODE)]} {
         set ::env(SIGNOFF_MODE) $mode
         set ::clock_tree_built 1
         read_sdc $sdc
+        read_sdc $flat_sdc
         set_operating_conditions -analysis_type on_chip_variation
         set sta_recovery_removal_checks_enabled 1
         foreach clock [all_clocks] {
@@ -72,13 +74,45 @@ if {[info exists ::env(FLAT_MODE)]} {
         }
 
         # Annotation
-        with_output_to_variable text report_parasitic_annotation
-        if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        # A driver whose net has no load (an unread input port, or a spare
+        # output such as a half adder's CON) has no parasitics and times
+        # nothing, so it is counted apart.
+        with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
+        if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
             error "cannot read the parasitic annotation report"
+        }
+        set unannotated $partial
+        set unloaded 0
+        set section ""
+        foreach line [split $text \n] {
+            set name [string trim $line]
+            if {[regexp {^Found \d+ (partially )?unannotated} $name -> part]} {
+                set section [expr {$part eq "" ? "whole" : "partial"}]
+                continue
+            }
+            if {$name eq "" || $section ne "whole"} continue
+            if {[get_ports -quiet $name] ne ""} {
+                set net [get_nets -quiet $name]
+            } elseif {[set pin [get_pins -quiet $name]] ne ""} {
+                set net [get_nets -quiet -of_objects $pin]
+            } else {
+                error "cannot find the unannotated driver '$name'"
+            }
+            set loads 0
+            if {$net ne ""} {
+                set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+            }
+            if {$loads} { incr unannotated } else { incr unloaded }
+        }
+        if {$unannotated + $unloaded != $listed + $partial} {
+            error "the annotation report lists [expr {$listed + $partial}] drivers, of which [expr {$unannotated + $unloaded}] were read"
         }
 
         set tag ${mode}_$role
         figure unannotated_${tag} $unannotated
+        figure unloaded_unannotated_${tag} $unloaded
         set misses {}
         foreach {check way} {setup max hold min} {
             set wns [report_value [list report_worst_slack -$way -digits 3] "worst slack $way"]
@@ -119,7 +153,7 @@ check_run flat_timing {
             lappend misses "$tag: session ended badly: [string range [string trim $text] end-400 end]"
         } elseif {$failed} {
             lappend misses {*}$reasons
-        } elseif {$figures != 5 || ![regexp -line {^PASS } $text]} {
+        } elseif {$figures != 6 || ![regexp -line {^PASS } $text]} {
             lappend misses "$tag: session printed $figures figures and no verdict"
         }
     }

@@ -71,7 +71,7 @@ flat_clocks_run() {
     CHECK_LEVEL="tiny tinytop" "$@" sta -no_init -exit $script
 }
 expect clocks_flat PASS 'clocks' flat_clocks_run CHECK_SCHEDULE=$cases/clocks/schedule_flat.tcl
-expect clocks_flat_off_plan FAIL 'group top_flop landed at .* against a plan of -80 ps' flat_clocks_run \
+expect clocks_flat_off_plan FAIL 'group top_flop_u_band1 landed at .* against a plan of -80 ps' flat_clocks_run \
   CHECK_SCHEDULE=$cases/clocks/schedule_flat_off.tcl
 expect clocks_flat_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_clocks_run \
   CHECK_SCHEDULE=$cases/clocks/schedule_flat.tcl CHECK_FLAT_BAND_OUT=$cases/flat_timing/no_such
@@ -79,10 +79,21 @@ expect clocks_flat_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_clo
 # Flat timing
 flat_case="FLAT_TOP_OUT=$cases/flat_timing/top FLAT_BAND_OUT=$cases/flat_timing/band FLAT_TOP=tinytop"
 flat_run() {
-  env $flat_case FLAT_INSTANCES="u_band0 u_band1" "$@" sta -no_init -exit $scripts/flat_timing.tcl
+  env $flat_case FLAT_INSTANCES="u_band0 u_band1" FLAT_EXTRA_SDC=$cases/flat_timing/top_flat.sdc "$@" \
+    sta -no_init -exit $scripts/flat_timing.tcl
 }
 expect flat_timing_clean PASS 'flat_timing' flat_run FLAT_SDC=$cases/flat_timing/top.sdc
 expect flat_timing_short FAIL 'func_slow: setup slack -[0-9.]+ ps in func at slow' flat_run FLAT_SDC=$cases/flat_timing/top_short.sdc
+# The partition's parasitics without the net a0, which has a load
+unannotated=$scratch/flat_unannotated
+rm -rf "$unannotated"
+cp -r $cases/flat_timing/band "$unannotated"
+for spef in "$unannotated"/parasitics/*.spef; do
+  awk '/^\*D_NET a0 / { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' "$spef" > "$spef.cut"
+  mv "$spef.cut" "$spef"
+done
+expect flat_timing_unannotated FAIL 'shift_fast: 2 drivers have no parasitics' flat_run \
+  FLAT_SDC=$cases/flat_timing/top.sdc FLAT_BAND_OUT=$unannotated
 expect flat_timing_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_run FLAT_SDC=$cases/flat_timing/top.sdc \
   FLAT_BAND_OUT=$cases/flat_timing/no_such
 
