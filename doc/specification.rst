@@ -588,6 +588,11 @@ and the history channels 10 um, which makes the hub 260 um. The die is
 M7, which is vertical, so the end partitions' buses, the clock trunk and the
 epoch and reset nets run east-west in the north corridor.
 
+Each band's sample and scan ports stand on the die's south edge right below
+the partition pins they meet, and their buffers stand in short rows of the
+south channel under each partition's pin field. The rest of the channel has
+no rows and is kept for wires.
+
 Clock tree and skew schedule
 ----------------------------
 

@@ -7,7 +7,13 @@ $(shell mkdir -p $$(readlink -m $(BUILD_DIR)))
 
 # Cells that the flow may not add. The platform's list is replaced whole, so it
 # is repeated here with the flop that has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_DONT_USE_corr_band := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The top frees the platform's hold buffers (HB*xp67), which are smaller than
+# BUFx2 and slower. With BUFx2 alone the routed top had 13,318 hold buffers,
+# 12.8% of its cell area, mostly on the scan path between neighbouring flops.
+FLOW_WEAK_CELLS := A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
+FLOW_DONT_USE_naryn_corr := *x1p*_ASAP7* $(foreach cell,$(FLOW_WEAK_CELLS),$(cell)*xp*_ASAP7*) \
+  SDF* ICG* DFFHQx4* DFFLQx4*
 
 # flow_make LEVEL: the stock flow on one level, results in build/LEVEL
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -16,7 +22,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(PNR_THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE_$(1))" \
   $(FLOW_ARGS_$(1))
 
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base

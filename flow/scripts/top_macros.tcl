@@ -62,12 +62,39 @@ foreach {pair channel} $pairs {
 utl::report [format "Hub %.1f to %.1f um, memory channels %s um" $hub_x0 $hub_x1 [join $channels ", "]]
 
 # South channel
-# Rows below the partitions are kept only across the hub. The 4 um channel
-# under the partitions is left for the bands' wires to the hub, because hub
-# logic placed in its rows took the horizontal tracks under u_band0's east end.
+# Rows below the partitions are kept across the hub and under each
+# partition's south pin field, where the buffers of the sample and scan ports
+# stand. Without them those buffers went into the hub and the ports' wires
+# ran over the partitions and back, up to 350 ps. The segments under the
+# partitions are soft blockages, so that global placement keeps hub logic
+# out of them: hub logic placed there once took the horizontal tracks under
+# u_band0's east end.
 set band_y0 [expr {round($band_y * $dbu)}]
-set keep_x0 [expr {round($hub_x0 * $dbu)}]
-set keep_x1 [expr {round($hub_x1 * $dbu)}]
+set keep [list [list [expr {round($hub_x0 * $dbu)}] [expr {round($hub_x1 * $dbu)}]]]
+set fields {}
+foreach name {u_band0 u_band1 u_band2 u_band3} {
+  set inst [$block findInst $name]
+  set field_x0 {}
+  set field_x1 {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { [$box yMin] > [[$inst getBBox] yMin] } {
+      continue
+    }
+    set field_x0 [expr {$field_x0 eq "" ? [$box xMin] : min($field_x0, [$box xMin])}]
+    set field_x1 [expr {$field_x1 eq "" ? [$box xMax] : max($field_x1, [$box xMax])}]
+  }
+  if { $field_x0 eq "" } {
+    error "$name has no pin on its south edge"
+  }
+  set margin [expr {round(2.0 * $dbu)}]
+  lappend keep [list [expr {$field_x0 - $margin}] [expr {$field_x1 + $margin}]]
+  lappend fields [list [expr {$field_x0 - $margin}] [expr {$field_x1 + $margin}]]
+}
+
 set rows_cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -79,17 +106,27 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set direction [$row getDirection]
   set step [$row getSpacing]
-  set x0 [expr {[$box xMin] + int(ceil(double($keep_x0 - [$box xMin]) / $step)) * $step}]
-  set x0 [expr {max($x0, [$box xMin])}]
-  set sites [expr {(min($keep_x1, [$box xMax]) - $x0) / $step}]
   set y [$box yMin]
   odb::dbRow_destroy $row
-  if { $sites > 0 } {
-    odb::dbRow_create $block $name $site $x0 $y $orient $direction $sites $step
+  set index 0
+  foreach range $keep {
+    lassign $range keep_x0 keep_x1
+    set x0 [expr {[$box xMin] + int(ceil(double($keep_x0 - [$box xMin]) / $step)) * $step}]
+    set x0 [expr {max($x0, [$box xMin])}]
+    set sites [expr {(min($keep_x1, [$box xMax]) - $x0) / $step}]
+    if { $sites > 0 } {
+      odb::dbRow_create $block ${name}_$index $site $x0 $y $orient $direction $sites $step
+    }
+    incr index
   }
   incr rows_cut
 }
-utl::report "South channel: $rows_cut rows kept to the hub"
+foreach range $fields {
+  lassign $range x0 x1
+  set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 $band_y0]
+  $blockage setSoft
+}
+utl::report "South channel: $rows_cut rows kept to the hub and the [llength $fields] partitions' pin fields"
 
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
