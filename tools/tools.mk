@@ -13,9 +13,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= /usr/local/bin/eqcheck
 PICTURE_EXE ?= /usr/local/bin/openroad
 
-# Thread budget: synthesis and layout runs may go side by side.
+# Thread budget: synthesis runs may go side by side. The layout's threads
+# are set by level in flow/flow.mk.
 SYNTH_THREADS ?= 4
-PNR_THREADS ?= 4
 
 # Slow corner libraries for synthesis
 SYNTH_VTS := L R SL
