@@ -15,13 +15,21 @@ FLOW_WEAK_CELLS := A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR X
 FLOW_DONT_USE_naryn_corr := *x1p*_ASAP7* $(foreach cell,$(FLOW_WEAK_CELLS),$(cell)*xp*_ASAP7*) \
   SDF* ICG* DFFHQx4* DFFLQx4*
 
+# Threads of the layout runs in runs/ (route-3 and top-4), pinned so that a
+# rebuild repeats them. PNR_THREADS and DROUTE_THREADS on the command line
+# override them for both levels.
+LAYOUT_THREADS_corr_band := 8
+LAYOUT_THREADS_naryn_corr := 6
+layout_threads = $(or $(PNR_THREADS),$(LAYOUT_THREADS_$(1)))
+route_threads = $(or $(DROUTE_THREADS),$(LAYOUT_THREADS_$(1)))
+
 # flow_make LEVEL: the stock flow on one level, results in build/LEVEL
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   OPENROAD_EXE=$(PNR_EXE) \
-  NUM_CORES=$(PNR_THREADS) \
+  NUM_CORES=$(call layout_threads,$(1)) \
   DONT_USE_CELLS="$(FLOW_DONT_USE_$(1))" \
   $(FLOW_ARGS_$(1))
 
@@ -159,7 +167,6 @@ BAND_RESULTS := $(call results,corr_band)
 BAND_REPORTS := $(BAND_DIR)/reports/asap7/corr_band/base
 BAND_INPUTS := $(FLOW_DIR)/corr_band/config.mk $(SDC_corr_band) \
   $(NARYN_ROOT)/constraints/skew_schedule.tcl
-DROUTE_THREADS ?= 8
 
 # band_report STAGE PARASITICS NAME: timing and clock tree at each corner, one
 # corner a session. The stage's own SDC names the slow library in its driving
@@ -221,12 +228,12 @@ $(BAND_DIR)/grt_slow.rpt: $(BAND_DIR)/cts.def $(FLOW_DIR)/scripts/band_fastroute
 	  || { rm $@; exit 1; }
 
 # Detailed route, fill cells, GDS and picture
-# Detailed routing alone takes DROUTE_THREADS.
+# Detailed routing takes the level's route threads.
 route-corr_band: $(BAND_DIR)/final.gds $(BAND_DIR)/final.png $(BAND_DIR)/route_slow.rpt
 
 $(BAND_DIR)/final.def: $(BAND_DIR)/grt_slow.rpt
 	rm -f $(BAND_RESULTS)/5_2_* $(BAND_RESULTS)/5_3_* $(BAND_RESULTS)/5_route.* $(BAND_RESULTS)/6_*
-	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) NUM_CORES=$(DROUTE_THREADS) 5_2_route
+	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) NUM_CORES=$(call route_threads,corr_band) 5_2_route
 	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) finish
 	cp $(BAND_RESULTS)/6_final.def $@
 
@@ -336,13 +343,13 @@ $(TOP_DIR)/grt_slow.rpt: $(TOP_DIR)/cts.def $(FLOW_DIR)/scripts/top_fastroute.tc
 	  || { rm $@; exit 1; }
 
 # Detailed route, fill cells, GDS and picture
-# Detailed routing alone takes DROUTE_THREADS. The GDS takes in the
+# Detailed routing takes the level's route threads. The GDS takes in the
 # partition's own, build/corr_band/final.gds.
 route-naryn_corr: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/route_slow.rpt
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/grt_slow.rpt
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(call flow_make,naryn_corr) $(TOP_KEEP) NUM_CORES=$(DROUTE_THREADS) 5_2_route
+	$(call flow_make,naryn_corr) $(TOP_KEEP) NUM_CORES=$(call route_threads,naryn_corr) 5_2_route
 	$(call flow_make,naryn_corr) $(TOP_KEEP) finish
 	cp $(TOP_RESULTS)/6_final.def $@
 
