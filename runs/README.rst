@@ -19,7 +19,14 @@ route-2  b7305c9  corr_band   SIGNOFF PASS      +32.6      0.0          +21.5   
 top-1    7ffcda5  naryn_corr  sign-off (FAIL)   +96.0      0.0          +14.8   0         0      45,353 cells, 74.4%
 top-1    cf0bd87  naryn_corr  global route      -9.1       n/a          +20.0   62 edges  n/a    35,989 cells placed
 top-2    6a34fdd  naryn_corr  sign-off (FAIL)   -86.4      -237.2       +2.7    0         0      49,104 cells, 75.1%
+route-3  142c1aa  corr_band   SIGNOFF PASS      +43.7      0.0          +13.2   0         0      29,247 cells, 52.5%
+top-3    9fc6873  naryn_corr  sign-off (OPEN)   -52.3      n/a          +24.1   2 edges*  n/a    57,240 cells, 8,265 um2
+top-4    0927a8e  naryn_corr  SIGNOFF PASS      +89.5      0.0          +18.0   2 edges*  0      54,515 cells, 7,835 um2
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
+
+\* One track over the adjusted capacity each, with free tracks; detailed
+routing closed with no violation. top-3's sign-off run was stopped in its DRC
+step, and its hold figure is the flow's.
 
 Records:
 
@@ -32,3 +39,6 @@ Records:
 - route-2.rst: the partition signed off, with its two missed own targets.
 - top-1.rst: the top to GDS, its first whole sign-off run and the rebuild.
 - top-2.rst: the top routed from the frozen RTL, and its sign-off run.
+- route-3.rst: the partition rebuilt at a 20 ps hold margin, utilization and hold area met.
+- top-3.rst: the top on route-3, scan ports below their pins, groups aimed through a trial route.
+- top-4.rst: port buffers at their ports and HB hold buffers; the top signed off.

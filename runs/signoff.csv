@@ -16,16 +16,16 @@ corr_band,timed_endpoints,25256
 corr_band,wire_length_um,221538
 naryn_corr,bench_block_busy_cycles,6528
 naryn_corr,bench_switch_cycles,8
-naryn_corr,cell_area_um2,7598.19
-naryn_corr,core_area_um2,117248
-naryn_corr,die_area_um2,119272
+naryn_corr,cell_area_um2,7835.1
+naryn_corr,core_area_um2,119745
+naryn_corr,die_area_um2,121787
 naryn_corr,excepted_endpoints,40
 naryn_corr,exceptions,6
-naryn_corr,hold_slack_ns,0.002698
+naryn_corr,hold_slack_ns,0.017972
 naryn_corr,max_delays_ns,1
 naryn_corr,period_ns,1
-naryn_corr,power_mw,134.034
-naryn_corr,setup_slack_ns,-0.086406
+naryn_corr,power_mw,132.747
+naryn_corr,setup_slack_ns,0.089548
 naryn_corr,synth_cells,29431
 naryn_corr,timed_endpoints,46712
-naryn_corr,wire_length_um,716893
+naryn_corr,wire_length_um,714019
