@@ -9,45 +9,54 @@ host interface, the memory-code tables, the dump stream with its
 discriminators and the measurement-epoch history. The design is described in
 doc/specification.rst and its ports and registers in doc/interface.rst.
 
-<img src="runs/img/route-2_corr_band.png" width="240" alt="Routed corr_band">
+<img src="runs/img/route-3_corr_band.png" width="240" alt="Routed corr_band">
 
-*Routed `corr_band` (run route-2): the channel-state and accumulator macros on
+*Routed `corr_band` (run route-3): the channel-state and accumulator macros on
 the west edge, the two sample banks on the south edge, the lanes in the
-middle.*
+middle. The routed top is in runs/top-4.rst.*
 
-**Status: not signed off as a whole.** The partition `corr_band` gives SIGNOFF
-PASS (run route-2). The top is routed from the frozen RTL with GDS, and its
-whole sign-off run (top-2) passes 28 checks and fails one: three scan-chain
-ends miss their output budget in the functional mode by up to 86 ps. The RTL
-is frozen from commit 55859f7; later RTL changes need a reason from a report,
-a review or a failing test.
+**Status: both levels give SIGNOFF PASS.** The partition `corr_band` passed in
+run route-3 (layout of commit 142c1aa) and the top `naryn_corr` in run top-4
+(layout of commit 0927a8e), each in one whole sign-off run in both modes at
+SS and FF. The project's own checks pass on those layouts: flat timing across
+the hierarchy, clocks and skew groups on flat timing, scan shift through all
+23 chains, utilization, SLVT share and hold-buffer area. `signoff/pending` is
+empty. The RTL is frozen from commit 55859f7; later RTL changes need a reason
+from a report, a review or a failing test. Figures below are from those runs;
+the README text is from commit 8a6182f and later.
 
 ## Targets and results
 
-Each figure names its run in runs/ and the commit it was made from.
+Each figure names its run in runs/ and the commit its layout was built from.
+"Sign-off" marks the sign-off command's figure, "flat" the project's flat
+timing or clock script on both levels' sign-off netlists and parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, corr_band | slack >= 0 | +32.6 ps (sign-off) | route-2, b7305c9 |
-| Hold at FF, corr_band, both modes | slack >= 0 | +21.5 ps (sign-off) | route-2, b7305c9 |
-| Setup and hold, naryn_corr | slack >= 0 | setup -86.4 ps at three scan_out ports (miss), +337.4 ps in shift; hold +2.7 ps | top-2, 6a34fdd |
-| Flat timing across the levels | slack >= 0 | not run | |
-| Block busy cycles | at most 6,528 | 6,528 | bench, b7305c9 |
-| Switch cycles | at most 8 | 8 | bench, b7305c9 |
-| Cells, corr_band | 48,000 planned (72,000 synthesized) | 23,467 synthesized | route-2, b7305c9 |
-| Cells, naryn_corr own logic | 28,000 planned (42,000 synthesized) | 29,431 synthesized (plan estimate 14,000) | top-2, 6a34fdd |
-| Partition utilization | 54% | 55.5% (miss) | route-2, b7305c9 |
-| SLVT share | at most 35% of cells | 5.3% corr_band | route-2, b7305c9 |
-| clk_core insertion / skew, partition | 600 ps / 100 ps | 262.8 ps / 35.2 ps | route-2, b7305c9 |
-| clk_smp insertion / skew | 600 ps / 100 ps | 181.5 ps / 18.7 ps | route-2, b7305c9 |
-| clk_cfg insertion / skew | 350 ps / 80 ps | 290.9 ps / 6.9 ps (flow's extraction) | top-2, 6a34fdd |
-| Scheduled offsets, partition | within 150 ps, landing within 20 ps | bank_read +50.0 (+60), state_macro -69.5 (-80), code_window -41.6 (-50) | route-2, b7305c9 |
-| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -107.0 (-80, miss), cfg_boundary -108.8 (-100), flow's extraction at SS | top-2, 6a34fdd |
-| Hold-buffer area, corr_band | under 10% of cell area | 10.6% (miss) | route-2, b7305c9 |
-| Static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.62% top | route-2, top-2 |
-| DRC, LVS | no error beyond a stock block's | clean at both levels | route-2, top-2 |
-| Coverage | 90% of lines and branches | 98.2% and 97.3% (top bench) | 55859f7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | bench-2, 55859f7 |
+| Setup at SS, corr_band, both modes | slack >= 0 | +43.7 ps func, +354.3 ps shift (sign-off) | route-3, 142c1aa |
+| Hold at FF, corr_band, both modes | slack >= 0 | +13.2 ps (sign-off) | route-3, 142c1aa |
+| Setup at SS, naryn_corr, both modes | slack >= 0 | +89.5 ps func, +520.5 ps shift (sign-off) | top-4, 0927a8e |
+| Hold at FF, naryn_corr, both modes | slack >= 0 | +18.0 ps (sign-off) | top-4, 0927a8e |
+| Flat timing across the levels | slack >= 0 | setup +43.7 ps func SS; hold +15.1 ps func FF, +18.5 ps shift FF (flat) | top-4 with route-3 |
+| Block busy cycles | at most 6,528 | 6,528 | bench in top-4's sign-off |
+| Switch cycles | at most 8 | 8 | bench in top-4's sign-off |
+| Cells, corr_band | 48,000 planned (72,000 synthesized) | 23,467 synthesized | route-3, 142c1aa |
+| Cells, naryn_corr own logic | 28,000 planned (42,000 synthesized) | 29,431 synthesized (plan estimate 14,000) | top-4, 0927a8e |
+| Partition utilization | 54% | 52.5% | route-3, 142c1aa |
+| SLVT share | at most 35% of cells | 6.0% corr_band, 8.3% naryn_corr | route-3, top-4 |
+| clk_core insertion / skew | 600 ps / 100 ps outside groups | 458.6 ps / 75.2 ps (flat) | top-4 with route-3 |
+| clk_smp insertion / skew | 600 ps / 100 ps | 176.7 ps / 19.9 ps (flat) | top-4 with route-3 |
+| clk_cfg insertion / skew | 350 ps / 80 ps | 315.4 ps / 3.0 ps (flat) | top-4 with route-3 |
+| Scheduled offsets, partition | within 150 ps, landing within 20 ps | bank_read +43.8 (+60), state_macro -95.7 (-80), code_window -42.6 (-50) in each of the four (flat) | top-4 with route-3 |
+| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -72.2 (-80), cfg_boundary -91.2 (-100) (flat) | top-4 with route-3 |
+| Hold-buffer area | under 10% of cell area | 6.0% corr_band, 9.3% naryn_corr | route-3, top-4 |
+| Static IR drop | 0.5% partition, 1.5% top | 0.31% partition, 0.47% top (sign-off) | route-3, top-4 |
+| DRC, LVS | no error beyond a stock block's | clean at both levels (sign-off) | route-3, top-4 |
+| Coverage | 90% of lines and branches | 98.2% and 97.3% (top bench, sign-off) | top-4, 0927a8e |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (sign-off) | top-4, 0927a8e |
+
+Die outline: the partition is 121.0 x 135.0 um and the top 794.1 x 153.4 um
+(121,787 um2, 5.2:1), derived in the specification's floorplan section.
 
 ## What is closed and what is open
 
@@ -56,16 +65,21 @@ definition and reset rules; the design review (doc/design_review.rst); the
 reference model and its generated cases; the RTL of both levels at
 LANES = 8, frozen; the top-level bench, whose twelve runs pass with coverage
 and mutants above their bars; constraints for the `func` and `shift` modes
-and the skew schedule with its reasons; the partition through clock tree,
-routing, GDS and views with SIGNOFF PASS; the scan shift simulation through
-all five partition chains and the four-state reset check.
+and the skew schedule with its reasons; both levels through clock tree,
+routing and GDS with SIGNOFF PASS; the partition's views; the project's own
+checks on the routed layouts (flat timing, clocks on flat timing, scan shift
+through every chain, utilization, SLVT share, hold-buffer area, four-state
+reset check); `make handoff` for the hand-off views.
 
-Open, each with its figure in signoff/pending: the top's output setup at three
-scan-chain ends in the functional mode (-86.4 ps) and its thin fast-corner
-hold (+2.7 ps); the top's `table_read` group landing 27 ps early of plan after
-routing; the partition's utilization (55.5% against 54%) and hold-buffer area
-(10.6% against 10%), both from a 30 ps hold margin; flat timing across the
-hierarchy and the top's scan shift, not yet run.
+Open: nothing is listed in signoff/pending. Some margins are thin and are
+stated in runs/route-3.rst and runs/top-4.rst: the partition's fast-corner
+hold (+13.2 ps), the top's hold-buffer area (9.3% against under 10%), two
+partition groups landing 16 ps from plan, and the hub's registers clocked
+about 30 ps after the partitions' in flat timing (75 ps of the 100 ps skew
+budget). Mutants 9, 16, 29 and 30 survive (runs/bench-2.rst).
+
+Not run: `make signoff` as one command from a clean checkout to the end. Its
+steps were run one by one on this machine for the figures above.
 
 ## Building
 
@@ -76,8 +90,9 @@ hierarchy and the top's scan shift, not yet run.
 | `make cts-LEVEL grt-LEVEL route-LEVEL` | clock tree, global and detailed routing, GDS |
 | `make views-corr_band` | the partition's LEF and Liberty views for the top |
 | `make equiv-corr_band` | equivalence of the placed partition with the RTL |
-| `make scan-corr_band`, `make xcheck` | scan shift through every chain; four-state reset check |
+| `make scan-corr_band`, `make scan-naryn_corr`, `make xcheck` | scan shift through every chain of the partition or of the top; four-state reset check |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
+| `make handoff` | GDS, netlist, SPEF and SDC by mode for both levels, the partition's LEF and Liberty, the skew schedule and hold-buffer area, in build/handoff |
 | `bash .ci/run` | the CI checks |
 
 `build/` may be a link to a cache folder; the flow creates what it needs.
