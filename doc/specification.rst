@@ -608,7 +608,16 @@ clk_cfg    at most 350 ps, hub only                        80 ps
 The scheduled groups are kept in the skew schedule
 (constraints/skew_schedule.tcl) with their offsets and reasons, and are
 applied after the clock tree. Each offset stays within 150 ps of balanced and
-must land within 20 ps of plan.
+must land within 20 ps of plan, measured against the balanced registers of
+the group's own level.
+
+The tree stage prices clock wires as M5, and the top routes its clock nets on
+M4 to M7 to match. Even so, global routing moved the top's groups by up to
+21 ps against the placement estimate (``table_read`` from -79.5 to -101.0 ps
+in run top-4). The top's tree stage therefore routes once on trial, measures
+each group on global-route parasitics, and lands it again with its offset
+moved by the difference. After detailed routing the groups then sit within
+10 ps of plan on flat timing.
 
 ============  ==========  ======  =========================================================
 Group         Level       Offset  Members and reason
