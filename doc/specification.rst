@@ -650,17 +650,17 @@ launches, and costs hold at the fast corner and in shift on the paths it
 captures; an early group is the reverse. The accumulator loop has both ends in
 one register, so skew cannot help it.
 
-Hold repair keeps 20 ps of margin in the partition and 30 ps at the top, where
-the partitions' views and routing took up to 25 ps more than the estimate.
+Hold repair keeps 20 ps of margin in the partition and 30 ps at the top,
+where 20 ps had left only +2.7 ps of fast-corner hold at sign-off (run top-2).
 The top repairs with the platform's HB hold buffers and the partition with
 ``BUFx2``. Most hold buffers sit between neighbouring scan flops, since a
 scan hop has only a flop's clock-to-output as its delay.
 
 =========  ===========  ============  ==============  ==========
-Level      Hold margin  Hold buffers  Share of cells  Run
+Level      Hold margin  Hold buffers  Cell area       Run
 =========  ===========  ============  ==============  ==========
-corr_band  20 ps        3,357         6.0% of area    route-3
-naryn_corr 30 ps        10,898        9.3% of area    top-4
+corr_band  20 ps        3,357         6.0%            route-3
+naryn_corr 30 ps        10,898        9.3%            top-4
 =========  ===========  ============  ==============  ==========
 
 Power
