@@ -24,9 +24,12 @@ step() {
     fi
 }
 
-# own_check LEVEL SCRIPT: one of the project's layout checks on a routed level
+# own_check LEVEL SCRIPT: one of the project's layout checks on a routed level.
+# The top's DEF needs the partition's abstract.
 own_check() {
-    CHECK_DEF=build/$1/final.def CHECK_LEVEL=$1 \
+    local lefs=""
+    [ "$1" = naryn_corr ] && lefs=build/corr_band/views/corr_band.lef
+    CHECK_DEF=build/$1/final.def CHECK_LEVEL=$1 CHECK_LEFS="$lefs" \
         CHECK_SPEF=build/signoff_run/$1/parasitics/SS.spef \
         openroad -no_init -exit "scripts/$2.tcl"
 }
