@@ -78,8 +78,15 @@ partition groups landing 16 ps from plan, and the hub's registers clocked
 about 30 ps after the partitions' in flat timing (75 ps of the 100 ps skew
 budget). Mutants 9, 16, 29 and 30 survive (runs/bench-2.rst).
 
-Not run: `make signoff` as one command from a clean checkout to the end. Its
-steps were run one by one on this machine for the figures above.
+`make signoff` was run once from a clean clone of commit 8a6182f with an
+empty HOME. It rebuilt both layouts byte-identical to runs route-3 and top-4
+(same DEF files), and both sign-off runs gave SIGNOFF PASS. Flat timing, the
+scan shift of both levels, the four-state check and the partition's own
+checks passed. The top's SLVT and hold-area checks failed there because the
+script did not give them the partition's LEF; with it (fixed since) they pass
+on the same layout. The flat clock check was added to `make signoff`
+afterwards and passed by hand on that clone's results. The whole run takes
+about two hours and forty minutes here.
 
 ## Building
 
