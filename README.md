@@ -85,8 +85,8 @@ scan shift of both levels, the four-state check and the partition's own
 checks passed. The top's SLVT and hold-area checks failed there because the
 script did not give them the partition's LEF; with it (fixed since) they pass
 on the same layout. The flat clock check was added to `make signoff`
-afterwards and passed by hand on that clone's results. The whole run takes
-about two hours and forty minutes here.
+afterwards and passed by hand on that clone's results. The whole run took
+2 h 23 min here, beside a CI run.
 
 ## Building
 
