@@ -35,3 +35,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at the planned 54% utilization: 121.0 x 135.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 16340

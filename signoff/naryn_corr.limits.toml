@@ -66,6 +66,11 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# Strip outline: 794.1 x 153.4 um with the partitions at 121.0 x 135.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 121800
+
 # Throughput at the workload
 [[goal]]
 figure = "bench_block_busy_cycles"
