@@ -42,3 +42,4 @@ Records:
 - route-3.rst: the partition rebuilt at a 20 ps hold margin, utilization and hold area met.
 - top-3.rst: the top on route-3, scan ports below their pins, groups aimed through a trial route.
 - top-4.rst: port buffers at their ports and HB hold buffers; the top signed off.
+- bench-3.rst: mutant 30 caught, the reasons why 9, 16 and 29 cannot be seen at the ports, and history entries checked in every run.

@@ -23,8 +23,9 @@ traffic beside the fetches
   PASS  bench        20 of 20 items passed, 39 s
   mutants: all 26 of 30 caught, control 17 of 20 caught (both at or above the bar)
 
-Four survive. Mutant 30 changes a reset value that is already 0 and is most
-likely equivalent, but the prover did not settle it. Mutant 16 changes only
+Four survive. Mutant 30 was read here as a change of a reset value that is
+already 0; bench-3 shows that it sticks bit 3 of band 2's epoch number, and
+catches it. Mutant 16 changes only
 the order in which table 3 grants fetches; no output shows the order while
 every fetch still returns before its slot. Mutant 9 inverts one bit of the
 bridge's write-data register that only table 3's staging register uses, and

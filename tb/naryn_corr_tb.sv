@@ -673,6 +673,7 @@ module naryn_corr_tb;
   bit          sig_boc [4][4];
   int          sig_k [4][4];
 
+  int          model_blocks [4];
   bit          ch_en [4][48];
   int          ch_type [4][48];
   int          ch_d [4][48];
@@ -973,6 +974,74 @@ module naryn_corr_tb;
     end
   endtask
 
+  // History entries of the bench's own channel programs. The state at the
+  // start of the epoch block is the model's state after the blocks before
+  // it, in the layout of the case files' block states, so that the channel
+  // entries follow from it as in the model-case runs. The entries are worked
+  // out when the epoch is known, and read back when the run has time.
+  logic [127:0] model_entry [4][5][48];
+  int           model_entry_number [4][5];
+  int           model_entry_block [4][5];
+  int           model_entry_sample [4][5];
+
+  function automatic logic [255:0] model_state_line(input int band, input int ch);
+    logic [255:0] line;
+    line = '0;
+    line[224] = ch_en[band][ch];
+    line[223:192] = 32'(sig_len[band][ch_type[band][ch]]);
+    line[191:160] = 32'(ch_c[band][ch]);
+    line[159:128] = ch_cf[band][ch];
+    line[127:96] = ch_kr[band][ch];
+    line[95:64] = {16'd0, ch_pc[band][ch]};
+    line[63:32] = ch_cp[band][ch];
+    line[31:0] = ch_cr[band][ch];
+    return line;
+  endfunction
+
+  // Brings the model to the start of the epoch block and keeps the 48
+  // channel entries that the epoch must leave in its slot
+  task automatic run_expect_model_entries(input int band, input int number, input int counter);
+    int blk, n;
+    blk = counter / 1024;
+    n = counter % 1024;
+    if (model_blocks[band] > blk) begin
+      fail($sformatf("band %0d epoch %0d: the bench model is at block %0d, past the epoch block %0d",
+                     band, number, model_blocks[band], blk));
+      return;
+    end
+    while (model_blocks[band] < blk) begin
+      run_model_block(band, model_blocks[band]);
+      model_blocks[band]++;
+    end
+    for (int ch = 0; ch < 48; ch++)
+      model_entry[band][number % 5][ch] = expected_entry(model_state_line(band, ch), number, n);
+    model_entry_number[band][number % 5] = number;
+    model_entry_block[band][number % 5] = blk;
+    model_entry_sample[band][number % 5] = n;
+  endtask
+
+  task automatic run_check_model_entries(input int band, input int number);
+    logic [127:0] entry, expected;
+    int slot, bad;
+    slot = number % 5;
+    bad = 0;
+    if (model_entry_number[band][slot] != number) begin
+      fail($sformatf("band %0d epoch %0d: the bench worked out no entries for it", band, number));
+      return;
+    end
+    for (int ch = 0; ch < 48; ch++) begin
+      read_history(band, slot * 48 + ch, entry);
+      expected = model_entry[band][slot][ch];
+      if (entry !== expected) bad++;
+      if (entry !== expected && bad <= 3)
+        fail($sformatf("band %0d epoch %0d channel %0d entry (stream block %0d sample %0d, bench model): expected %h, received %h",
+                       band, number, ch, model_entry_block[band][slot], model_entry_sample[band][slot], expected, entry));
+    end
+    if (bad == 0)
+      $display("band %0d epoch %0d: 48 channel entries equal the bench model (stream block %0d sample %0d)",
+               band, number, model_entry_block[band][slot], model_entry_sample[band][slot]);
+  endtask
+
   // ------------------------------------------------------------------
   // Reset
   // ------------------------------------------------------------------
@@ -1218,34 +1287,75 @@ module naryn_corr_tb;
         fail($sformatf("LAST_EPOCH %h: band %0d is not 3", data, band));
   endtask
 
-  // Long dump stall over an epoch block: whole records dropped, the gaps
-  // equal DUMP_DROPS, and every history entry still written
+  // Epochs 1 to 6 come while the setup is written and every ingress is held
+  // in sample reset, so they are numbered but marked nowhere. Epochs 7 and 8
+  // then come in blocks 2 and 4, so the epoch number that each band receives
+  // passes from 7 to 8, where bit 3 of its Gray code first rises. A long dump
+  // stall covers the second: whole records dropped, the gaps equal
+  // DUMP_DROPS, and every history entry of both epochs still written.
   task automatic test_dump_stall();
     int gaps, counter;
-    logic [31:0] drops;
+    int marks [2][4];
+    real last_pulse;
+    logic [31:0] drops, data;
     watchdog_us = 300.0;
     load_case("workload");
-    apply_setup();
+    fork
+      apply_setup();
+      for (int number = 1; number <= 6; number++) begin
+        if (number > 1) wait_core(16400);
+        pulse_epoch(number % 2);
+        last_pulse = $realtime;
+      end
+    join
+    wait_core(20);
+    rd_expect(EPOCH_ADDR, 32'd6, "EPOCH after six strobes with the ingresses in reset");
+    rd_expect(EPOCH_DROPS_ADDR, 32'd0, "EPOCH_DROPS after six strobes two blocks apart");
+    rd_expect(EPOCH_VALID_ADDR, 32'h0, "EPOCH_VALID after epochs that no band marked");
+    rd_expect(LAST_EPOCH_ADDR, 32'h0, "LAST_EPOCH after epochs that no band marked");
     start_streams(case_mask);
-    wait_sample(0, 1024);
-    after_edge();
-    dump_ready = 1'b0;
-    wait_sample(0, 2 * 1024 + 200);
+
+    // Epoch 7 in block 2, at least two blocks after epoch 6
+    wait_sample(0, 2 * 1024 + 100);
+    while ($realtime < last_pulse + 16400.0 * core_ns) @(posedge clk_core);
     pulse_epoch();
-    wait_sample(0, 4 * 1024 + 100);
-    for (int band = 0; band < 4; band++) begin
-      wait_last_epoch(band, 1);
-      check_band_entry(band, 1, 1'b0, epoch_mark_index[band] + 1, epoch_mark_index[band] + 6, counter);
-      check_channel_entries(band, 1, counter);
-    end
+    for (int band = 0; band < 4; band++) marks[0][band] = epoch_mark_index[band];
+
+    // Epoch 8 in block 4 under the dump stall, while the entries of epoch 7
+    // are read
+    fork
+      begin
+        wait_sample(0, 2 * 1024 + 400);
+        after_edge();
+        dump_ready = 1'b0;
+        wait_sample(0, 4 * 1024 + 200);
+        pulse_epoch();
+        for (int band = 0; band < 4; band++) marks[1][band] = epoch_mark_index[band];
+      end
+      for (int band = 0; band < 4; band++) begin
+        wait_last_epoch(band, 7);
+        check_band_entry(band, 7, 1'b0, marks[0][band] + 1, marks[0][band] + 6, counter);
+        check_channel_entries(band, 7, counter);
+      end
+    join
+    for (int band = 0; band < 4; band++) wait_last_epoch(band, 8);
     after_edge();
     dump_ready = 1'b1;
+    rd_expect(EPOCH_ADDR, 32'd8, "EPOCH after epoch 8");
+    rd_expect(EPOCH_VALID_ADDR, 32'hF, "EPOCH_VALID after epoch 8");
+    rd_expect(LAST_EPOCH_ADDR, 32'h0808_0808, "LAST_EPOCH after epoch 8");
+    for (int band = 0; band < 4; band++) begin
+      check_band_entry(band, 8, 1'b0, marks[1][band] + 1, marks[1][band] + 6, counter);
+      check_channel_entries(band, 8, counter);
+    end
     for (int band = 0; band < 4; band++) wait_blocks(band, case_blocks);
     wait_core(1500);
     check_dumps(1'b1, gaps);
     rd(DUMP_DROPS_ADDR, drops);
     if (gaps == 0) fail("the dump stall dropped no record, so the test does not reach its case");
     if (int'(drops) != gaps) fail($sformatf("DUMP_DROPS %0d, gaps in the period counts %0d", drops, gaps));
+    rd(EPOCH_ADDR, data);
+    if (data !== 32'd8) fail($sformatf("EPOCH %0d at the end, expected 8", data));
   endtask
 
   // ------------------------------------------------------------------
@@ -1472,8 +1582,6 @@ module naryn_corr_tb;
   // Host writes around the nearly-full mark (R1, R8 state words)
   // ------------------------------------------------------------------
 
-  int model_blocks [4];
-
   // Writes a carrier rate and records the first block that uses it
   task automatic rate_write(input int band, input int ch, input logic [31:0] rate, input int first_block,
                             input int latest_index, input string when);
@@ -1686,12 +1794,14 @@ module naryn_corr_tb;
     for (int band = 0; band < 4; band++) src_random(band, 100 + band, 65536);
     start_streams(4'b1111);
 
-    // Epoch 1 in every band before the resets
+    // Epoch 1 in every band before the resets. Its channel entries are
+    // worked out now and read back while the ADC clocks are stopped below.
     wait_sample(0, 600);
     pulse_epoch();
     for (int band = 0; band < 4; band++) begin
       wait_last_epoch(band, 1);
       check_band_entry(band, 1, 1'b0, epoch_mark_index[band] + 1, epoch_mark_index[band] + 6, counter);
+      expect_model_entries(band, 1, counter);
     end
 
     // rst_smp1_n alone in the idle part, after block 1
@@ -1767,14 +1877,21 @@ module naryn_corr_tb;
     for (int band = 0; band < 4; band++) begin
       wait_last_epoch(band, 2);
       check_band_entry(band, 2, 1'b0, epoch_mark_index[band] + 1, epoch_mark_index[band] + 6, counter);
+      expect_model_entries(band, 2, counter);
       rd(band_addr(band, FLAGS_WORD), flags);
       if (flags !== 32'h0) fail($sformatf("band %0d: FLAGS %h after epoch 2, expected 0", band, flags));
     end
 
-    // Dumps and state of every band so far, with the ADC clocks stopped so
-    // that no block runs between the reads
+    // Dumps, state and history entries of every band so far, with the ADC
+    // clocks stopped so that no block runs between the reads
     for (int band = 0; band < 4; band++) src_stop(band);
-    wait_core(9000);
+    fork
+      for (int band = 0; band < 4; band++) begin
+        check_model_entries(band, 1);
+        check_model_entries(band, 2);
+      end
+      wait_core(9000);
+    join
     for (int band = 0; band < 4; band++) begin
       model_to_blocks(band);
       for (int ch = 0; ch < 48; ch++)
@@ -1836,6 +1953,7 @@ module naryn_corr_tb;
     logic [31:0] data, flags;
     logic [127:0] entry;
     int blocks_before [4], blocks_after [4], stall_index [4], counter, stop_index;
+    int marks [3][4];
     watchdog_us = 300.0;
 
     for (int band = 0; band < 4; band++) begin
@@ -1858,13 +1976,20 @@ module naryn_corr_tb;
     if (flags[1] !== 1'b1) fail($sformatf("band 2: FLAGS %h, stall not set 3,000 cycles after a stop past the mark", flags));
     rd_expect(state_addr(2, 3, 1), ch_cr[2][3], "band 2 command while its ADC clock is stopped");
 
-    // Two epochs while the clock is stopped
+    // Two epochs while the clock is stopped. The other bands mark both; their
+    // channel entries are worked out now and read back at the end.
     pulse_epoch();
+    for (int band = 0; band < 4; band++) marks[1][band] = epoch_mark_index[band];
     wait_core(17000);
     pulse_epoch();
+    for (int band = 0; band < 4; band++) marks[2][band] = epoch_mark_index[band];
     for (int band = 0; band < 4; band++) begin
       if (band == 2) continue;
       wait_last_epoch(band, 2);
+      for (int number = 1; number <= 2; number++) begin
+        check_band_entry(band, number, 1'b0, marks[number][band] + 1, marks[number][band] + 6, counter);
+        expect_model_entries(band, number, counter);
+      end
     end
     for (int band = 0; band < 4; band++) read_blocks(band, blocks_after[band]);
     for (int band = 0; band < 4; band++) begin
@@ -1883,6 +2008,7 @@ module naryn_corr_tb;
     src_start(2);
     wait_last_epoch(2, 2);
     check_band_entry(2, 2, 1'b1, stop_index, stop_index + 8, counter);
+    expect_model_entries(2, 2, counter);
     read_history(2, 240 + 1, entry);
     if (entry[127:120] == 8'd1 && entry[118:32] == 0)
       fail($sformatf("band 2 has a band entry for epoch 1, which came while its clock was stopped: %h", entry));
@@ -1902,7 +2028,11 @@ module naryn_corr_tb;
       stall_index[band] = stop_index;
     end
     for (int band = 0; band < 4; band++) wait_sample(band, stall_index[band]);
-    wait_core(3000);
+    fork
+      for (int band = 0; band < 4; band++)
+        for (int number = band == 2 ? 2 : 1; number <= 2; number++) check_model_entries(band, number);
+      wait_core(3000);
+    join
     for (int band = 0; band < 4; band++) begin
       rd_expect(band_addr(band, FLAGS_WORD), 32'h2, $sformatf("band %0d FLAGS after a stop past the mark", band));
       wr(band_addr(band, FLAGS_WORD), 32'h0);
@@ -1930,7 +2060,8 @@ module naryn_corr_tb;
   // places.
   typedef enum int {
     SERVICE_CHECK_DUMPS, SERVICE_MODEL_CHANNEL, SERVICE_MODEL_BLOCK, SERVICE_CLEAR_MODEL,
-    SERVICE_PROGRAM_CHANNEL, SERVICE_CHECK_STATE, SERVICE_CHECK_ACCUM, SERVICE_CHECK_ENTRIES
+    SERVICE_PROGRAM_CHANNEL, SERVICE_CHECK_STATE, SERVICE_CHECK_ACCUM, SERVICE_CHECK_ENTRIES,
+    SERVICE_EXPECT_MODEL_ENTRIES, SERVICE_CHECK_MODEL_ENTRIES
   } service_t;
 
   service_t service_op;
@@ -1949,6 +2080,8 @@ module naryn_corr_tb;
       SERVICE_PROGRAM_CHANNEL: run_program_channel(service_arg[0], service_arg[1]);
       SERVICE_CHECK_STATE:     run_check_state(service_arg[0], service_arg[1], service_text);
       SERVICE_CHECK_ACCUM:     run_check_accum(service_arg[0], service_arg[1], service_text);
+      SERVICE_EXPECT_MODEL_ENTRIES: run_expect_model_entries(service_arg[0], service_arg[1], service_arg[2]);
+      SERVICE_CHECK_MODEL_ENTRIES:  run_check_model_entries(service_arg[0], service_arg[1]);
       default:                 run_check_entries(service_arg[0], service_arg[1], service_arg[2]);
     endcase
     service_pending = 1'b0;
@@ -1997,6 +2130,14 @@ module naryn_corr_tb;
 
   task automatic check_channel_entries(input int band, input int number, input int counter);
     service(SERVICE_CHECK_ENTRIES, band, number, counter);
+  endtask
+
+  task automatic expect_model_entries(input int band, input int number, input int counter);
+    service(SERVICE_EXPECT_MODEL_ENTRIES, band, number, counter);
+  endtask
+
+  task automatic check_model_entries(input int band, input int number);
+    service(SERVICE_CHECK_MODEL_ENTRIES, band, number);
   endtask
 
   // ------------------------------------------------------------------
