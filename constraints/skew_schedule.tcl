@@ -203,12 +203,20 @@ proc skew_lift_group {pins} {
     return 1
 }
 
+# A tolerance is one figure for every group, or a dictionary of groups with
+# a "default" entry.
+proc skew_tolerance {tolerance group} {
+    if {[llength $tolerance] == 1} { return $tolerance }
+    if {[dict exists $tolerance $group]} { return [dict get $tolerance $group] }
+    dict get $tolerance default
+}
+
 proc skew_offset {level group} {
     set plan [dict get $::skew_schedule $level $group]
     expr {[dict get $plan direction] eq "early" ? -[dict get $plan offset] : [dict get $plan offset]}
 }
 
-proc apply_skew_schedule {level {cell BUFx2_ASAP7_75t_R} {tolerance 15} {passes 3}} {
+proc apply_skew_schedule {level {cell BUFx2_ASAP7_75t_R} {tolerance 15} {passes 3} {limit 20}} {
     if {![dict exists $::skew_schedule $level]} {
         error "skew schedule: no groups for $level"
     }
@@ -231,12 +239,13 @@ proc apply_skew_schedule {level {cell BUFx2_ASAP7_75t_R} {tolerance 15} {passes 
         set balanced [skew_mean_latency $others]
         dict for {group pins} $grouped {
             set target [expr {$balanced + [skew_offset $level $group]}]
-            while {[skew_mean_latency $pins] > $target + $tolerance} {
+            set margin [skew_tolerance $tolerance $group]
+            while {[skew_mean_latency $pins] > $target + $margin} {
                 if {![skew_lift_group $pins]} break
             }
-            while {[skew_mean_latency $pins] < $target - $tolerance} {
+            while {[skew_mean_latency $pins] < $target - $margin} {
                 set added [skew_buffer_group $group $pins $cell [incr round]]
-                if {[skew_mean_latency $pins] > $target + $tolerance} {
+                if {[skew_mean_latency $pins] > $target + $margin} {
                     skew_remove_buffers $added
                     break
                 }
@@ -251,9 +260,42 @@ proc apply_skew_schedule {level {cell BUFx2_ASAP7_75t_R} {tolerance 15} {passes 
         set landed [expr {[skew_mean_latency $pins] - $balanced}]
         puts [format "skew group %s: %d pins, %+.1f ps from balanced, plan %+d ps" \
             $group [llength $pins] $landed $offset]
-        if {abs($landed - $offset) > 20} { lappend missed $group }
+        if {abs($landed - $offset) > $limit} { lappend missed $group }
     }
     if {[llength $missed]} {
-        error "skew schedule: [join $missed {, }] landed more than 20 ps from plan"
+        error "skew schedule: [join $missed {, }] landed more than $limit ps from plan"
+    }
+}
+
+# Offset of each group of a level from the balanced registers, as it stands
+proc skew_landed_offsets {level} {
+    set grouped {}
+    dict for {group plan} [dict get $::skew_schedule $level] {
+        dict set grouped $group [[dict get $plan members]]
+    }
+    set members [concat {*}[dict values $grouped]]
+    set others {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        if {$pin ni $members} { lappend others $pin }
+    }
+    set balanced [skew_mean_latency $others]
+    set landed {}
+    dict for {group pins} $grouped {
+        dict set landed $group [expr {[skew_mean_latency $pins] - $balanced}]
+    }
+    return $landed
+}
+
+# Moves each group's aim by its drift between two measurements, as a trial
+# global route shows it against the placement estimate. The plan itself is
+# restored by the caller.
+proc skew_aim_for_drift {level before after} {
+    dict for {group landed} $before {
+        set drift [expr {[dict get $after $group] - $landed}]
+        set aim [expr {round([skew_offset $level $group] - $drift)}]
+        dict set ::skew_schedule $level $group offset [expr {abs($aim)}]
+        dict set ::skew_schedule $level $group direction [expr {$aim < 0 ? "early" : "late"}]
+        puts [format "skew group %s: %+.1f ps on placement, %+.1f on global routing, aimed at %+d ps" \
+            $group $landed [dict get $after $group] $aim]
     }
 }

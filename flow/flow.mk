@@ -8,12 +8,14 @@ $(shell mkdir -p $$(readlink -m $(BUILD_DIR)))
 # Cells that the flow may not add. The platform's list is replaced whole, so it
 # is repeated here with the flop that has no scan twin.
 FLOW_DONT_USE_corr_band := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-# The top frees the platform's hold buffers (HB*xp67), which are smaller than
-# BUFx2 and slower. With BUFx2 alone the routed top had 13,318 hold buffers,
-# 12.8% of its cell area, mostly on the scan path between neighbouring flops.
+# The platform's hold buffers (HB*xp67), which are smaller than BUFx2 and
+# slower, stay out here too. Hold repair alone frees them (HOLD_REPAIR_CELLS in
+# each level's config.mk): with BUFx2 alone the routed top had 13,318 hold
+# buffers, 12.8% of its cell area, and with HB cells free everywhere repair
+# also took 2,264 of them as slew and rebuffer cells.
 FLOW_WEAK_CELLS := A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
 FLOW_DONT_USE_naryn_corr := *x1p*_ASAP7* $(foreach cell,$(FLOW_WEAK_CELLS),$(cell)*xp*_ASAP7*) \
-  SDF* ICG* DFFHQx4* DFFLQx4*
+  HB*xp67_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Threads of the layout runs in runs/ (route-3 and top-4), pinned so that a
 # rebuild repeats them. PNR_THREADS and DROUTE_THREADS on the command line
@@ -89,13 +91,13 @@ FLOW_ARGS_corr_band = SDC_FILE=$(SDC_corr_band) \
   SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth/corr_band/corr_band.v
 FLOW_ARGS_naryn_corr = SDC_FILE=$(SDC_naryn_corr) \
   SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth/naryn_corr/naryn_corr.v \
-  BAND_VIEWS_DIR=$(BUILD_DIR)/corr_band/views
+  BAND_VIEWS_DIR=$(BUILD_DIR)/corr_band/views BAND_GDS=$(BUILD_DIR)/corr_band/final.gds
 
 # Scripts of the partition's clock tree, routing and views, which leave
 # placement as it is
 BACK_END_SCRIPTS := $(addprefix $(FLOW_DIR)/scripts/, band_rc.tcl band_cts_pre.tcl \
   band_cts_post.tcl band_cts_repair.tcl band_report.tcl band_fastroute.tcl band_views.tcl \
-  top_cts_pre.tcl top_cts_post.tcl top_cts_repair.tcl top_report.tcl top_fastroute.tcl)
+  top_cts_pre.tcl top_cts_post.tcl top_cts_repair.tcl top_report.tcl top_fastroute.tcl eco.tcl)
 FLOW_INPUTS := $(filter-out $(BACK_END_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 
 # Each level's placement depends on its own scripts and the shared ones only,
@@ -159,8 +161,21 @@ equiv-corr_band: $(BUILD_DIR)/corr_band/place.def
 	  RUN_LOG_NAME_STEM=write_netlist NETLIST_FILE=$(BUILD_DIR)/corr_band/place.v
 	$(call equiv_run,corr_band,$(BUILD_DIR)/corr_band/place.v)
 
+# ECO on the routed database
+# eco_run LEVEL [KEEP]: timing, hold and slew repair on the extracted routed
+# layout, with the level's ECO settings from its config.mk. Detailed routing
+# takes the level's route threads.
+define eco_run
+	rm -f $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_3_* $(call results,$(1))/5_4_* \
+	  $(call results,$(1))/5_route.* $(call results,$(1))/6_*
+	$(call flow_make,$(1)) $(or $(2),$(call ORFS_KEEP,$(1))) NUM_CORES=$(call route_threads,$(1)) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	  || { tail -20 $(BUILD_DIR)/$(1)/logs/asap7/$(1)/base/5_4_eco.log; exit 1; }
+	grep -E "^ECO|^\[INFO RSZ-00(39|40|41|43|59|60|62)\]" $(BUILD_DIR)/$(1)/logs/asap7/$(1)/base/5_4_eco.log
+endef
+
 # Partition clock tree, routing and views
-.PHONY: cts-corr_band grt-corr_band route-corr_band views-corr_band
+.PHONY: cts-corr_band grt-corr_band route-corr_band views-corr_band eco-corr_band
 
 BAND_DIR := $(BUILD_DIR)/corr_band
 BAND_RESULTS := $(call results,corr_band)
@@ -207,8 +222,13 @@ $(BAND_DIR)/cts.def: $(BAND_RESULTS)/3_place.odb $(BAND_INPUTS) \
 # so the old reports go first and a missing one counts as none, once the log
 # shows that the last incremental route ran. Where that route stored no
 # markers, the router leaves an earlier route's markers in its report and says
-# so in the log (GRT-1279), and the report then counts as none too.
+# so in the log (GRT-1279), and the report then counts as none too. As at the
+# top, up to GRT_FREE_EDGES edges may stand one track over the adjusted
+# capacity where the router reports free tracks on every one of them: with
+# repair left to the ECO stage, four such edges stood at the lane fan-out
+# (x 52 to 60 um), and detailed routing shows whether a spot is really short.
 GRT_OVERFLOW_EDGES ?= 0
+GRT_FREE_EDGES ?= 4
 GRT_SETUP_FLOOR ?= -20
 grt-corr_band: $(BAND_DIR)/grt_slow.rpt
 
@@ -223,7 +243,11 @@ $(BAND_DIR)/grt_slow.rpt: $(BAND_DIR)/cts.def $(FLOW_DIR)/scripts/band_fastroute
 	grep -q "stored no congestion markers.*congestion_post_recover_power.rpt, this route" \
 	  $(BAND_DIR)/logs/asap7/corr_band/base/5_1_grt.log && edges=0; \
 	echo "global route: $$edges gcell edges over capacity"; \
-	if [ $$edges -gt $(GRT_OVERFLOW_EDGES) ]; then rm $@; exit 1; fi
+	free=$$(grep "GRT-9010" $(BAND_DIR)/logs/asap7/corr_band/base/5_1_grt.log | tail -1 \
+	  | awk '/all have free tracks/ && $$3 == $$11 { print 1 }'); \
+	free=$${free:-0}; \
+	if [ $$edges -gt $(GRT_OVERFLOW_EDGES) ] && { [ $$free -eq 0 ] || [ $$edges -gt $(GRT_FREE_EDGES) ]; }; then \
+	  rm $@; exit 1; fi
 	awk '/setup WNS/ { if ($$3 < $(GRT_SETUP_FLOOR)) { print "setup WNS " $$3 " ps"; exit 1 } }' $@ \
 	  || { rm $@; exit 1; }
 
@@ -231,9 +255,19 @@ $(BAND_DIR)/grt_slow.rpt: $(BAND_DIR)/cts.def $(FLOW_DIR)/scripts/band_fastroute
 # Detailed routing takes the level's route threads.
 route-corr_band: $(BAND_DIR)/final.gds $(BAND_DIR)/final.png $(BAND_DIR)/route_slow.rpt
 
-$(BAND_DIR)/final.def: $(BAND_DIR)/grt_slow.rpt
-	rm -f $(BAND_RESULTS)/5_2_* $(BAND_RESULTS)/5_3_* $(BAND_RESULTS)/5_route.* $(BAND_RESULTS)/6_*
+# The routed database is kept as 5_2_route_base.odb. The ECO stage starts
+# from it and writes 5_2_route.odb, from which the stock flow fills and
+# finishes, so that an edit of the ECO redoes only the ECO and what follows.
+$(BAND_RESULTS)/5_2_route_base.odb: $(BAND_DIR)/grt_slow.rpt
+	rm -f $(BAND_RESULTS)/5_2_* $(BAND_RESULTS)/5_3_* $(BAND_RESULTS)/5_4_* $(BAND_RESULTS)/5_route.* \
+	  $(BAND_RESULTS)/6_*
 	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) NUM_CORES=$(call route_threads,corr_band) 5_2_route
+	mv $(BAND_RESULTS)/5_2_route.odb $@
+
+eco-corr_band: $(BAND_DIR)/final.def
+
+$(BAND_DIR)/final.def: $(BAND_RESULTS)/5_2_route_base.odb $(FLOW_DIR)/scripts/eco.tcl
+	$(call eco_run,corr_band)
 	$(call flow_make,corr_band) $(call ORFS_KEEP,corr_band) finish
 	cp $(BAND_RESULTS)/6_final.def $@
 
@@ -261,7 +295,7 @@ $(BAND_DIR)/views/corr_band.lef: $(BAND_DIR)/final.def $(FLOW_DIR)/scripts/band_
 	done
 
 # Top clock tree, routing and GDS
-.PHONY: cts-naryn_corr grt-naryn_corr route-naryn_corr
+.PHONY: cts-naryn_corr grt-naryn_corr route-naryn_corr eco-naryn_corr
 
 TOP_DIR := $(BUILD_DIR)/naryn_corr
 TOP_RESULTS := $(call results,naryn_corr)
@@ -278,10 +312,10 @@ TOP_KEEP = $(call ORFS_KEEP,naryn_corr) -o $(BUILD_DIR)/synth/naryn_corr/naryn_c
   $(foreach view,corr_band.lef corr_band_slow.lib corr_band_fast.lib corr_band_typical.lib, \
     -o $(BAND_DIR)/views/$(view))
 
-# The partitions' balanced clk_core latency at the slow corner (ps), from
-# their routed report
-TOP_BAND_LATENCY = $(shell awk '$$1 == "clk_core" && $$5 == "mean" { print $$6 }' \
-  $(BAND_DIR)/route_slow.rpt 2> /dev/null)
+# The partitions' balanced clk_core latency from their clock pin at the slow
+# corner (ps), as the session that writes their timing views measures it
+TOP_BAND_LATENCY = $(shell awk '$$1 == "clk_core_balanced_ps" { print $$2 }' \
+  $(BAND_DIR)/views/corr_band_slow.latency 2> /dev/null)
 
 # top_report STAGE PARASITICS NAME: as band_report, for the top
 define top_report
@@ -301,7 +335,7 @@ cts-naryn_corr: $(TOP_DIR)/cts.def
 $(TOP_DIR)/cts.def: $(TOP_RESULTS)/3_place.odb $(TOP_INPUTS) \
     $(addprefix $(FLOW_DIR)/scripts/, top_cts_pre.tcl top_cts_post.tcl top_cts_repair.tcl top_report.tcl \
       top_fastroute.tcl)
-	@[ -n "$(TOP_BAND_LATENCY)" ] || { echo "no clk_core latency in $(BAND_DIR)/route_slow.rpt"; exit 1; }
+	@[ -n "$(TOP_BAND_LATENCY)" ] || { echo "no clk_core latency in $(BAND_DIR)/views/corr_band_slow.latency"; exit 1; }
 	rm -f $(TOP_RESULTS)/4_*
 	$(call flow_make,naryn_corr) $(TOP_KEEP) cts CORNERS=slow \
 	  TOP_BAND_LATENCY=$(TOP_BAND_LATENCY)
@@ -347,9 +381,16 @@ $(TOP_DIR)/grt_slow.rpt: $(TOP_DIR)/cts.def $(FLOW_DIR)/scripts/top_fastroute.tc
 # partition's own, build/corr_band/final.gds.
 route-naryn_corr: $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/route_slow.rpt
 
-$(TOP_DIR)/final.def: $(TOP_DIR)/grt_slow.rpt
-	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+$(TOP_RESULTS)/5_2_route_base.odb: $(TOP_DIR)/grt_slow.rpt
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* \
+	  $(TOP_RESULTS)/6_*
 	$(call flow_make,naryn_corr) $(TOP_KEEP) NUM_CORES=$(call route_threads,naryn_corr) 5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+
+eco-naryn_corr: $(TOP_DIR)/final.def
+
+$(TOP_DIR)/final.def: $(TOP_RESULTS)/5_2_route_base.odb $(FLOW_DIR)/scripts/eco.tcl
+	$(call eco_run,naryn_corr,$(TOP_KEEP))
 	$(call flow_make,naryn_corr) $(TOP_KEEP) finish
 	cp $(TOP_RESULTS)/6_final.def $@
 

@@ -47,9 +47,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Timing views and repair
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/band_rc.tcl
-# A 30 ps margin more than doubled the hold buffers against 20 ps (6,283 of
-# them, 10.6% of the cell area), while 20 ps left +11 ps at sign-off.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired on the placement and global-route estimates only where it
+# fails, and to its margin by the ECO on the routed layout. A 20 ps margin
+# here (run route-3) left +13.2 ps at sign-off with 3,357 BUFx2 hold buffers.
+export HOLD_SLACK_MARGIN = 0
 export BAND_SDC = $(SDC_FILE)
 export BAND_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
 
@@ -58,6 +59,25 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/band_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/band_cts_post.tcl
+# Global-route settings for the tree stage's trial route
+export BAND_GRT_SETTINGS = $(FLOW_SCRIPTS)/band_fastroute.tcl
 
 # Global route
+# Repair after global routing is left to the ECO stage, as at the top. With
+# hold repaired at a 0 ps margin here, 570 BUFx2 hold buffers left two gcell
+# edges over capacity.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/band_fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ECO on the routed database
+# Repair on the extracted layout, one extraction read at each corner. Hold is
+# repaired to ECO_HOLD_MARGIN (ps), and a second round follows where a corner
+# stays under ECO_HOLD_FLOOR. The platform's HB hold buffers serve this
+# repair alone: on route-3's layout, 21 ps took 1,493 BUFx2 or 1,217 of the
+# smaller HB cells.
+export ECO_SDC = $(SDC_FILE)
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+export ECO_SETUP_MARGIN = 40
+export ECO_HOLD_MARGIN = 19
+export ECO_HOLD_FLOOR = 18
+export ECO_ROUNDS = 2

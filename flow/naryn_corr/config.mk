@@ -54,14 +54,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Timing views and repair
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
-# At 20 ps the routed top kept +2.7 ps of fast-corner hold at sign-off.
-export HOLD_SLACK_MARGIN = 30
+# The tree stage repairs hold on the placement estimate only where it fails,
+# and the ECO on the routed layout repairs it to its margin on extracted
+# parasitics. With 30 ps here and a second repair after global routing (run
+# top-4), hold buffers took 9.3% of the top's cell area; with 10 ps here and
+# 21 ps in the ECO, 9.3% again; with 0 and 19 ps, 7.9%.
+export HOLD_SLACK_MARGIN = 0
 export TOP_SDC = $(SDC_FILE)
 export TOP_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
 
 # Clock tree
 # Latencies in ps at the slow corner. TOP_BAND_LATENCY is the partitions'
-# balanced clk_core latency, which the flow reads from their routed report.
+# balanced clk_core latency from their clock pin, which the flow reads from
+# their timing views' folder.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
@@ -76,8 +81,22 @@ export TOP_CORE_LATENCY_MAX = 450
 export TOP_CFG_LATENCY_MAX = 350
 
 # Global route
+# Repair after global routing is left to the ECO stage, which repairs on the
+# routed layout's own parasitics.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final: the partition's own GDS is merged in
 BAND_GDS ?= $(PROJECT_DIR)/build/corr_band/final.gds
 export ADDITIONAL_GDS = $(BAND_GDS)
+
+# ECO on the routed database
+# Repair on the extracted layout, one extraction read at each corner. Hold is
+# repaired to ECO_HOLD_MARGIN (ps), and a second round follows where a corner
+# stays under ECO_HOLD_FLOOR.
+export ECO_SDC = $(SDC_FILE)
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+export ECO_SETUP_MARGIN = 40
+export ECO_HOLD_MARGIN = 19
+export ECO_HOLD_FLOOR = 18
+export ECO_ROUNDS = 2

@@ -118,11 +118,9 @@ proc gate_sinks { gate } {
   return $sinks
 }
 
-source $::env(BAND_SKEW_SCHEDULE)
-dict for {group plan} [dict get $::skew_schedule corr_band] {
-  if { [dict get $plan direction] ne "early" } {
-    continue
-  }
+# Moves every gate whose sinks all belong to the group one level up the tree.
+# Returns the number moved and the number left in place.
+proc lift_gates { plan } {
   set members {}
   set gates {}
   foreach pin [[dict get $plan members]] {
@@ -158,7 +156,28 @@ dict for {group plan} [dict get $::skew_schedule corr_band] {
     }
     incr lifted
   }
+  list $lifted $mixed
+}
+
+# A group that stays more than 8 ps late of its plan with its gates one
+# level up has them moved up again, and the schedule then trims it back with
+# buffers. In run route-3 code_window landed at
+# -42.6 ps against -50 with one level, and later trees of the same placement
+# left it at -36 ps.
+source $::env(BAND_SKEW_SCHEDULE)
+set_propagated_clock [all_clocks]
+dict for {group plan} [dict get $::skew_schedule corr_band] {
+  if { [dict get $plan direction] ne "early" } {
+    continue
+  }
+  lassign [lift_gates $plan] lifted mixed
   utl::report "Skew group $group: $lifted clock gates moved up the tree, $mixed left in place"
+  estimate_parasitics -placement
+  while { $lifted && [dict get [skew_landed_offsets corr_band] $group] > [skew_offset corr_band $group] + 8 } {
+    lassign [lift_gates $plan] lifted mixed
+    estimate_parasitics -placement
+    utl::report "Skew group $group: $lifted clock gates moved up one more level"
+  }
 }
 
 # Skew schedule
@@ -166,20 +185,37 @@ dict for {group plan} [dict get $::skew_schedule corr_band] {
 # about 40 ps apart and a BUFx2 adds as much before a macro's clock pin, so a
 # lifted group can land outside the tolerance from either side. Stronger
 # cells take smaller steps and are tried first. Each try starts from where
-# the last one left the groups.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set landed 0
-foreach cell {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
-  if { ![catch { apply_skew_schedule corr_band $cell } message] } {
-    set landed 1
-    break
+# the last one left the groups. bank_read and code_window are trimmed to
+# 8 ps, since one BUFx12f on their leaves moves them about 20 ps (bank_read
+# from +43.9 to +63.9 ps). state_macro moves by 25 to 50 ps a step at its two
+# macros and keeps the 15 ps tolerance, which a tighter one only made it
+# oscillate around.
+proc land_schedule { tolerance } {
+  estimate_parasitics -placement
+  foreach cell {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
+    if { ![catch { apply_skew_schedule corr_band $cell $tolerance } message] } {
+      return
+    }
+    utl::warn FLW 1 "Skew schedule with $cell: $message"
   }
-  utl::warn FLW 1 "Skew schedule with $cell: $message"
-}
-if { !$landed } {
   error "skew schedule: no buffer cell lands every group"
 }
+land_schedule {bank_read 8 code_window 8 default 15}
+
+# Groups on global-route parasitics
+# The placement estimate missed the routed groups by up to 17 ps (state_macro
+# at -81 ps on placement and -96 ps routed, run route-3), so a trial global
+# route measures each group again, the schedule is applied once more with
+# each aim moved by the difference, and the trial is dropped.
+set on_placement [skew_landed_offsets corr_band]
+source $::env(BAND_GRT_SETTINGS)
+global_route
+estimate_parasitics -global_routing
+set on_routing [skew_landed_offsets corr_band]
+set planned $::skew_schedule
+skew_aim_for_drift corr_band $on_placement $on_routing
+land_schedule {bank_read 8 code_window 8 default 15}
+set ::skew_schedule $planned
 detailed_placement
 check_placement
 

@@ -354,7 +354,8 @@ dict for {group plan} [dict get $::skew_schedule naryn_corr] {
 # Hub against the partitions
 # The hub's registers must see the clock when the partitions' own registers
 # do: at the trunk's latency plus the partitions' balanced latency
-# (TOP_BAND_LATENCY, from their routed report). Buffers go ahead of the hub
+# (TOP_BAND_LATENCY, measured from their clock pin where their timing views
+# are written; their own reports add an input driver). Buffers go ahead of the hub
 # tree's root when it is early, or onto every trunk when it is late.
 proc trunk_latency {} {
   set sum 0.0

@@ -7,7 +7,10 @@ source $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, without the hold cells, which are slow buffers
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_REPAIR_CELLS)
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
