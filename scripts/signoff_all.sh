@@ -6,6 +6,12 @@ cd "$(dirname "$(dirname "$(readlink -f "$0")")")"
 export TMPDIR=/tmp
 JOBS=${SIGNOFF_JOBS:-8}
 
+# SIGNOFF_RELEASE=1 holds both levels to the release bars, with nothing open.
+release=()
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && release=(--release)
+start=$SECONDS
+echo "sign-off jobs ${JOBS}, ${release[*]:-no --release}"
+
 passed=0
 failed=0
 failures=()
@@ -14,13 +20,15 @@ failures=()
 step() {
     local name=$1
     shift
+    local begin=$SECONDS
     echo "=== ${name}"
     if "$@"; then
         passed=$((passed + 1))
+        echo "=== ${name}: passed in $((SECONDS - begin)) s"
     else
         failed=$((failed + 1))
         failures+=("${name}")
-        echo "=== ${name}: FAILED"
+        echo "=== ${name}: FAILED in $((SECONDS - begin)) s"
     fi
 }
 
@@ -37,7 +45,7 @@ own_check() {
 # Partition
 step "layout corr_band" make --no-print-directory synth-corr_band place-corr_band \
     cts-corr_band grt-corr_band route-corr_band views-corr_band
-step "signoff corr_band" signoff run signoff/corr_band.toml -j "$JOBS" --out build/signoff_run/corr_band
+step "signoff corr_band" signoff run signoff/corr_band.toml "${release[@]}" -j "$JOBS" --out build/signoff_run/corr_band
 for check in check_utilization check_vt_share check_hold_area check_clocks; do
     step "${check} corr_band" own_check corr_band "$check"
 done
@@ -46,7 +54,7 @@ step "scan shift corr_band" make --no-print-directory scan-corr_band
 # Top
 step "layout naryn_corr" make --no-print-directory synth-naryn_corr place-naryn_corr \
     cts-naryn_corr grt-naryn_corr route-naryn_corr
-step "signoff naryn_corr" signoff run signoff/naryn_corr.toml -j "$JOBS" --out build/signoff_run/naryn_corr
+step "signoff naryn_corr" signoff run signoff/naryn_corr.toml "${release[@]}" -j "$JOBS" --out build/signoff_run/naryn_corr
 for check in check_vt_share check_hold_area; do
     step "${check} naryn_corr" own_check naryn_corr "$check"
 done
@@ -61,5 +69,5 @@ step "four-state reset check" make --no-print-directory xcheck
 if ((failed)); then
     printf 'failed: %s\n' "${failures[@]}"
 fi
-echo "${passed} passed, ${failed} failed"
+echo "${passed} passed, ${failed} failed in $((SECONDS - start)) s"
 ((failed == 0))
