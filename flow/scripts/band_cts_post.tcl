@@ -205,17 +205,31 @@ land_schedule {bank_read 8 code_window 8 default 15}
 # Groups on global-route parasitics
 # The placement estimate missed the routed groups by up to 17 ps (state_macro
 # at -81 ps on placement and -96 ps routed, run route-3), so a trial global
-# route measures each group again, the schedule is applied once more with
-# each aim moved by the difference, and the trial is dropped.
-set on_placement [skew_landed_offsets corr_band]
-source $::env(BAND_GRT_SETTINGS)
-global_route
-estimate_parasitics -global_routing
-set on_routing [skew_landed_offsets corr_band]
+# route measures each group again. Where a group lies more than 8 ps from
+# plan there, the schedule is applied once more with each aim moved by the
+# difference, and the trial is repeated, three times at most. A new landing
+# can change the branch that drives a group and with it the difference:
+# state_macro moved by -17 ps on the first trial of one tree and by +2 ps once
+# it had been landed again. The trials are dropped.
 set planned $::skew_schedule
-skew_aim_for_drift corr_band $on_placement $on_routing
-land_schedule {bank_read 8 code_window 8 default 15}
-set ::skew_schedule $planned
+for { set trial 1 } { 1 } { incr trial } {
+  set on_placement [skew_landed_offsets corr_band]
+  source $::env(BAND_GRT_SETTINGS)
+  global_route
+  estimate_parasitics -global_routing
+  set on_routing [skew_landed_offsets corr_band]
+  set worst 0.0
+  dict for {group landed} $on_routing {
+    set worst [expr {max($worst, abs($landed - [skew_offset corr_band $group]))}]
+  }
+  utl::report [format "Trial route %d: the farthest group is %.1f ps from plan" $trial $worst]
+  if { $worst <= 8 || $trial == 3 } {
+    break
+  }
+  skew_aim_for_drift corr_band $on_placement $on_routing
+  land_schedule {bank_read 8 code_window 8 default 15}
+  set ::skew_schedule $planned
+}
 detailed_placement
 check_placement
 
