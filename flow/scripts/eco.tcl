@@ -21,6 +21,30 @@ proc read_extraction { name } {
   }
   set ::clock_tree_built 1
   source $::env(ECO_SDC)
+  memory_hold_margin $hold_margin
+}
+
+# Memory inputs
+# Sign-off judged the paths into the memories, whose views are typical only,
+# about 3 ps worse than this extraction did (run top-5's trials: +15.7 ps at
+# a history bank's data input against +18.6 ps here). Their clock pins carry
+# ECO_MEMORY_HOLD_EXTRA (ps) more hold uncertainty, so that hold repair keeps
+# that much more on them alone.
+proc memory_hold_margin { uncertainty } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match fake* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  if { [llength $pins] } {
+    set_clock_uncertainty -hold [expr {$uncertainty + $::env(ECO_MEMORY_HOLD_EXTRA)}] $pins
+  }
 }
 
 proc report_eco { label } {
