@@ -33,8 +33,8 @@ R3      High  Four partition macros stacked in one         64x256 pair stacked f
               for the sample pins.                         12 um north corridor, 4 um south channel.
 R4      High  Balanced clk_core latency of 580 ps plus a   Balanced latency at most 450 ps             Clock-tree runs at both levels and the
               late group of 150 ps is 730 ps, over the     (partition 230, top 220). The hub's         project's latency and skew script on
-              600 ps limit. clk_cfg at 350 ps against a    clk_core registers at the cfg boundary      flat timing (run top-4: clk_core
-              580 ps hub clk_core left a 230 ps gap that   form the early group ``cfg_boundary``.      458.6 ps, cfg_boundary -91.2 ps).
+              600 ps limit. clk_cfg at 350 ps against a    clk_core registers at the cfg boundary      flat timing (run top-5: clk_core
+              580 ps hub clk_core left a 230 ps gap that   form the early group ``cfg_boundary``.      449.1 ps, cfg_boundary -101.1 ps).
               hold buffers must fill.
 R5      High  ``rst_smp2_n`` alone mid-block: the ingress  A band's crossings reset as one unit. A     Bench run ``resets``: each sample
               restarted on bank 0 while the core read it,  sample reset also resets the band's         reset alone mid-block and
@@ -66,10 +66,10 @@ R11     Med   An L2C channel needs about 257 bits of       Static configuration 
               context against a 256-bit entry.             to 63, two channels an entry, and the       on; field tables in the specification.
                                                            signal-type registers.
 R12     Med   An ``accum`` late group held both ends of    Group removed. Late groups cost hold on     Placed and routed timing at SS, FF and in
-              the accumulator loop, so it bought nothing   the paths they capture, early groups on     shift (run route-3: +18.7 ps into
+              the accumulator loop, so it bought nothing   the paths they capture, early groups on     shift (run route-4: +19.8 ps into
               and cost hold on about 480 captured bits.    the paths they launch.                      ``code_window`` at FF in func, and
-                                                                                                       sign-off's +13.2 ps over all of shift).
-S1      Med   The top's IR analysis gave power only to     Each partition instance is loaded with the  Top-level sign-off ``ir`` (run top-4).
+                                                                                                       sign-off's +19.2 ps over all of shift).
+S1      Med   The top's IR analysis gave power only to     Each partition instance is loaded with the  Top-level sign-off ``ir`` (run top-5).
               the hub's macros, so the M7 straps over the  power of its own sign-off run, which is
               partitions carried almost no current.        the sign-off command's default for a
                                                            hardened block. The specification states

@@ -15,6 +15,8 @@ tables, the dump path, the discriminator and the measurement history. Ports and
 registers are listed in the interface specification (doc/interface.rst); this
 document says how the design works and gives every rule that the reference
 model follows.
+What the chip must provide to the block and may rely on is in the
+chip-integration notes.
 
 Bands and sizing
 ----------------
@@ -32,6 +34,72 @@ Band    Signals      Instance    Sample clock
 ``CHANNELS`` is 6 x ``LANES``. W must divide the 8-sample bank word, so it is
 4 or 8. The design is built at W = 8 with 48 channels a band. Every figure
 below is given for W = 8.
+
+Size
+~~~~
+
+The plan estimated about 24,000 cells for a partition, about 14,000 for the
+top's own logic and about 110,000 placed instances in all. The measured size
+of the frozen RTL below is now the planned size. No logic was added or
+removed to reach it. The estimates left out what the reasons below name.
+
+==========================  ========  ============  ==========  ===============
+Level                       Estimate  Synthesized   Routed      Runs
+==========================  ========  ============  ==========  ===============
+corr_band, each             24,000    23,467        29,054      route-4
+naryn_corr, own logic       14,000    29,431        44,116      top-5
+Both levels                 110,000   123,299       160,332     route-4, top-5
+==========================  ========  ============  ==========  ===============
+
+Synthesized counts are the sign-off size check's on the frozen RTL's
+netlists. Without buffers and ties, as the check counts against its limits,
+they are 23,460 and 29,427, or 123,267 for both levels. Routed counts are the
+logic cells of the final layout. Taps, fill and decap cells and the 24
+memories are not counted (a partition adds 2,188 taps and the top 3,480).
+Both levels count the top and four partitions.
+
+The growth from synthesis to routing, counted by instance name in the final
+layouts:
+
+=========================================  ==========  ==========
+Cells                                      corr_band   naryn_corr
+=========================================  ==========  ==========
+Synthesized                                23,467      29,431
+Hold buffers                               +3,238      +7,751
+Slew, wire-length and rebuffering repair   +1,271      +4,872
+Clock-tree buffers                         +681        +1,703
+Port buffers                               +254        +335
+Skew-schedule buffers                      +70         +12
+Other changes by repair, net               +73         +12
+Routed (route-4, top-5)                    29,054      44,116
+=========================================  ==========  ==========
+
+The reasons for each difference:
+
+- A partition synthesizes 2% under its estimate. Run synth-1 gave 23,017
+  cells on an earlier RTL, and the changes after it (runs place-2 onwards)
+  bring the frozen RTL to 23,467. The estimate counted synthesized logic
+  only. Routing adds 23.8%, mostly hold buffers on the scan hops between
+  neighbouring flops, where a flop's clock-to-output is the only delay.
+- The top synthesizes to twice its estimate. The estimate left out the
+  register groups that synth-1 lists (the 16-beat dump output FIFO with
+  2,064 flops, the four table staging registers with 1,064, the per-band
+  dump buffers with 960 and the history writers with 800). The RTL changes
+  after synth-1 grew the top from 23,892 to 29,431 cells and from 7,513 to
+  9,762 registers. They include the registered divider steps and products
+  and the bridge's registered decode (run place-2), the second
+  discriminator unit (run top-1) and the bridge's responses registered
+  beside their sources.
+- The routed top has 1.5 times its synthesized cells. Its wires run along
+  a 794 um strip and need slew and rebuffer repair. Its hold buffers sit
+  mostly on the scan path between neighbouring flops: 4,774 scan inputs end
+  a chain of hold buffers (run top-5). In top-4, where global routing also
+  repaired and the HB cells served every repair, the top had 12,119 repair
+  and 10,898 hold buffers.
+
+In area, the routed partition holds 4,496 um2 of standard cells (route-4)
+against the 4,843 um2 that its floorplan allows and the plan's 3,700 um2
+(section "Floorplan").
 
 Block timing
 ------------
@@ -605,39 +673,127 @@ clk_smp    at most 600 ps                                  100 ps
 clk_cfg    at most 350 ps, hub only                        80 ps
 =========  ==============================================  ==========
 
-The scheduled groups are kept in the skew schedule
-(constraints/skew_schedule.tcl) with their offsets and reasons, and are
-applied after the clock tree. Each offset stays within 150 ps of balanced and
-must land within 20 ps of plan, measured against the balanced registers of
-the group's own level.
+The scheduled groups are kept in ``constraints/skew_schedule.tcl`` with
+their members, offsets and reasons. The tree scripts of both levels read
+that file (``BAND_SKEW_SCHEDULE`` and ``TOP_SKEW_SCHEDULE`` in the flow
+settings), and it ships with the hand-off, so that a rebuild of either tree
+lands the same groups. The groups are applied after the clock tree. Each
+offset stays within 150 ps of balanced and must land within 20 ps of plan,
+measured against the balanced registers of the group's own level.
 
 The tree stage prices clock wires as M5, and the top routes its clock nets on
-M4 to M7 to match. Even so, global routing moved the top's groups by up to
-21 ps against the placement estimate (``table_read`` from -79.5 to -101.0 ps
-in run top-4). The top's tree stage therefore routes once on trial, measures
-each group on global-route parasitics, and lands it again with its offset
-moved by the difference. After detailed routing the groups then sit within
-10 ps of plan on flat timing.
+M4 to M7 to match. Even so, global routing moved the groups by up to 21 ps
+against the placement estimate (``table_read`` from -79.5 to -101.0 ps in
+run top-4, ``state_macro`` from -81.1 to -98.0 ps in run route-3). The tree
+stage of each level therefore routes once on trial, measures each group on
+global-route parasitics, lands it again with its aim moved by the
+difference, and drops the trial. A new landing can change the branch that
+drives a group, and with it the difference, so the partition repeats the
+trial until every group lies within 8 ps of plan on it, three times at most.
+In route-4 the first trial aimed ``state_macro`` at -63 ps, where it then
+drifted by +2 ps, and the second aimed it at -79 ps. In top-5 the trial aimed
+``table_read`` at -59 ps and ``cfg_boundary`` at -95 ps. ``table_read`` then
+routed at -65.8 ps: the drift that its trial predicted (-20.8 ps) did not
+come back once it was landed again, as with ``state_macro`` before the
+partition repeated its trial. The top still runs one trial.
 
-============  ==========  ======  =========================================================
-Group         Level       Offset  Members and reason
-============  ==========  ======  =========================================================
-bank_read     corr_band   +60     Registers that capture the sample banks' read word. They
-                                  take the 218 ps access, the bank select and the wire
-                                  from the south edge, and launch only into the lane
-                                  fan-out stage, which has a whole cycle.
-state_macro   corr_band   -80     Clock pins of the two 64x256 macros. The switch reads
-                                  feed the context load and the rate-offset adds, and the
-                                  early clock also covers the macros' 50 ps input hold.
-code_window   corr_band   -50     Chip fraction, chip index, period count and window of
-                                  the code NCO. Both ends of the one-cycle loop are in the
-                                  group, so the loop is unchanged, and its launch into the
-                                  eight lanes' replica taps gains 50 ps.
-table_read    naryn_corr  -80     Clock pins of the code tables. The fetch response must
-                                  cross to the far partitions.
-cfg_boundary  naryn_corr  -100    Hub clk_core registers that exchange with clk_cfg, whose
-                                  tree is about 100 ps shorter than balanced clk_core.
-============  ==========  ======  =========================================================
+The schedule trims a group with one buffer cell on each of its leaf nets,
+which moves ``bank_read`` and ``code_window`` by about 20 ps a step, and
+lands those two within 8 ps of their aim. ``state_macro`` moves by 25 to
+50 ps a step at its two macros and keeps a tolerance of 15 ps, since a
+tighter one only made it oscillate. ``code_window`` sits behind 27 clock
+gates, and the schedule never moves a register past its gate. Each of the 24
+gates whose registers all belong to the group is moved up the tree instead,
+and moved up once more while the group stays more than 8 ps late of its aim.
+On route-4's tree one level brought it to -47.8 ps on the placement
+estimate. On a trial tree one level left it at -36 ps and the second brought
+it to -44.5 ps, at the cost of 20 ps more balanced latency.
+
+The hub's registers must see ``clk_core`` when the partitions' registers do.
+The top's tree stage balances the hub against the trunk's latency to each
+partition pin plus the partition's balanced latency from its clock pin. That
+latency is measured where the partition's timing views are written, without
+an input driver (160.6 ps at SS in route-4). Before, it was taken from the
+partition's own report, whose ``BUFx4`` driver on ``clk_core`` added about
+20 ps, and the hub was clocked about 30 ps after the partitions in flat
+timing (run top-4).
+
+Every group is a set of ``clk_core`` clock pins that a query in the schedule
+finds, and the count is what the tree stage printed. The built offsets are
+measured at SS with the sign-off parasitics. "Own level" is the partition
+alone (route-4), and "flat" is both levels read as one netlist (top-5 with
+route-4), the same in each of the four partitions. The top's own check
+cannot run on its DEF with the partition's views, so the top's groups have
+flat figures only. The access times and input holds in the reasons come
+from the memories' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 8 7 9 7 37
+
+   * - Group
+     - Level
+     - Members (query)
+     - Direction
+     - Plan (ps)
+     - Own level (ps)
+     - Flat (ps)
+     - Reason
+   * - ``bank_read``
+     - corr_band
+     - Registers in the fan-out of the ``rdata_out`` pins of every
+       ``fakeregfile_128x64`` (64)
+     - late
+     - +60
+     - +51.0
+     - +51.0
+     - They capture the banks' read word after the 218 ps access (240 ps
+       with the memories' 10% late derate), the bank select and the wire
+       from the south edge, and launch only into the lane fan-out stage,
+       which has a whole cycle.
+   * - ``state_macro``
+     - corr_band
+     - ``clk`` pins of every ``fakeram7_64x256`` (2)
+     - early
+     - -80
+     - -79.3
+     - -79.3
+     - The 256-bit switch reads of both macros cross the partition into the
+       context load and the rate-offset adds. The early clock also covers
+       the macros' 50 ps input hold.
+   * - ``code_window``
+     - corr_band
+     - Registers matching ``u_code_nco[./](fraction|chip|period)\[`` or
+       ``u_code_gen[./](window|lfsr_a|lfsr_b|pointer)\[`` (135)
+     - early
+     - -50
+     - -42.5
+     - -42.5
+     - Both ends of the one-cycle code loop are in the group, so the loop is
+       unchanged, and its launch into the replica taps of the eight lanes
+       gains the offset. The loop's load from the state macros is early too.
+   * - ``table_read``
+     - naryn_corr
+     - ``clk`` pins of every ``fakeram7_256x256`` (4)
+     - early
+     - -80
+     - not run
+     - -69.8
+     - The tables' word select and the fetch response register must leave
+       half a cycle for the wire to the far partitions. The early clock also
+       covers the tables' 50 ps input hold.
+   * - ``cfg_boundary``
+     - naryn_corr
+     - Registers in the fan-in of the data pins of ``clk_cfg`` registers,
+       and registers that capture ``clk_cfg`` register outputs (90)
+     - early
+     - -100
+     - not run
+     - -91.2
+     - ``clk_cfg`` reaches the hub after at most 350 ps against 450 ps for
+       balanced ``clk_core``. The core registers that exchange with
+       ``clk_cfg`` are brought to its tree, so that neither direction pays
+       about 100 ps of setup or hold.
 
 Two groups differ from the first plan. ``bank_read`` was planned as an early
 clock on the banks' read port; moving the capture registers late gains the
@@ -648,20 +804,45 @@ the longer path, so the whole loop is clocked early instead. A
 late group gains setup on the paths it captures, loses it on the paths it
 launches, and costs hold at the fast corner and in shift on the paths it
 captures; an early group is the reverse. The accumulator loop has both ends in
-one register, so skew cannot help it.
+one register, so skew cannot help it. No group reaches a port of either
+level, so the chip sees balanced clocks at every port (chip-integration
+notes, section "Scheduled groups").
 
-Hold repair keeps 20 ps of margin in the partition and 30 ps at the top,
-where 20 ps had left only +2.7 ps of fast-corner hold at sign-off (run top-2).
-The top repairs with the platform's HB hold buffers and the partition with
-``BUFx2``. Most hold buffers sit between neighbouring scan flops, since a
-scan hop has only a flop's clock-to-output as its delay.
+Hold is repaired to its margin once the layout is routed. The tree stage
+repairs hold on the placement estimate only where it fails, global routing
+does no repair, and the ECO on the routed layout repairs hold to 19 ps at SS
+and FF on the extracted parasitics, with a second round where a corner stays
+under 18 ps (flow README, section "ECO on the routed database"). Earlier
+builds kept a margin on the estimates instead: 20 ps in the partition left
++13.2 ps at sign-off (route-3), and 30 ps at the top, where 20 ps had left
++2.7 ps (top-2), cost 9.3% of the top's cell area (top-4). Fast-corner
+hold moved by 11 ps between global and detailed routing in top-2, so every
+path carried that much more margin than the routed layout needed.
+The ECO reads the SDC again on its own extraction, because the port budgets
+take the register nearest the mean clock arrival as their reference, and
+read before any parasitics that choice left the ports' hold paths 15 ps
+better in the ECO than at sign-off.
 
-=========  ===========  ============  ==============  ==========
-Level      Hold margin  Hold buffers  Cell area       Run
-=========  ===========  ============  ==============  ==========
-corr_band  20 ps        3,357         6.0%            route-3
-naryn_corr 30 ps        10,898        9.3%            top-4
-=========  ===========  ============  ==============  ==========
+Both levels repair hold with the platform's HB hold buffers, which are
+smaller than ``BUFx2``, and keep them out of every other repair. Most hold
+buffers still sit between neighbouring scan flops, since a scan hop has only
+a flop's clock-to-output as its delay. On a trial layout of the top (10 ps
+at the tree stage, 21 ps in the ECO), 625 of the 905 scan hops that a probe
+traced had both flops within 2.5 ps of the same clock latency and one hold
+buffer, and 214 more had none, so a chain order that follows the tree's
+leaves would save few of them. The share is taken of the standard-cell area, which counts logic cells
+without taps, fill and macros, as the hold-area check does. The limit is
+under 10%.
+
+============  ===========  ============  ==============  ===============  =====  ==========
+Level         Hold margin  Hold buffers  Buffer area     Standard cells   Share  Run
+============  ===========  ============  ==============  ===============  =====  ==========
+corr_band     19 ps (ECO)  3,238         216.2 um2       4,496.2 um2      4.8%   route-4
+naryn_corr    19 ps (ECO)  7,751         475.1 um2       7,022.5 um2      6.8%   top-5
+Whole block                20,703        1,340.1 um2     25,007.3 um2     5.4%   both
+============  ===========  ============  ==============  ===============  =====  ==========
+
+The whole block counts the top and four partitions.
 
 Power
 -----
