@@ -46,9 +46,9 @@ removed to reach it. The estimates left out what the reasons below name.
 ==========================  ========  ============  ==========  ===============
 Level                       Estimate  Synthesized   Routed      Runs
 ==========================  ========  ============  ==========  ===============
-corr_band, each             24,000    23,467        29,054      route-4
-naryn_corr, own logic       14,000    29,431        44,116      top-5
-Both levels                 110,000   123,299       160,332     route-4, top-5
+corr_band, each             24,000    23,467        29,244      route-4
+naryn_corr, own logic       14,000    29,431        46,643      top-5
+Both levels                 110,000   123,299       163,619     route-4, top-5
 ==========================  ========  ============  ==========  ===============
 
 Synthesized counts are the sign-off size check's on the frozen RTL's
@@ -65,13 +65,13 @@ layouts:
 Cells                                      corr_band   naryn_corr
 =========================================  ==========  ==========
 Synthesized                                23,467      29,431
-Hold buffers                               +3,238      +7,751
-Slew, wire-length and rebuffering repair   +1,271      +4,872
-Clock-tree buffers                         +681        +1,703
+Hold buffers                               +3,494      +10,289
+Slew, wire-length and rebuffering repair   +1,201      +4,887
+Clock-tree buffers                         +669        +1,684
 Port buffers                               +254        +335
-Skew-schedule buffers                      +70         +12
-Other changes by repair, net               +73         +12
-Routed (route-4, top-5)                    29,054      44,116
+Skew-schedule buffers                      +14         +8
+Other changes by repair, net               +145        +9
+Routed (route-4, top-5)                    29,244      46,643
 =========================================  ==========  ==========
 
 The reasons for each difference:
@@ -79,7 +79,7 @@ The reasons for each difference:
 - A partition synthesizes 2% under its estimate. Run synth-1 gave 23,017
   cells on an earlier RTL, and the changes after it (runs place-2 onwards)
   bring the frozen RTL to 23,467. The estimate counted synthesized logic
-  only. Routing adds 23.8%, mostly hold buffers on the scan hops between
+  only. Routing adds 24.6%, mostly hold buffers on the scan hops between
   neighbouring flops, where a flop's clock-to-output is the only delay.
 - The top synthesizes to twice its estimate. The estimate left out the
   register groups that synth-1 lists (the 16-beat dump output FIFO with
@@ -90,14 +90,14 @@ The reasons for each difference:
   and the bridge's registered decode (run place-2), the second
   discriminator unit (run top-1) and the bridge's responses registered
   beside their sources.
-- The routed top has 1.5 times its synthesized cells. Its wires run along
+- The routed top has 1.6 times its synthesized cells. Its wires run along
   a 794 um strip and need slew and rebuffer repair. Its hold buffers sit
-  mostly on the scan path between neighbouring flops: 4,774 scan inputs end
+  mostly on the scan path between neighbouring flops: 5,075 scan inputs end
   a chain of hold buffers (run top-5). In top-4, where global routing also
   repaired and the HB cells served every repair, the top had 12,119 repair
   and 10,898 hold buffers.
 
-In area, the routed partition holds 4,496 um2 of standard cells (route-4)
+In area, the routed partition holds 4,495 um2 of standard cells (route-4)
 against the 4,843 um2 that its floorplan allows and the plan's 3,700 um2
 (section "Floorplan").
 
@@ -745,8 +745,8 @@ from the memories' typical-only views and are estimates.
        ``fakeregfile_128x64`` (64)
      - late
      - +60
-     - +51.0
-     - +51.0
+     - +56.6
+     - +56.6
      - They capture the banks' read word after the 218 ps access (240 ps
        with the memories' 10% late derate), the bank select and the wire
        from the south edge, and launch only into the lane fan-out stage,
@@ -756,8 +756,8 @@ from the memories' typical-only views and are estimates.
      - ``clk`` pins of every ``fakeram7_64x256`` (2)
      - early
      - -80
-     - -79.3
-     - -79.3
+     - -74.2
+     - -74.1
      - The 256-bit switch reads of both macros cross the partition into the
        context load and the rate-offset adds. The early clock also covers
        the macros' 50 ps input hold.
@@ -767,8 +767,8 @@ from the memories' typical-only views and are estimates.
        ``u_code_gen[./](window|lfsr_a|lfsr_b|pointer)\[`` (135)
      - early
      - -50
-     - -42.5
-     - -42.5
+     - -42.8
+     - -42.8
      - Both ends of the one-cycle code loop are in the group, so the loop is
        unchanged, and its launch into the replica taps of the eight lanes
        gains the offset. The loop's load from the state macros is early too.
@@ -778,7 +778,7 @@ from the memories' typical-only views and are estimates.
      - early
      - -80
      - not run
-     - -69.8
+     - -65.8
      - The tables' word select and the fetch response register must leave
        half a cycle for the wire to the far partitions. The early clock also
        covers the tables' 50 ps input hold.
@@ -789,7 +789,7 @@ from the memories' typical-only views and are estimates.
      - early
      - -100
      - not run
-     - -91.2
+     - -101.1
      - ``clk_cfg`` reaches the hub after at most 350 ps against 450 ps for
        balanced ``clk_core``. The core registers that exchange with
        ``clk_cfg`` are brought to its tree, so that neither direction pays
@@ -811,8 +811,11 @@ notes, section "Scheduled groups").
 Hold is repaired to its margin once the layout is routed. The tree stage
 repairs hold on the placement estimate only where it fails, global routing
 does no repair, and the ECO on the routed layout repairs hold to 19 ps at SS
-and FF on the extracted parasitics, with a second round where a corner stays
-under 18 ps (flow README, section "ECO on the routed database"). Earlier
+and FF on the extracted parasitics, 23 ps at the memories' clock pins, with a
+second round where a corner stays under 18 ps (flow README, section "ECO on
+the routed database"). The memories get more because sign-off judged a
+history bank's data input 3 ps worse than the ECO's extraction did, and
+their views are typical only. Earlier
 builds kept a margin on the estimates instead: 20 ps in the partition left
 +13.2 ps at sign-off (route-3), and 30 ps at the top, where 20 ps had left
 +2.7 ps (top-2), cost 9.3% of the top's cell area (top-4). Fast-corner
@@ -837,9 +840,9 @@ under 10%.
 ============  ===========  ============  ==============  ===============  =====  ==========
 Level         Hold margin  Hold buffers  Buffer area     Standard cells   Share  Run
 ============  ===========  ============  ==============  ===============  =====  ==========
-corr_band     19 ps (ECO)  3,238         216.2 um2       4,496.2 um2      4.8%   route-4
-naryn_corr    19 ps (ECO)  7,751         475.1 um2       7,022.5 um2      6.8%   top-5
-Whole block                20,703        1,340.1 um2     25,007.3 um2     5.4%   both
+corr_band     19 ps (ECO)  3,494         232.5 um2       4,494.7 um2      5.2%   route-4
+naryn_corr    19 ps (ECO)  10,289        634.5 um2       7,173.8 um2      8.8%   top-5
+Whole block                24,265        1,564.3 um2     25,152.6 um2     6.2%   both
 ============  ===========  ============  ==============  ===============  =====  ==========
 
 The whole block counts the top and four partitions.
