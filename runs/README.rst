@@ -22,6 +22,8 @@ top-2    6a34fdd  naryn_corr  sign-off (FAIL)   -86.4      -237.2       +2.7    
 route-3  142c1aa  corr_band   SIGNOFF PASS      +43.7      0.0          +13.2   0         0      29,247 cells, 52.5%
 top-3    9fc6873  naryn_corr  sign-off (OPEN)   -52.3      n/a          +24.1   2 edges*  n/a    57,240 cells, 8,265 um2
 top-4    0927a8e  naryn_corr  SIGNOFF PASS      +89.5      0.0          +18.0   2 edges*  0      54,515 cells, 7,835 um2
+route-4  c71d125  corr_band   SIGNOFF PASS      +47.6      0.0          +19.2   0         0      29,244 cells, 52.1%
+top-5    c71d125  naryn_corr  SIGNOFF PASS      +79.2      0.0          +18.7   0         0      46,643 cells, 7,174 um2
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 \* One track over the adjusted capacity each, with free tracks; detailed
@@ -43,3 +45,6 @@ Records:
 - top-3.rst: the top on route-3, scan ports below their pins, groups aimed through a trial route.
 - top-4.rst: port buffers at their ports and HB hold buffers; the top signed off.
 - bench-3.rst: mutant 30 caught, the reasons why 9, 16 and 29 cannot be seen at the ports, and history entries checked in every run.
+- route-4.rst: the partition's hold repaired on the routed layout, its groups landed on repeated trial routes.
+- top-5.rst: the top's hold buffers, and its hub balanced to the partitions' latency from their clock pin.
+- release-1.0.rst: one ``make signoff`` from a clean clone with ``--release`` at each level, and the hand-off.
