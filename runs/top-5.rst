@@ -1,5 +1,5 @@
 top-5: the top's hold repaired on the routed layout, the hub balanced to the partitions
-=====================================================================================
+=======================================================================================
 
 top-4 signed off with hold buffers on 9.3% of the top's cell area, and in
 flat timing its hub registers were clocked about 30 ps after the
