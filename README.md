@@ -25,7 +25,8 @@ runs/release-1.0.rst). `make handoff` in the same clone then built every
 hand-off view, and each read-back passed. The partition is run route-4 and
 the top run top-5;
 every figure below comes from that run unless the table names another.
-`signoff/pending` is empty. The RTL is frozen from commit 55859f7.
+The open-item list `tb/pending` is empty. The RTL is frozen from commit 55859f7,
+and the bench is held equal to its locked copy.
 
 ## Targets and results
 
@@ -75,7 +76,7 @@ handoff`); the chip-integration notes; the project's own checks on the
 routed layouts (flat timing, clocks on flat timing, scan shift through every
 chain, utilization, SLVT share, hold-buffer area, four-state reset check).
 
-Open, with nothing listed in signoff/pending:
+Open, with nothing listed in tb/pending:
 
 - Mutants 9, 16 and 29 of the top's draw survive. runs/bench-3.rst gives for
   each why no test at the ports can see it; none is proved equivalent. The
