@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+"""Power breakdown tables of one or more levels from power_breakdown.tcl's outputs."""
+
+import argparse
+import csv
+import json
+import os
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+TOLERANCE_PCT = 0.5
+
+LINES = [
+    ("clock_tree", "Clock buffers and inverters", False),
+    ("clock_gate", "Clock gates", False),
+    ("reg_clock", "Register clock pins", False),
+    ("mem_clock", "Memory clock pins", True),
+    ("register", "Registers (data)", False),
+    ("logic", "Logic", False),
+    ("hold", "Hold buffers", False),
+    ("repair", "Other repair buffers", False),
+    ("memory", "Memories (data pins and leakage)", True),
+    ("memory_added", "Memory power of the sign-off configuration", True),
+    ("partition", "Partitions (own sign-off run)", True),
+    ("physical", "Tap, fill and decap", False),
+]
+
+# Sign-off groups and the lines that make them up
+GROUPS = [
+    ("clock_power_mw", ["clock_tree", "clock_gate"]),
+    ("sequential_power_mw", ["reg_clock", "register"]),
+    ("combinational_power_mw", ["logic", "hold", "repair"]),
+    ("macro_power_mw", ["mem_clock", "memory", "memory_added", "partition"]),
+]
+
+VT_LABELS = {"LVT": "LVT (_L)", "RVT": "RVT (_R)", "SLVT": "SLVT (_SL)", "memory": "Memories (est.)"}
+
+DUTY_BINS = [(0.0, 0.0), (0.0, 0.01), (0.01, 0.1), (0.1, 0.5), (0.5, 1.0)]
+
+
+class Miss(Exception):
+    pass
+
+
+def read_tsv(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Miss(f"missing or empty {path}")
+    with path.open(newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows:
+        raise Miss(f"{path} has no rows")
+    return rows
+
+
+def read_json(path):
+    if not path.is_file():
+        raise Miss(f"missing {path}")
+    return json.loads(path.read_text())
+
+
+def load_level(out):
+    meta = dict(line.split("\t", 1) for line in (out / "run.txt").read_text().splitlines() if line)
+    run = Path(meta["run"])
+    level = meta["level"]
+    figures = read_json(run / "report.json")["figures"]
+    for key in ["power_mw", "leakage_power_mw"] + [group for group, _ in GROUPS]:
+        if key not in figures:
+            raise Miss(f"{run}/report.json has no figure {key}")
+
+    # The sign-off configuration sits in the clone that made the run.
+    root = Path(os.environ.get("POWER_ROOT", run.parents[2]))
+    limits_path = root / "signoff" / f"{level}.limits.toml"
+    if not limits_path.is_file():
+        raise Miss(f"missing {limits_path} (set POWER_ROOT)")
+    macro_mw = tomllib.loads(limits_path.read_text()).get("power", {}).get("macro_mw", {})
+
+    rows = read_tsv(out / "instances.tsv")
+    lines = {key: defaultdict(float) for key, _, _ in LINES}
+    repair = defaultdict(lambda: [0, 0.0])
+    leakage = defaultdict(lambda: [0, 0.0])
+    memories = {}
+    partitions = defaultdict(int)
+    for row in rows:
+        internal, switching, leak, total, clock = (float(row[k]) * 1e3 for k in
+                                                   ("internal_w", "switching_w", "leakage_w", "total_w", "clock_pin_w"))
+        kind = row["class"]
+        if kind not in lines:
+            raise Miss(f"unknown class {kind} of {row['instance']}")
+        if kind in ("register", "memory"):
+            split = lines["reg_clock" if kind == "register" else "mem_clock"]
+            split["count"] += 1
+            split["internal"] += clock
+            internal -= clock
+        line = lines[kind]
+        line["count"] += 1
+        line["internal"] += internal
+        line["switching"] += switching
+        line["leakage"] += leak
+        if kind == "repair":
+            repair[row["group"]][0] += 1
+            repair[row["group"]][1] += total
+        if kind not in ("physical", "partition"):
+            leakage[row["vt"]][0] += 1
+            leakage[row["vt"]][1] += leak
+        if kind == "memory":
+            memories[row["instance"]] = {"cell": row["cell"], "total": total, "clock": clock,
+                                         "added": 0.0, "pins": {}}
+            if row["cell"] not in macro_mw:
+                raise Miss(f"no macro_mw for {row['cell']} in {limits_path}")
+            lines["memory_added"]["count"] += 1
+            lines["memory_added"]["other"] += macro_mw[row["cell"]]
+            memories[row["instance"]]["added"] = macro_mw[row["cell"]]
+        if kind == "partition":
+            partitions[row["cell"]] += 1
+
+    # A hardened block counts with its own run's power, from the sibling run folder.
+    partition_runs = {}
+    for cell, count in partitions.items():
+        block_report = run.parent / cell / "report.json"
+        block_figures = read_json(block_report)["figures"]
+        partition_runs[cell] = (count, block_figures["power_mw"], block_report)
+        lines["partition"]["other"] += count * block_figures["power_mw"]
+
+    for line in lines.values():
+        line["total"] = line["internal"] + line["switching"] + line["leakage"] + line["other"]
+    computed = sum(float(row["total_w"]) for row in rows) * 1e3
+    reference = sum(float(r["total_w"]) for r in read_tsv(run / "power" / "instances.tsv")) * 1e3
+
+    for row in read_tsv(out / "memories.tsv"):
+        memories[row["memory"]]["pins"][row["pin"]] = (float(row["density_per_ns"]), float(row["duty"]))
+
+    return {"level": level, "run": run, "figures": figures, "lines": lines, "repair": repair,
+            "leakage": leakage, "memories": memories, "partition_runs": partition_runs,
+            "computed": computed, "reference": reference, "macro_mw": macro_mw,
+            "gates": read_tsv(out / "gates.tsv"), "sinks": read_tsv(out / "sinks.tsv")}
+
+
+def gating(data):
+    gates = data["gates"]
+    sinks = data["sinks"]
+    roots = sorted({row["root"] for row in sinks if row["kind"] == "register"})
+    table = []
+    for root in roots + ["all"]:
+        registers = [row for row in sinks if row["kind"] == "register" and root in ("all", row["root"])]
+        chosen = [row for row in gates if root in ("all", row["root"])]
+        behind = sum(1 for row in registers if row["gate"])
+        duties = [float(row["ena_duty"]) for row in chosen]
+        weights = [int(row["registers"]) for row in chosen]
+        table.append({
+            "root": root,
+            "registers": len(registers),
+            "behind": behind,
+            "gates": len(chosen),
+            "empty": sum(1 for w in weights if w == 0),
+            "mean": sum(duties) / len(duties) if duties else None,
+            "weighted": sum(d * w for d, w in zip(duties, weights)) / sum(weights) if sum(weights) else None,
+            "min": min(duties) if duties else None,
+            "max": max(duties) if duties else None,
+            "density": sum(float(row["ena_density_per_ns"]) for row in chosen) / len(chosen) if chosen else None,
+            "power": sum(float(row["power_w"]) for row in chosen) * 1e3,
+        })
+    memory_pins = [row for row in sinks if row["kind"] == "memory"]
+    other = {kind: sum(1 for row in sinks if row["kind"] == kind)
+             for kind in ("partition", "clock_as_data", "logic_on_clock")}
+    bins = []
+    for low, high in DUTY_BINS:
+        chosen = [row for row in gates
+                  if (float(row["ena_duty"]) == 0.0 if high == 0.0 else low < float(row["ena_duty"]) <= high)]
+        bins.append((low, high, len(chosen), sum(int(row["registers"]) for row in chosen),
+                     sum(float(row["power_w"]) for row in chosen) * 1e3))
+    return table, memory_pins, other, bins
+
+
+def rst_table(header, rows):
+    cells = [header] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[i]) for row in cells) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    text += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in cells[1:]]
+    text.append(rule)
+    return "\n".join(text)
+
+
+def percent(value):
+    return "n/a" if value is None else f"{100.0 * value:.2f}%"
+
+
+def level_tables(data):
+    level = data["level"]
+    figures = data["figures"]
+    power = figures["power_mw"]
+    lines = data["lines"]
+    total = sum(line["total"] for line in lines.values())
+    gap = 100.0 * (total - power) / power
+    out = {}
+
+    rows = []
+    for key, label, estimate in LINES:
+        line = lines[key]
+        if key in ("memory_added", "partition") and not line["count"]:
+            continue
+        dynamic = key not in ("memory_added", "partition")
+        rows.append([
+            label + (" (est.)" if estimate else ""),
+            int(line["count"]),
+            f"{line['internal']:.4f}" if dynamic else "",
+            f"{line['switching']:.4f}" if dynamic else "",
+            f"{line['leakage']:.4f}" if dynamic else "",
+            f"{line['total']:.4f}",
+            f"{100.0 * line['total'] / power:.2f}%",
+        ])
+    rows.append(["Sum of lines", "", "", "", "", f"{total:.4f}", f"{100.0 * total / power:.2f}%"])
+    rows.append(["Sign-off power_mw", "", "", "", "", f"{power:.4f}", f"{gap:+.4f}% off"])
+    out["breakdown"] = rst_table(["Line", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW", "Share"], rows)
+
+    added = lines["memory_added"]["other"]
+    blocks = lines["partition"]["other"]
+    rows = [
+        ["Instance power, sign-off power/instances.tsv", f"{data['reference']:.4f}"],
+        ["Instance power, recomputed here", f"{data['computed']:.4f}"],
+        ["Memory power of the sign-off configuration (macro_mw)", f"{added:.4f}"],
+    ]
+    for cell, (count, block_power, _) in data["partition_runs"].items():
+        rows.append([f"{count} x {cell}, power_mw of its own run", f"{count * block_power:.4f}"])
+    rows.append(["Sum", f"{data['reference'] + added + blocks:.4f}"])
+    rows.append(["Sign-off power_mw", f"{power:.4f}"])
+    out["reconcile"] = rst_table(["Term", "mW"], rows)
+
+    rows = []
+    for group, keys in GROUPS:
+        mine = sum(lines[key]["total"] for key in keys)
+        rows.append([group, f"{figures[group]:.4f}", f"{mine:.4f}", ", ".join(keys)])
+    out["groups"] = rst_table(["Sign-off figure", "Sign-off mW", "Lines mW", "Lines"], rows)
+
+    rows = [[pattern or "(none)", count, f"{mw:.4f}"] for pattern, (count, mw) in sorted(data["repair"].items())]
+    out["repair"] = rst_table(["Name pattern", "Cells", "Total mW"], rows)
+
+    leak_total = sum(mw for _, mw in data["leakage"].values())
+    rows = [[VT_LABELS[vt], data["leakage"][vt][0], f"{data['leakage'][vt][1]:.4f}",
+             f"{100.0 * data['leakage'][vt][1] / leak_total:.1f}%"] for vt in VT_LABELS if vt in data["leakage"]]
+    if set(data["leakage"]) - set(VT_LABELS):
+        raise Miss(f"unknown threshold-voltage class in {sorted(data['leakage'])}")
+    for cell, (count, _, _) in data["partition_runs"].items():
+        rows.append([f"{cell} (inside its own run's power_mw)", count, "", ""])
+    rows.append(["Sum", sum(c for c, _ in data["leakage"].values()), f"{leak_total:.4f}", ""])
+    rows.append(["Sign-off leakage_power_mw", "", f"{figures['leakage_power_mw']:.4f}", ""])
+    out["leakage"] = rst_table(["Threshold voltage", "Cells", "Leakage mW", "Share"], rows)
+
+    table, memory_pins, other, bins = gating(data)
+    rows = []
+    for row in table:
+        rows.append([row["root"], row["registers"], row["behind"],
+                     percent(row["behind"] / row["registers"]) if row["registers"] else "n/a",
+                     row["gates"], row["empty"], percent(row["mean"]), percent(row["weighted"]),
+                     percent(row["min"]), percent(row["max"]),
+                     "n/a" if row["density"] is None else f"{row['density']:.5f}", f"{row['power']:.4f}"])
+    out["gating"] = rst_table(["Clock", "Registers", "Behind a gate", "Share", "Gates", "Gates without registers",
+                               "Mean enable duty", "Register-weighted duty", "Min", "Max",
+                               "Mean enable toggles/ns", "Gate power mW"], rows)
+    gated_memory = sum(1 for row in memory_pins if row["gate"])
+    registers = table[-1]
+    rows = [
+        ["Register clock pins", registers["registers"], registers["behind"]],
+        ["Memory clock pins", len(memory_pins), gated_memory],
+        ["Partition clock pins", other["partition"], ""],
+        ["Clock on a data pin", other["clock_as_data"], ""],
+        ["Logic cell on a clock net", other["logic_on_clock"], ""],
+    ]
+    out["sinks"] = rst_table(["Clock sink", "Pins", "Behind a clock gate"], rows)
+    strongest = sorted(data["gates"], key=lambda row: -float(row["power_w"]))[:10]
+    rows = [[row["gate"], row["cell"], row["root"], percent(float(row["ena_duty"])),
+             f"{float(row['ena_density_per_ns']):.5f}", row["registers"], f"{float(row['power_w']) * 1e6:.2f}"]
+            for row in strongest]
+    out["top_gates"] = rst_table(["Clock gate", "Cell", "Clock", "Enable duty", "Enable toggles/ns",
+                                  "Registers", "Power uW"], rows)
+    rows = []
+    for low, high, count, registers, mw in bins:
+        label = "0" if high == 0.0 else f"over {100 * low:g}% to {100 * high:g}%"
+        rows.append([label, count, registers, f"{mw:.4f}"])
+    out["bins"] = rst_table(["Enable duty", "Gates", "Registers behind", "Gate power mW"], rows)
+
+    rows = []
+    for name, memory in sorted(data["memories"].items()):
+        pins = memory["pins"]
+        clocks = ", ".join(f"{pin} {pins[pin][0]:.3f}" for pin in ("clk", "rclk", "wclk") if pin in pins)
+        if "ce_in" in pins:
+            ce, we = pins["ce_in"][1], pins["we_in"][1]
+            enables = [("ce_in", f"{100 * ce:.3f}%"), ("we_in", f"{100 * we:.3f}%"),
+                       ("read (ce_in and not we_in)", f"{100 * max(0.0, ce - we):.3f}% to {100 * ce:.3f}%")]
+        else:
+            enables = [("ren_in", f"{100 * pins['ren_in'][1]:.3f}%"), ("wen_in", f"{100 * pins['wen_in'][1]:.3f}%")]
+        first = True
+        for pin, duty in enables:
+            rows.append([name if first else "", memory["cell"] if first else "", pin, duty,
+                         clocks if first else "",
+                         f"{memory['clock']:.4f}" if first else "",
+                         f"{memory['total']:.4f}" if first else "",
+                         f"{memory['added']:.1f}" if first else ""])
+            first = False
+    out["memories"] = rst_table(["Instance", "Macro", "Enable (active high)", "Duty", "Clock toggles/ns",
+                                 "Clock pins mW (est.)", "Computed mW (est.)", "Configured mW"], rows)
+    out["gap"] = gap
+    out["total"] = total
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("outputs", nargs="+", type=Path, help="POWER_OUT folders of power_breakdown.tcl")
+    parser.add_argument("--rst", type=Path, help="write the tables as reStructuredText")
+    parser.add_argument("--title", default="Power at TT on the workload")
+    parser.add_argument("--run-name", default="", help="name of the sign-off run, for the text")
+    args = parser.parse_args()
+
+    try:
+        levels = [load_level(out) for out in args.outputs]
+        tables = [level_tables(data) for data in levels]
+    except (Miss, KeyError, ValueError, OSError) as error:
+        print(f"FAIL {error}", file=sys.stderr)
+        return 1
+
+    misses = []
+    for data, table in zip(levels, tables):
+        level = data["level"]
+        print(f"== {level} ({data['run']})")
+        for key in ("breakdown", "reconcile", "groups", "repair", "leakage", "sinks", "gating", "bins",
+                    "top_gates", "memories"):
+            print(table[key])
+            print()
+        print(f"FIGURE {level}_power_lines_mw {table['total']:.4f}")
+        print(f"FIGURE {level}_power_gap_pct {table['gap']:+.4f}")
+        if abs(table["gap"]) > TOLERANCE_PCT:
+            misses.append(f"{level}: the lines miss power_mw by {table['gap']:+.3f}%")
+        if abs(data["computed"] - data["reference"]) > 1e-6 * data["reference"]:
+            misses.append(f"{level}: recomputed instance power differs from the run's own table")
+
+    if args.rst:
+        args.rst.write_text(write_rst(args, levels, tables))
+        print(f"wrote {args.rst}")
+    for miss in misses:
+        print(f"FAIL {miss}")
+    print("FAIL" if misses else "PASS")
+    return 1 if misses else 0
+
+
+def write_rst(args, levels, tables):
+    run = f" of sign-off run {args.run_name}" if args.run_name else ""
+    text = [args.title, "=" * len(args.title), ""]
+    text.append(
+        f"Every figure comes from the power step{run}. Each level's routed layout, TT parasitics, ASAP7 TT "
+        "Liberty views and workload activity are read as the sign-off command reads them, and the recomputed "
+        "instance power matches its own table. The clock network is traced from the clock ports through buffers, "
+        "inverters and clock gates, and the clock-pin share of registers and memories is their internal power with "
+        "every other pin held at zero toggles. Lines marked (est.) rest on the memories' typical-only views or on "
+        "the memory power set in the sign-off configuration, and each partition counts at the top with the "
+        "power_mw of its own run, which is that of band 0 on the workload.")
+    text.append("")
+    for data, table in zip(levels, tables):
+        level = data["level"]
+        heading = f"{level}"
+        text += [heading, "-" * len(heading), ""]
+        sections = [
+            ("Breakdown", "breakdown"),
+            ("Reconciliation with power_mw", "reconcile"),
+            ("Sign-off groups", "groups"),
+            ("Other repair buffers by name", "repair"),
+            ("Leakage by threshold voltage", "leakage"),
+            ("Clock sinks", "sinks"),
+            ("Clock gating", "gating"),
+            ("Clock gates by enable duty", "bins"),
+            ("Clock gates with the most power", "top_gates"),
+            ("Memory enables", "memories"),
+        ]
+        for title, key in sections:
+            text += [title, "~" * len(title), "", table[key], ""]
+    return "\n".join(text).rstrip() + "\n"
+
+
+if __name__ == "__main__":
+    sys.exit(main())
