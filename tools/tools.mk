@@ -13,6 +13,12 @@ PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= /usr/local/bin/eqcheck
 PICTURE_EXE ?= /usr/local/bin/openroad
 
+# Hold repair of the ECO stage: only the ends that miss their margin. Without
+# this the router pads ends that meet the margin narrowly as well, which gave
+# 454 more hold cells in the partition (run route-5) beyond the margins
+# measured against sign-off.
+export ECO_HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Thread budget: synthesis runs may go side by side. The layout's threads
 # are set by level in flow/flow.mk.
 SYNTH_THREADS ?= 4
