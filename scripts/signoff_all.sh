@@ -7,8 +7,11 @@ export TMPDIR=/tmp
 JOBS=${SIGNOFF_JOBS:-8}
 
 # SIGNOFF_RELEASE=1 holds both levels to the release bars, with nothing open.
+# SIGNOFF_RECORD=1 writes each level's main figures to runs/signoff.csv,
+# after a change that moves them.
 release=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release=(--release)
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && release+=(--record)
 start=$SECONDS
 echo "sign-off jobs ${JOBS}, ${release[*]:-no --release}"
 
@@ -37,8 +40,10 @@ step() {
 own_check() {
     local lefs=""
     [ "$1" = naryn_corr ] && lefs=build/corr_band/views/corr_band.lef
+    mkdir -p build/spares
     CHECK_DEF=build/$1/final.def CHECK_LEVEL=$1 CHECK_LEFS="$lefs" \
         CHECK_SPEF=build/signoff_run/$1/parasitics/SS.spef \
+        CHECK_LIST=build/spares/$1.tsv \
         openroad -no_init -exit "scripts/$2.tcl"
 }
 
@@ -46,7 +51,7 @@ own_check() {
 step "layout corr_band" make --no-print-directory synth-corr_band place-corr_band \
     cts-corr_band grt-corr_band route-corr_band views-corr_band
 step "signoff corr_band" signoff run signoff/corr_band.toml "${release[@]}" -j "$JOBS" --out build/signoff_run/corr_band
-for check in check_utilization check_vt_share check_hold_area check_clocks; do
+for check in check_utilization check_vt_share check_hold_area check_clocks list_spares; do
     step "${check} corr_band" own_check corr_band "$check"
 done
 step "scan shift corr_band" make --no-print-directory scan-corr_band
@@ -55,7 +60,7 @@ step "scan shift corr_band" make --no-print-directory scan-corr_band
 step "layout naryn_corr" make --no-print-directory synth-naryn_corr place-naryn_corr \
     cts-naryn_corr grt-naryn_corr route-naryn_corr
 step "signoff naryn_corr" signoff run signoff/naryn_corr.toml "${release[@]}" -j "$JOBS" --out build/signoff_run/naryn_corr
-for check in check_vt_share check_hold_area; do
+for check in check_vt_share check_hold_area list_spares; do
     step "${check} naryn_corr" own_check naryn_corr "$check"
 done
 step "flat timing" env FLAT_TOP_OUT=build/signoff_run/naryn_corr FLAT_BAND_OUT=build/signoff_run/corr_band \

@@ -54,6 +54,24 @@ expect hold_area_placed PASS 'hold_area' openroad_run CHECK_DEF=$cases/small_pla
 expect hold_area_repaired FAIL 'hold buffers take' openroad_run CHECK_DEF=$cases/small_hold.def
 expect hold_area_named_flop FAIL 'matches the hold names' openroad_run CHECK_DEF=$cases/hold_named_flop.def
 
+# Spare cells
+script=$scripts/list_spares.tcl
+listing_matches() {
+  if diff "$1" "$2"; then echo "PASS listing"; else echo "FAIL listing: $1 differs from $2"; return 1; fi
+}
+expect spares_placed PASS 'spares' openroad_run CHECK_DEF=$cases/spares_placed.def CHECK_LIST=$scratch/spares_placed.tsv
+expect spares_listing PASS 'listing' listing_matches $scratch/spares_placed.tsv $cases/spares_placed.tsv
+expect spares_none FAIL 'no spare cells' openroad_run CHECK_DEF=$cases/small_placed.def CHECK_LIST=$scratch/spares_none.tsv
+expect spares_crowded FAIL 'spares take 5\.[0-9]+% of the cell area' openroad_run CHECK_DEF=$cases/spares_crowded.def \
+  CHECK_LIST=$scratch/spares_crowded.tsv
+expect spares_far FAIL 'register r[0-9] is 4[0-9]\.[0-9]+ um from the nearest cluster \(0_0\)' openroad_run \
+  CHECK_DEF=$cases/spares_far.def CHECK_LIST=$scratch/spares_far.tsv
+expect spares_output_used FAIL 'spare output spare_0_0_inv0/Y drives net eco0 \(loads: 1\)' openroad_run \
+  CHECK_DEF=$cases/spares_output_used.def CHECK_LIST=$scratch/spares_output_used.tsv
+expect spares_input_logic FAIL 'spare input spare_0_0_inv0/A is on net n3' openroad_run \
+  CHECK_DEF=$cases/spares_input_logic.def CHECK_LIST=$scratch/spares_input_logic.tsv
+expect spares_no_list FAIL 'cannot run: CHECK_LIST is not set' openroad_run CHECK_DEF=$cases/spares_placed.def
+
 # Clocks
 script=$scripts/check_clocks.tcl
 clock_case="CHECK_DEF=$cases/small_hold.def CHECK_LEVEL=small CHECK_SDC=$cases/clocks/small.sdc"
