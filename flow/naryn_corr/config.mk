@@ -48,17 +48,25 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Spare cells for metal-only fixes
+# Clusters on a grid of SPARE_PITCH um, so that every register has one within
+# about 20 um, each with its own tie cells. They come after global placement,
+# because the stock stage strips unconnected buffers before it.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export SPARE_PITCH = 28
+export SPARE_MIX = INVx1 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 \
+  AO22x1 1 XOR2x1 1 DFFHQNx1 2
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Timing views and repair
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
-# The tree stage repairs hold on the placement estimate only where it fails,
-# and the ECO on the routed layout repairs it to its margin on extracted
-# parasitics. With 30 ps here and a second repair after global routing (run
-# top-4), hold buffers took 9.3% of the top's cell area; with 10 ps here and
-# 21 ps in the ECO, 9.3% again; with 0 and 19 ps, 7.9%.
+# Hold is repaired by the ECO on the routed layout alone, and the tree stage
+# repairs setup only. With 30 ps on the estimates and a second repair after
+# global routing (run top-4), hold buffers took 9.3% of the top's cell area;
+# with 0 ps there and 19 ps in the ECO (top-5), 8.8%.
 export HOLD_SLACK_MARGIN = 0
 export TOP_SDC = $(SDC_FILE)
 export TOP_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
@@ -67,7 +75,12 @@ export TOP_SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.tcl
 # Latencies in ps at the slow corner. TOP_BAND_LATENCY is the partitions'
 # balanced clk_core latency from their clock pin, which the flow reads from
 # their timing views' folder.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# The tree builder sizes each tree buffer from this list. With BUFx12 alone,
+# every clock gate drove one BUFx12 for about nine registers, and the tree's
+# buffers took 2.4 mW of the partition's 24.3 mW on the workload (release
+# 1.0). The first entry also serves the scripts' own clock buffers.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+                      BUFx2_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
@@ -91,13 +104,18 @@ BAND_GDS ?= $(PROJECT_DIR)/build/corr_band/final.gds
 export ADDITIONAL_GDS = $(BAND_GDS)
 
 # ECO on the routed database
-# Repair on the extracted layout, one extraction read at each corner. Hold is
-# repaired to ECO_HOLD_MARGIN (ps), and a second round follows where a corner
-# stays under ECO_HOLD_FLOOR.
+# Repair on the extracted layout, one extraction read at each corner. The
+# margins (ps) are the largest gap to sign-off's timing measured on top-5
+# for each class of path, rounded up to the next picosecond and one more
+# (runs/eco-1.rst): scan hops 6.5, ports 10.1, which set the margin of the
+# register and clock-gate paths too (8.3 and 7.9), memory inputs 6.2
+# (12 - 4), setup 16.3. A second round follows where hold ends more than
+# ECO_HOLD_SHORT under a margin.
 export ECO_SDC = $(SDC_FILE)
 export HOLD_REPAIR_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
-export ECO_SETUP_MARGIN = 40
-export ECO_HOLD_MARGIN = 19
-export ECO_MEMORY_HOLD_EXTRA = 4
-export ECO_HOLD_FLOOR = 18
+export ECO_SETUP_MARGIN = 18
+export ECO_SCAN_HOLD_MARGIN = 8
+export ECO_HOLD_MARGIN = 12
+export ECO_MEMORY_HOLD_EXTRA = -4
+export ECO_HOLD_SHORT = 2
 export ECO_ROUNDS = 2

@@ -9,7 +9,20 @@ source $::env(BAND_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Port nets are held, so that every port keeps the buffer that placement
+# gave it. Setup repair here once moved the reset synchronizer's first flop
+# onto rst_core_n itself, which sign-off's port check rejects (run route-5).
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if { $net != "NULL" && ![$net isSpecial] } {
+    $net setDoNotTouch 1
+  }
+}
+
+# Setup only: hold is left to the ECO on the routed layout's own extraction.
+# Repaired here on placement estimates, hold took 975 BUFx2 at 453 endpoints
+# (run route-5), more than the ECO then added at its own margins.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -24,12 +24,13 @@ proc read_extraction { name } {
   memory_hold_margin $hold_margin
 }
 
-# Memory inputs
-# Sign-off judged the paths into the memories, whose views are typical only,
-# about 3 ps worse than this extraction did (run top-5's trials: +15.7 ps at
-# a history bank's data input against +18.6 ps here). Their clock pins carry
-# ECO_MEMORY_HOLD_EXTRA (ps) more hold uncertainty, so that hold repair keeps
-# that much more on them alone.
+# Repair margins
+# Each margin covers only the measured gap between this script's timing and
+# sign-off's on one layout, per class of path (runs/eco-1.rst): scan hops
+# (ECO_SCAN_HOLD_MARGIN), the other register, clock-gate and port paths
+# (ECO_HOLD_MARGIN) and setup (ECO_SETUP_MARGIN). The memories' inputs need
+# less than the other paths, so their clock pins carry ECO_MEMORY_HOLD_EXTRA
+# (ps, negative) on the SDC's hold uncertainty in this script alone.
 proc memory_hold_margin { uncertainty } {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -73,8 +74,8 @@ proc net_signature { net } {
 }
 
 # One round: repair on the extracted parasitics, legalise, route the changed
-# nets again and extract. A round that leaves hold under ECO_HOLD_FLOOR at
-# some corner is followed by another, up to ECO_ROUNDS.
+# nets again and extract. A round that leaves hold short of its margins is
+# followed by another, up to ECO_ROUNDS.
 proc eco_round { round } {
   set block [ord::get_db_block]
   set signatures {}
@@ -97,7 +98,11 @@ proc eco_round { round } {
   if { [env_var_exists_and_non_empty HOLD_REPAIR_CELLS] } {
     unset_dont_use $::env(HOLD_REPAIR_CELLS)
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set hold_args [env_var_or_empty ECO_HOLD_REPAIR_ARGS]
+  repair_timing -hold -hold_margin $::env(ECO_SCAN_HOLD_MARGIN) {*}$hold_args -verbose
+  scan_checks off
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -verbose
+  scan_checks on
 
   # Cells that kept their place and master are locked through legalisation,
   # so that only new and resized cells move.
@@ -144,14 +149,36 @@ proc eco_round { round } {
   report_eco "after round $round"
 }
 
+# Hold checks on the scan inputs, which sign-off times in both modes
+proc scan_checks { state } {
+  set cells [get_cells -quiet -filter "ref_name =~ SDF*" *]
+  if { $state eq "off" } {
+    set_disable_timing -from CLK -to SI $cells
+  } else {
+    unset_disable_timing -from CLK -to SI $cells
+  }
+}
+
 proc worst_hold {} {
   sta::time_sta_ui [sta::worst_slack_cmd min]
+}
+
+# A round falls short where the scan hops or the other paths end more than
+# ECO_HOLD_SHORT (ps) under their margin.
+proc hold_short {} {
+  set scan [worst_hold]
+  scan_checks off
+  set other [worst_hold]
+  scan_checks on
+  utl::report [format "ECO hold: %.1f ps with the scan hops, %.1f ps without" $scan $other]
+  expr {$scan < $::env(ECO_SCAN_HOLD_MARGIN) - $::env(ECO_HOLD_SHORT)
+        || $other < $::env(ECO_HOLD_MARGIN) - $::env(ECO_HOLD_SHORT)}
 }
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   eco_round $round
-  if { [worst_hold] >= $::env(ECO_HOLD_FLOOR) } {
+  if { ![hold_short] } {
     break
   }
 }

@@ -37,10 +37,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock tree, taps and repair are taken as 22% of the logic and scan flops. The
-# routed partition grew by about 21% after scan at a 20 ps hold margin, and
-# 16% had left it at 55.1% utilization.
-set final_cells [expr {($cell_area + $scan_area) * 1.22}]
+# Growth to the routed layout, as shares of the logic and scan flops: clock
+# tree, taps and repair other than hold (FLOORPLAN_GROWTH), and the hold
+# buffers (FLOORPLAN_HOLD). The spare cells then take SPARE_SHARE of the
+# final cell area. The shares are percentages measured on a routed run.
+set growth [expr {1.0 + ($::env(FLOORPLAN_GROWTH) + $::env(FLOORPLAN_HOLD)) / 100.0}]
+set final_cells [expr {($cell_area + $scan_area) * $growth / (1.0 - $::env(SPARE_SHARE) / 100.0)}]
 set core_area [expr {($final_cells + $macro_area) / $utilization}]
 
 set core_width [expr {sqrt($core_area / $aspect)}]

@@ -191,6 +191,35 @@ if { [dict exists $::skew_schedule [$block getName]] } {
   }
 }
 
+# Each group's members in one run
+# A hop from a member of an early group to a flop on the balanced tree needs
+# hold buffers for the group's whole offset. Interleaved by place, the
+# code_window members launched 124 such hops in route-4, so each chain now
+# holds a group's members together where its first member stood, and leaves
+# the group once.
+proc group_runs { chain skewed } {
+  set members {}
+  foreach inst $chain {
+    if { [dict exists $skewed $inst] } {
+      dict lappend members [dict get $skewed $inst] $inst
+    }
+  }
+  set runs {}
+  set placed {}
+  foreach inst $chain {
+    if { ![dict exists $skewed $inst] } {
+      lappend runs $inst
+      continue
+    }
+    set group [dict get $skewed $inst]
+    if { $group ni $placed } {
+      lappend runs {*}[dict get $members $group]
+      lappend placed $group
+    }
+  }
+  return $runs
+}
+
 # Index of the first flop from one end of a list that may stand at a chain's end
 proc end_index { chain from step clock skewed check_stage } {
   for { set k $from } { $k >= 0 && $k < [llength $chain] } { incr k $step } {
@@ -207,6 +236,8 @@ proc end_index { chain from step clock skewed check_stage } {
 }
 
 foreach {index clock chain} $chains {
+  set chain [group_runs $chain $skewed]
+
   # Neither end may be a skew group member, and the last flop may not be a
   # first synchronizer stage.
   set k [end_index $chain 0 1 $clock $skewed 0]

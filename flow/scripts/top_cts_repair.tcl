@@ -7,10 +7,19 @@ source $::env(TOP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# Setup first, without the hold cells, which are slow buffers
+# Port nets are held, so that every port keeps the buffer that placement
+# gave it. Setup repair here once moved the reset synchronizer's first flop
+# onto rst_core_n itself, which sign-off's port check rejects (run route-5).
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if { $net != "NULL" && ![$net isSpecial] } {
+    $net setDoNotTouch 1
+  }
+}
+
+# Setup only: hold is left to the ECO on the routed layout's own
+# extraction, as in the partition.
 repair_timing_helper -setup
-unset_dont_use $::env(HOLD_REPAIR_CELLS)
-repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
