@@ -8,7 +8,7 @@ import re
 import sys
 
 # Floorplan of the band partition
-DIE_UM = (121.0, 135.0)
+DIE_UM = (117.9, 131.5)
 DIE_TOLERANCE = 0.02
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE = 2.0

@@ -17,6 +17,17 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Spare cells are held in place and spare flops in size from here on. The
+# flops stay free until the tree is built, because the tree builder stops on
+# a flop under dont_touch, and the repair below had swapped all of them to
+# RVT (run route-5).
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Setup only: hold is left to the ECO on the routed layout's own
 # extraction, as in the partition.
 repair_timing_helper -setup

@@ -3,111 +3,111 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN corr_band ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 121000 135000 ) ;
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2015 BY 1 STEP 54 0 ;
-ROW ROW_450 asap7sc7p5t 1080 133580 N DO 2015 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 117882 131490 ) ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1957 BY 1 STEP 54 0 ;
+ROW ROW_450 asap7sc7p5t 1080 130070 N DO 1957 BY 1 STEP 54 0 ;
 COMPONENTS 39 ;
-    - u_accum.u_ram fakeram7_64x256 + FIXED ( 1080 87050 ) FN ;
-    - u_state.u_ram fakeram7_64x256 + FIXED ( 1080 40250 ) N ;
+    - u_accum.u_ram fakeram7_64x256 + FIXED ( 1080 83520 ) FN ;
+    - u_state.u_ram fakeram7_64x256 + FIXED ( 1080 35950 ) N ;
     - u_bank0.u_regfile fakeregfile_128x64 + FIXED ( 38330 1080 ) FN ;
     - u_bank1.u_regfile fakeregfile_128x64 + FIXED ( 62690 1080 ) N ;
     - fill_0 TESTFILL + PLACED ( 40000 44000 ) N ;
     - fill_1 TESTFILL + PLACED ( 40000 55000 ) N ;
     - fill_2 TESTFILL + PLACED ( 40000 66000 ) N ;
     - fill_3 TESTFILL + PLACED ( 40000 77000 ) N ;
-    - fill_4 TESTFILL + PLACED ( 40000 88000 ) N ;
+    - fill_4 TESTFILL + PLACED ( 40000 84490 ) N ;
     - fill_5 TESTFILL + PLACED ( 52500 44000 ) N ;
     - fill_6 TESTFILL + PLACED ( 52500 55000 ) N ;
     - fill_7 TESTFILL + PLACED ( 52500 66000 ) N ;
     - fill_8 TESTFILL + PLACED ( 52500 77000 ) N ;
-    - fill_9 TESTFILL + PLACED ( 52500 88000 ) N ;
+    - fill_9 TESTFILL + PLACED ( 52500 84490 ) N ;
     - fill_10 TESTFILL + PLACED ( 65000 44000 ) N ;
     - fill_11 TESTFILL + PLACED ( 65000 55000 ) N ;
     - fill_12 TESTFILL + PLACED ( 65000 66000 ) N ;
     - fill_13 TESTFILL + PLACED ( 65000 77000 ) N ;
-    - fill_14 TESTFILL + PLACED ( 65000 88000 ) N ;
+    - fill_14 TESTFILL + PLACED ( 65000 84490 ) N ;
     - fill_15 TESTFILL + PLACED ( 77500 44000 ) N ;
     - fill_16 TESTFILL + PLACED ( 77500 55000 ) N ;
     - fill_17 TESTFILL + PLACED ( 77500 66000 ) N ;
     - fill_18 TESTFILL + PLACED ( 77500 77000 ) N ;
-    - fill_19 TESTFILL + PLACED ( 77500 88000 ) N ;
+    - fill_19 TESTFILL + PLACED ( 77500 84490 ) N ;
     - fill_20 TESTFILL + PLACED ( 90000 44000 ) N ;
     - fill_21 TESTFILL + PLACED ( 90000 55000 ) N ;
     - fill_22 TESTFILL + PLACED ( 90000 66000 ) N ;
     - fill_23 TESTFILL + PLACED ( 90000 77000 ) N ;
-    - fill_24 TESTFILL + PLACED ( 90000 88000 ) N ;
-    - u_chain0.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 45000 104000 ) N ;
-    - u_chain0.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 45000 104270 ) N ;
-    - u_chain1.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 48000 104000 ) N ;
-    - u_chain1.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 48000 104270 ) N ;
-    - u_chain2.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 51000 104000 ) N ;
-    - u_chain2.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 51000 104270 ) N ;
-    - u_chain3.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 54000 104000 ) N ;
-    - u_chain3.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 54000 104270 ) N ;
-    - u_chain4.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 57000 104000 ) N ;
-    - u_chain4.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 57000 104270 ) N ;
+    - fill_24 TESTFILL + PLACED ( 90000 84490 ) N ;
+    - u_chain0.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 45000 100490 ) N ;
+    - u_chain0.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 45000 100760 ) N ;
+    - u_chain1.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 48000 100490 ) N ;
+    - u_chain1.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 48000 100760 ) N ;
+    - u_chain2.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 51000 100490 ) N ;
+    - u_chain2.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 51000 100760 ) N ;
+    - u_chain3.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 54000 100490 ) N ;
+    - u_chain3.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 54000 100760 ) N ;
+    - u_chain4.q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 57000 100490 ) N ;
+    - u_chain4.q\[1\] SDFHx1_ASAP7_75t_R + PLACED ( 57000 100760 ) N ;
 END COMPONENTS
 PINS 25 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 109000 135000 ) N ;
+        + PLACED ( 105868 131490 ) N ;
     - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 108400 135000 ) N ;
+        + PLACED ( 105268 131490 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 107800 0 ) N ;
+        + PLACED ( 104668 0 ) N ;
     - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 107200 0 ) N ;
+        + PLACED ( 104068 0 ) N ;
     - cmd_valid + NET cmd_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 106600 135000 ) N ;
+        + PLACED ( 103468 131490 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 106000 0 ) N ;
+        + PLACED ( 102868 0 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 105400 0 ) N ;
+        + PLACED ( 102268 0 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 104800 0 ) N ;
+        + PLACED ( 101668 0 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 104200 0 ) N ;
+        + PLACED ( 101068 0 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 103600 0 ) N ;
+        + PLACED ( 100468 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 103000 0 ) N ;
+        + PLACED ( 99868 0 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 102400 0 ) N ;
+        + PLACED ( 99268 0 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 101800 0 ) N ;
+        + PLACED ( 98668 0 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 101200 0 ) N ;
+        + PLACED ( 98068 0 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
-        + PLACED ( 100600 0 ) N ;
+        + PLACED ( 97468 0 ) N ;
     - clk_smp + NET clk_smp + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -72 ) ( 24 72 )
