@@ -21,6 +21,8 @@ LINES = [
     ("logic", "Logic", False),
     ("hold", "Hold buffers", False),
     ("repair", "Other repair buffers", False),
+    ("spare_register", "Spare flops", False),
+    ("spare", "Spare gates and ties", False),
     ("memory", "Memories (data pins and leakage)", True),
     ("memory_added", "Memory power of the sign-off configuration", True),
     ("partition", "Partitions (own sign-off run)", True),
@@ -30,8 +32,8 @@ LINES = [
 # Sign-off groups and the lines that make them up
 GROUPS = [
     ("clock_power_mw", ["clock_tree", "clock_gate"]),
-    ("sequential_power_mw", ["reg_clock", "register"]),
-    ("combinational_power_mw", ["logic", "hold", "repair"]),
+    ("sequential_power_mw", ["reg_clock", "register", "spare_register"]),
+    ("combinational_power_mw", ["logic", "hold", "repair", "spare"]),
     ("macro_power_mw", ["mem_clock", "memory", "memory_added", "partition"]),
 ]
 

@@ -186,7 +186,13 @@ foreach inst [$block getInsts] {
     if {![info exists power($name)]} { fail "$name of the layout has no power" }
     set kind [master_kind $master]
     set group ""
+    # Spare cells are tied off and unclocked
+    if {[string match spare_* $name]} {
+        set kind [expr {$kind eq "register" ? "spare_register" : "spare"}]
+    }
     switch $kind {
+        spare          { set class spare }
+        spare_register { set class spare_register }
         physical  { set class physical }
         memory    { set class memory }
         partition { set class partition }
@@ -322,6 +328,8 @@ set lines {
     logic       "Logic"
     hold        "Hold buffers"
     repair      "Other repair buffers"
+    spare_register "Spare flops"
+    spare       "Spare gates and ties"
     memory      "Memories (data and leakage)"
     partition   "Partitions"
     physical    "Tap, fill and decap"
