@@ -80,6 +80,14 @@ handoff: $(TOP_DIR)/views/naryn_corr.lef
 	  grep -q "^FIGURE" $(HANDOFF_DIR)/$$level/hold_area.txt || { cat $(HANDOFF_DIR)/$$level/hold_area.txt; exit 1; }; \
 	  printf '%s\t%s\t%s\t%s\n' $$level/hold_area.txt $$level - $(BUILD_DIR)/$$level/final.def >> $(HANDOFF_SCRATCH)/sources.tsv; \
 	done
+	@echo "spare cells"
+	for level in $(HANDOFF_LEVELS); do \
+	  lefs=""; [ $$level = naryn_corr ] && lefs=$(BAND_DIR)/views/corr_band.lef; \
+	  CHECK_DEF=$(BUILD_DIR)/$$level/final.def CHECK_LEFS="$$lefs" CHECK_LIST=$(HANDOFF_DIR)/$$level/spares.tsv \
+	    openroad -no_init -no_splash -threads 1 -exit $(NARYN_ROOT)/scripts/list_spares.tcl \
+	    > $(HANDOFF_SCRATCH)/spares_$$level.log 2>&1 || { tail -3 $(HANDOFF_SCRATCH)/spares_$$level.log; exit 1; }; \
+	  printf '%s\t%s\t%s\t%s\n' $$level/spares.tsv $$level - $(BUILD_DIR)/$$level/final.def >> $(HANDOFF_SCRATCH)/sources.tsv; \
+	done
 	@echo "read-backs"
 	for level in $(HANDOFF_LEVELS); do \
 	  $(HANDOFF_PYTHON) $(NARYN_ROOT)/scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/$$level/$$level.lef \

@@ -8,10 +8,17 @@ JOBS=${SIGNOFF_JOBS:-8}
 
 # SIGNOFF_RELEASE=1 holds both levels to the release bars, with nothing open.
 # SIGNOFF_RECORD=1 writes each level's main figures to runs/signoff.csv,
-# after a change that moves them.
+# after a change that moves them. A release run compares its figures with
+# that record, so the two cannot go together.
 release=()
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release=(--release)
-[ "${SIGNOFF_RECORD:-0}" = 1 ] && release+=(--record)
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+        echo "SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other: record first, then release" >&2
+        exit 2
+    fi
+    release=(--record)
+fi
 start=$SECONDS
 echo "sign-off jobs ${JOBS}, ${release[*]:-no --release}"
 
