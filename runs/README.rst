@@ -24,6 +24,8 @@ top-3    9fc6873  naryn_corr  sign-off (OPEN)   -52.3      n/a          +24.1   
 top-4    0927a8e  naryn_corr  SIGNOFF PASS      +89.5      0.0          +18.0   2 edges*  0      54,515 cells, 7,835 um2
 route-4  c71d125  corr_band   SIGNOFF PASS      +47.6      0.0          +19.2   0         0      29,244 cells, 52.1%
 top-5    c71d125  naryn_corr  SIGNOFF PASS      +79.2      0.0          +18.7   0         0      46,643 cells, 7,174 um2
+route-5  5c91f0e  corr_band   SIGNOFF PASS      +31.1      0.0          +5.2    0         0      27,383 cells, 53.8%
+top-6    5c91f0e  naryn_corr  SIGNOFF PASS      +68.4      0.0          +4.3    0         0      39,085 cells, 6,564 um2
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 \* One track over the adjusted capacity each, with free tracks; detailed
@@ -48,3 +50,9 @@ Records:
 - route-4.rst: the partition's hold repaired on the routed layout, its groups landed on repeated trial routes.
 - top-5.rst: the top's hold buffers, and its hub balanced to the partitions' latency from their clock pin.
 - release-1.0.rst: one ``make signoff`` from a clean clone with ``--release`` at each level, and the hand-off.
+- power-1.rst: release 1.0's workload power by line, clock gating and memory enables.
+- eco-1.rst: the ECO's timing against sign-off's by class of path, and the repair margins set from it.
+- route-5.rst: the partition with smaller tree buffers, measured margins, spare cells and a 54% outline.
+- top-6.rst: the top on route-5, with measured margins and spare cells.
+- power-2.rst: release 1.1's workload power by line against release 1.0.
+- release-1.1.rst: the clean build of release 1.1, its sign-off runs with ``--record`` and the hand-off.
