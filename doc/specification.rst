@@ -43,44 +43,49 @@ top's own logic and about 110,000 placed instances in all. The measured size
 of the frozen RTL below is now the planned size. No logic was added or
 removed to reach it. The estimates left out what the reasons below name.
 
-==========================  ========  ============  ==========  ===============
-Level                       Estimate  Synthesized   Routed      Runs
-==========================  ========  ============  ==========  ===============
-corr_band, each             24,000    23,467        29,244      route-4
-naryn_corr, own logic       14,000    29,431        46,643      top-5
-Both levels                 110,000   123,299       163,619     route-4, top-5
-==========================  ========  ============  ==========  ===============
+==========================  ========  ============  ===========  ===========
+Level                       Estimate  Synthesized   Routed, 1.1  Routed, 1.0
+==========================  ========  ============  ===========  ===========
+corr_band, each             24,000    23,467        27,383       29,244
+naryn_corr, own logic       14,000    29,431        39,085       46,643
+Both levels                 110,000   123,299       148,617      163,619
+==========================  ========  ============  ===========  ===========
 
-Synthesized counts are the sign-off size check's on the frozen RTL's
+Release 1.1 is routed as runs route-5 and top-6, release 1.0 as route-4 and
+top-5. Synthesized counts are the sign-off size check's on the frozen RTL's
 netlists. Without buffers and ties, as the check counts against its limits,
 they are 23,460 and 29,427, or 123,267 for both levels. Routed counts are the
-logic cells of the final layout. Taps, fill and decap cells and the 24
-memories are not counted (a partition adds 2,188 taps and the top 3,480).
-Both levels count the top and four partitions.
+logic cells of the final layout, spare cells included. Taps, fill and decap
+cells and the 24 memories are not counted (in release 1.1 a partition adds
+2,114 taps and the top 3,388). Both levels count the top and four
+partitions.
 
 The growth from synthesis to routing, counted by instance name in the final
 layouts:
 
-=========================================  ==========  ==========
-Cells                                      corr_band   naryn_corr
-=========================================  ==========  ==========
-Synthesized                                23,467      29,431
-Hold buffers                               +3,494      +10,289
-Slew, wire-length and rebuffering repair   +1,201      +4,887
-Clock-tree buffers                         +669        +1,684
-Port buffers                               +254        +335
-Skew-schedule buffers                      +14         +8
-Other changes by repair, net               +145        +9
-Routed (route-4, top-5)                    29,244      46,643
-=========================================  ==========  ==========
+=========================================  =========  =========  ==========  ==========
+Cells                                      corr_band  corr_band  naryn_corr  naryn_corr
+                                           1.1        1.0        1.1         1.0
+=========================================  =========  =========  ==========  ==========
+Synthesized                                23,467     23,467     29,431      29,431
+Hold buffers                               +486       +3,494     +1,255      +10,289
+Slew, wire-length and rebuffering repair   +1,368     +1,201     +4,884      +4,887
+Clock-tree buffers                         +901       +669       +1,933      +1,684
+Port buffers                               +254       +254       +335        +335
+Skew-schedule buffers                      +30        +14        +12         +8
+Spare cells                                +814       none       +1,224      none
+Other changes by repair, net               +63        +145       +11         +9
+Routed                                     27,383     29,244     39,085      46,643
+Run                                        route-5    route-4    top-6       top-5
+=========================================  =========  =========  ==========  ==========
 
 The reasons for each difference:
 
 - A partition synthesizes 2% under its estimate. Run synth-1 gave 23,017
   cells on an earlier RTL, and the changes after it (runs place-2 onwards)
   bring the frozen RTL to 23,467. The estimate counted synthesized logic
-  only. Routing adds 24.6%, mostly hold buffers on the scan hops between
-  neighbouring flops, where a flop's clock-to-output is the only delay.
+  only. Routing adds 16.7% (24.6% in release 1.0), most of it slew and
+  rebuffer repair, the clock tree and the spare cells.
 - The top synthesizes to twice its estimate. The estimate left out the
   register groups that synth-1 lists (the 16-beat dump output FIFO with
   2,064 flops, the four table staging registers with 1,064, the per-band
@@ -90,16 +95,27 @@ The reasons for each difference:
   and the bridge's registered decode (run place-2), the second
   discriminator unit (run top-1) and the bridge's responses registered
   beside their sources.
-- The routed top has 1.6 times its synthesized cells. Its wires run along
-  a 794 um strip and need slew and rebuffer repair. Its hold buffers sit
-  mostly on the scan path between neighbouring flops: 5,075 scan inputs end
-  a chain of hold buffers (run top-5). In top-4, where global routing also
-  repaired and the HB cells served every repair, the top had 12,119 repair
-  and 10,898 hold buffers.
+- The routed top has 1.3 times its synthesized cells (1.6 in release 1.0).
+  Its wires run along a 782 um strip and need slew and rebuffer repair.
+- Hold buffers are no longer the main growth. In release 1.0 the ECO
+  repaired every hold path to 19 ps, and most buffers sat on scan hops
+  between neighbouring flops, where a flop's clock-to-output is the only
+  delay (5,075 scan inputs of top-5 ended a chain of hold buffers). The ECO
+  now repairs each class of path only to the gap between its own timing and
+  sign-off's, which is 6 ps on the partition's scan hops and 8 ps on the
+  top's. The scan chains also keep each scheduled group's members together,
+  so a chain crosses a group's clock offset once and not at every member
+  (section "Hold repair").
+- The clock tree has more buffers than before because they are smaller: a
+  BUFx2 drives fewer registers than the BUFx12 that release 1.0 used
+  everywhere (section "Tree buffers").
+- The spare cells take 2% of the cell area at each level (section "Spare
+  cells").
 
-In area, the routed partition holds 4,495 um2 of standard cells (route-4)
-against the 4,843 um2 that its floorplan allows and the plan's 3,700 um2
-(section "Floorplan").
+In area, the routed partition holds 4,310.7 um2 of standard cells (route-5),
+spares included, against the 4,399 um2 that its floorplan allows and the
+plan's 3,700 um2 (section "Floorplan"). In route-4 it held 4,494.7 um2
+against 4,843 um2.
 
 Block timing
 ------------
@@ -591,34 +607,50 @@ nearer the hub.
 Partition
 ~~~~~~~~~
 
-The partition is sized from its synthesized netlist so that the cells after
-scan, clock tree and repair fill 54% of the core together with the macros.
-The plan's estimate of 3,700 um2 of cells is below what the logic needs, so
-the partition is about 6% larger than planned in each direction.
+The partition is sized from its synthesized netlist so that, together with
+the macros, the finished cells fill 54% of the core. The finished cells are
+those after scan, clock tree and repair, with the hold buffers and the spare
+cells. The plan's estimate of 3,700 um2 of cells is below what the logic
+needs, so the partition is about 6% larger than planned in each direction.
 
-=============================================  ===========  ===========
-Item                                           Plan (um2)   Synthesis
-=============================================  ===========  ===========
-Two 128x64 macros (8.36 x 33.6)                562          562
-Two 64x256 macros (33.25 x 46.8)               3,112        3,112
-Standard cells after synthesis                              3,562
-Scan flops in place of plain flops                          +408
-Clock tree, taps and repair (22%)                           +873
-Standard cells in all                          3,700        4,843
-Core at 54%                                    13,700       15,789
-=============================================  ===========  ===========
+=============================================  ========  =============  =========================
+Item (um2)                                     Plan      Release 1.1    Release 1.0
+=============================================  ========  =============  =========================
+Two 128x64 macros (8.36 x 33.6)                562       562            562
+Two 64x256 macros (33.25 x 46.8)               3,112     3,112          3,112
+Standard cells after synthesis                           3,562          3,562
+Scan flops in place of plain flops                       +408           +408
+Clock tree, taps and repair other than hold              +293.8 (7.4%)  +873 (22%, hold included)
+Hold buffers                                             +47.6 (1.2%)
+Spare cells, 2% of the cells in all                      +88.0
+Standard cells in all                          3,700     4,399.4        4,843
+Core at 54%                                    13,700    14,950.7       15,789
+=============================================  ========  =============  =========================
 
-The synthesis column is from the netlist of the frozen RTL. The growth from
-scan to routing is taken from the routed partitions: run ``route-1`` grew by
-about 21% at a 20 ps hold margin and landed at 55.1% with a 16% allowance,
-so the allowance is now 22%. The core is 118.9 x 132.8 um and the partition,
-with four rows of margin, 121.0 x 135.0 um. The two 64x256 macros are stacked on
-the edge away from the hub, from the north corner down (93.6 um of macro plus
-halos), pins facing inward. The two 128x64 macros sit on the south edge
-beside that column, their pins facing a channel next to the ingress. The lanes
-fill the middle and the ports to the top are in the north-east corner
-(north-west once mirrored). Sample and scan pins are on the south edge.
-Partitions use M1 to M6.
+The synthesis figures are from the netlist of the frozen RTL. The growth and
+hold shares are taken of the 3,970 um2 of cells after scan, and the spare
+cells take their share of the final figure, so that the cells in all are
+3,970 x 1.086 / 0.98 = 4,399.4 um2. The shares were measured on the route-5
+builds. The tree, taps and repair other than hold grew by 7.4% with the
+smaller tree buffers. Hold buffers came to 0.91% on one of those builds and
+are given 1.2% for some room. Release 1.0 took 22% for everything, because
+run route-1 had grown by about 21% at a 20 ps hold margin.
+
+The core of 14,950.7 um2 is rounded up to whole sites and rows at an aspect
+ratio of 1.117, which gives 115.722 x 129.330 um (14,966.3 um2). With four
+rows of margin (1.08 um) the partition is 117.882 x 131.490 um, or
+15,500.3 um2, against release 1.0's 121.014 x 135.000 um (16,336.9 um2).
+On route-5 the logic cells, taps and macros fill 53.76% of the core
+(route-4: 52.14%).
+
+The macros, the pin fields and the data flow are placed as in release 1.0,
+since the scripts find them by query. The two 64x256 macros are stacked on
+the edge away from the hub, from the north corner down (93.6 um of macro
+plus halos), pins facing inward. The two 128x64 macros sit on the south
+edge beside that column, their pins facing a channel next to the ingress.
+The lanes fill the middle and the ports to the top are in the north-east
+corner (north-west once mirrored). Sample and scan pins are on the south
+edge. Partitions use M1 to M6.
 
 Pins
 ~~~~
@@ -642,17 +674,19 @@ partition. The hub's 263 pins fit along its 260 um north edge on one layer.
 Top
 ~~~
 
-The strip is 153.4 um tall: a 12 um north corridor, the 135 um partitions, a
-4 um south channel and the core margins. The partitions are 12 um apart. The hub holds the
-eight top macros in a row along its south part, in mirrored pairs whose pins
-face a shared channel: the history banks of bands 1 and 0 at the west end,
-the four code tables in the middle, and the history banks of bands 3 and 2 at
-the east end. The top logic and the host and dump ports are in the hub's
+The strip is 149.85 um tall: a 12 um north corridor, the 131.5 um
+partitions, a 4 um south channel and the core margins. The partitions are
+12 um apart. The hub holds the eight top macros in a row along its south
+part, in mirrored pairs whose pins face a shared channel: the history banks
+of bands 1 and 0 at the west end, the four code tables in the middle, and
+the history banks of bands 3 and 2 at the east end. The top logic and the host and dump ports are in the hub's
 north part. The plan gave the hub 236 um; global routing overflowed in the
 table channels at that width (run ``top-1``), so the table channels are 20 um
-and the history channels 10 um, which makes the hub 260 um. The die is
-794.1 um by 153.4 um (121,785 um2, 5.2:1), with the partition's outline of
-121.0 x 135.0 um, the corridor, the channel and a core margin. The top routes to M7; over a partition it has only
+and the history channels 10 um, which makes the hub 260 um. The core is
+779.436 x 147.690 um and the die 781.596 x 149.850 um (117,122 um2, 5.2:1),
+with the partition's outline of 117.9 x 131.5 um, the corridor, the channel
+and a core margin (top-6). Release 1.0's die was 794.1 x 153.4 um
+(121,787 um2). The top routes to M7; over a partition it has only
 M7, which is vertical, so the end partitions' buses, the clock trunk and the
 epoch and reset nets run east-west in the north corridor.
 
@@ -672,6 +706,47 @@ clk_core   at most 600 ps; balanced part at most 450 ps    100 ps
 clk_smp    at most 600 ps                                  100 ps
 clk_cfg    at most 350 ps, hub only                        80 ps
 =========  ==============================================  ==========
+
+Tree buffers
+~~~~~~~~~~~~
+
+The tree builder sizes each tree buffer from BUFx12, BUFx6f, BUFx4f and
+BUFx2, all SLVT. The first of them also serves the flow's own clock buffers
+at the memories' clock pins and the schedule's trims. In release 1.0 the
+tree builder had BUFx12 alone to choose from, so each clock gate drove one
+BUFx12 for about nine registers. Release 1.0's workload power breakdown (run power-1) put the tree's buffers
+and inverters at 2.575 mW of the partition's 24.33 mW and 4.551 mW of the
+top's own 35.29 mW. Only the memories' clock pins take more, and they need
+an RTL change (section "Power"), so the tree is the largest line that the
+layout controls. Most tree buffers are now BUFx2, and the top's trunk keeps
+its BUFx16f cells.
+
+==========  =======  =======  =======  =======
+Buffer      route-5  route-4  top-6    top-5
+==========  =======  =======  =======  =======
+BUFx2       604      0        1,565    0
+BUFx4f      223      0        140      20
+BUFx6f      58       0        139      0
+BUFx12      16       669      61       1,636
+BUFx16f     0        0        28       28
+In all      901      669      1,933    1,684
+==========  =======  =======  =======  =======
+
+The schedule's trims are counted apart (section "Size"). At the
+partition's tree stage, on placement estimates with every clock toggling,
+the clock group's power fell from 4.95 to 4.02 mW. On the workload the
+result is mixed (run power-2): the top's tree fell from 4.55 to 4.21 mW, but
+each partition's rose from 2.58 to 2.67 mW. In the partition the buffers
+above the clock gates take 2.58 mW and the 602 below them 0.09 mW, because
+the gates are enabled in about 4% of cycles. The power is in the trunk that
+toggles every cycle, and the smaller cells did not shorten it. Placing the
+gates nearer the root, so that more wire sits behind them, is the next step
+and is not tried here. In flat timing ``clk_core`` has 468.4 ps of insertion
+and 56.2 ps of skew outside groups (release 1.1), within the targets
+above.
+
+Skew schedule
+~~~~~~~~~~~~~
 
 The scheduled groups are kept in ``constraints/skew_schedule.tcl`` with
 their members, offsets and reasons. The tree scripts of both levels read
@@ -808,44 +883,153 @@ one register, so skew cannot help it. No group reaches a port of either
 level, so the chip sees balanced clocks at every port (chip-integration
 notes, section "Scheduled groups").
 
-Hold is repaired to its margin once the layout is routed. The tree stage
-repairs hold on the placement estimate only where it fails, global routing
-does no repair, and the ECO on the routed layout repairs hold to 19 ps at SS
-and FF on the extracted parasitics, 23 ps at the memories' clock pins, with a
-second round where a corner stays under 18 ps (flow README, section "ECO on
-the routed database"). The memories get more because sign-off judged a
-history bank's data input 3 ps worse than the ECO's extraction did, and
-their views are typical only. Earlier
-builds kept a margin on the estimates instead: 20 ps in the partition left
-+13.2 ps at sign-off (route-3), and 30 ps at the top, where 20 ps had left
-+2.7 ps (top-2), cost 9.3% of the top's cell area (top-4). Fast-corner
-hold moved by 11 ps between global and detailed routing in top-2, so every
-path carried that much more margin than the routed layout needed.
-The ECO reads the SDC again on its own extraction, because the port budgets
-take the register nearest the mean clock arrival as their reference, and
-read before any parasitics that choice left the ports' hold paths 15 ps
-better in the ECO than at sign-off.
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired in the ECO on the routed layout alone, on its own
+extraction read at SS and FF (flow README, section "ECO on the routed
+database"). The tree stage repairs setup only, and global routing does no
+repair. The design margins in the SDC are unchanged: 10 ps of hold
+uncertainty, 3% of the period of setup uncertainty and a 5% derate. On top
+of them, the ECO repairs each class of path to a margin that covers only the
+gap between its own timing and sign-off's. Run eco-1 measured that gap
+endpoint by endpoint on release 1.0's layouts (route-4, top-5). Each margin
+is the worst gap of its class at the level, rounded up to the next
+picosecond, plus 1 ps:
+
+================  ==========  ===========  ===========
+Margin (ps)       corr_band   naryn_corr   Release 1.0
+================  ==========  ===========  ===========
+Setup             5 (3.9)     18 (16.3)    40
+Scan hops         6 (4.5)     8 (6.5)      19
+Other hold paths  9 (7.9)     12 (10.1)    19
+Memory inputs     6 (4.6)     8 (6.2)      23
+================  ==========  ===========  ===========
+
+The measured gap is in parentheses. At the top the ports set the other hold
+paths' margin, and its registers gave 8.3 ps. The memory inputs get their
+lower margin from an offset of -3 ps (partition) and -4 ps (top) on the
+memories' clock-pin hold uncertainty, which exists in the ECO alone and
+which sign-off never sees. Release 1.0's margins had been found by trial.
+
+The ECO repairs every path to the scan margin first, then, with the scan
+inputs' hold checks switched off, the other paths to theirs. Only endpoints
+that miss their margin are repaired. The router would otherwise pad
+endpoints that meet it narrowly, and no measured gap covers that padding. A
+second round follows where the scan hops or the other paths end more than
+2 ps under their margin. The ECO
+reads the SDC again on its own extraction, because the port budgets take
+the register nearest the mean clock arrival as their reference, and read
+before any parasitics that choice left the ports' hold paths 15 ps better in
+the ECO than at sign-off.
 
 Both levels repair hold with the platform's HB hold buffers, which are
-smaller than ``BUFx2``, and keep them out of every other repair. Most hold
-buffers still sit between neighbouring scan flops, since a scan hop has only
-a flop's clock-to-output as its delay. On a trial layout of the top (10 ps
-at the tree stage, 21 ps in the ECO), 625 of the 905 scan hops that a probe
-traced had both flops within 2.5 ps of the same clock latency and one hold
-buffer, and 214 more had none, so a chain order that follows the tree's
-leaves would save few of them. The share is taken of the standard-cell area, which counts logic cells
+smaller than ``BUFx2``, and keep them out of every other repair. In release
+1.0 most hold buffers sat on scan hops, which have only a flop's
+clock-to-output as their delay, and the 19 ps margin set their number. Run
+eco-1 found that most of those hops would meet hold with no buffer at all.
+Two kinds still need one. Between flops whose clocks arrive within about
+10 ps of each other, the derate, the uncertainty and the scan input's hold
+time exceed the clock-to-output delay by 3 to 5 ps. The other kind leaves
+an early group (``code_window`` in the partition, ``cfg_boundary`` at the
+top) for a balanced flop. Stitching by place alone had interleaved group
+members with balanced flops along the chains, so that about 124 hops in the
+partition left ``code_window``, and each needed buffers for the group's
+offset. The chains now keep each group's members in one run (section
+"Scan"), and scan hops carry few hold buffers.
+
+The share is taken of the standard-cell area, which counts logic cells
 without taps, fill and macros, as the hold-area check does. The limit is
 under 10%.
 
-============  ===========  ============  ==============  ===============  =====  ==========
-Level         Hold margin  Hold buffers  Buffer area     Standard cells   Share  Run
-============  ===========  ============  ==============  ===============  =====  ==========
-corr_band     19 ps (ECO)  3,494         232.5 um2       4,494.7 um2      5.2%   route-4
-naryn_corr    19 ps (ECO)  10,289        634.5 um2       7,173.8 um2      8.8%   top-5
-Whole block                24,265        1,564.3 um2     25,152.6 um2     6.2%   both
-============  ===========  ============  ==============  ===============  =====  ==========
+============  ===========  ============  ===========  ==============  ======  =======
+Level         Hold margin  Hold buffers  Buffer area  Standard cells  Share   Run
+                                         (um2)        (um2)
+============  ===========  ============  ===========  ==============  ======  =======
+corr_band     6 / 9 ps     486           30.94        4,310.7         0.72%   route-5
+naryn_corr    8 / 12 ps    1,255         101.08       6,564.2         1.54%   top-6
+Whole block                3,199         224.84       23,807.2        0.94%   both
+corr_band     19 ps        3,494         232.45       4,494.7         5.17%   route-4
+naryn_corr    19 ps        10,289        634.49       7,173.8         8.84%   top-5
+Whole block                24,265        1,564.29     25,152.6        6.22%   both
+============  ===========  ============  ===========  ==============  ======  =======
 
-The whole block counts the top and four partitions.
+The hold margin is that of the scan hops and of the other paths. The whole
+block counts the top and four partitions.
+
+Spare cells
+-----------
+
+Each level holds clusters of spare cells for a later metal-only fix. The
+clusters are added after global placement, because the stock placement
+stage strips unconnected buffers before that. The core is split evenly into
+grid cells no larger than the pitch, and a cluster goes to the centre of
+each. Where the centre falls in a macro, its halo or a blockage, the
+cluster moves to the nearest free spot in its grid cell, into a soft or
+partial blockage only where the cell has no other room. A grid cell
+without rows gets no cluster.
+
+=========================================  ==================  ==================
+Item                                       corr_band           naryn_corr
+=========================================  ==================  ==================
+Grid pitch                                 20 um               28 um
+Grid cells, columns x rows                 6 x 7               28 x 6
+Grid cell                                  19.29 x 18.48 um    27.84 x 24.61 um
+Clusters                                   37                  68
+Grid cells without rows                    5, on the west      100, over the
+                                           macro column        partitions
+Cells in a cluster                         22, 2.347 um2       18, 2.056 um2
+Spare cells                                814                 1,224
+Spare area                                 86.85 um2           139.79 um2
+Share of the standard-cell area            2.01% of 4,310.7    2.13% of 6,564.2
+                                           um2                 um2
+Farthest register from a cluster centre    13.5 um             18.6 um
+Run                                        route-5             top-6
+=========================================  ==================  ==================
+
+At the top, 14 clusters stand in soft or partial blockages, in the south
+channel under the partitions and in the code tables' channels.
+
+A cluster holds the following cells, all LVT:
+
+===========  ==========  ==========
+Cell         corr_band   naryn_corr
+===========  ==========  ==========
+INVx1        3           2
+BUFx2        2           1
+NAND2x1      2           2
+NOR2x1       2           2
+AOI21x1      1           1
+OAI21x1      1           1
+AOI22x1      1           1
+OAI22x1      1           1
+AO22x1       2           1
+XOR2x1       1           1
+DFFHQNx1     2           2
+TIELOx1      4           3
+===========  ==========  ==========
+
+The library has no 2:1 multiplexer, so an AO22x1 serves as one, with the
+cluster's inverter giving the complement of the select. Every spare input
+is tied low by one of its cluster's TIELOx1 cells, each of which serves 12
+inputs at most, and every spare output is left open. A spare is named
+``spare_<row>_<column>_<type><n>`` and a tie ``spare_<row>_<column>_tie<n>``,
+for example ``spare_0_0_mux1`` for the second AO22x1 of the cluster in grid
+row 0 and column 0.
+
+The spare gates and their tie nets are under dont_touch from the moment
+they are made. The spare flops are put under dont_touch from the tree stage
+on, since the tree builder halts on a flop under dont_touch, and from then on
+every spare is also fixed in place. Without that the tree stage's repair
+swapped the spare flops to RVT and legalization moved some of the spares
+(run route-5).
+
+``make signoff`` lists every spare with its master, origin, orientation and
+cluster in ``build/spares/<level>.tsv`` (``scripts/list_spares.tcl``). The
+same check fails where the spares take under 1.5% or over 3% of the
+standard-cell area, where a register lies more than 22 um from the centre of
+its nearest cluster, where a spare input is driven by anything but a tie
+cell, or where a spare output has a load.
 
 Power
 -----
@@ -862,11 +1046,51 @@ and 1.5% in the top, since the drops add. IR analysis assumes 2 mW for each
 its own sign-off run (cells and macros), so the top's M7 straps carry the
 partitions' current.
 
+Workload power
+~~~~~~~~~~~~~~
+
+Run power-1 broke release 1.0's sign-off power on the workload (``func``,
+TT) down by line, on route-4 and top-5. The lines add up to sign-off's
+figure. Lines marked (est.) rest on the memories' typical-only views or on
+the memory power that the IR analysis assumes above, and are estimates.
+
+=============================================  =========  ===============
+Line (mW)                                      corr_band  naryn_corr, own
+=============================================  =========  ===============
+Memory clock pins (est.)                       11.382     21.520
+Memory power assumed for IR analysis (est.)    6.000      6.000
+Clock-tree buffers and inverters               2.575      4.551
+Register clock pins                            2.498      1.482
+Everything else                                1.875      1.736
+In all                                         24.330     35.289
+=============================================  =========  ===============
+
+With its four partitions the top draws 132.609 mW. The memories' views
+charge every clock edge alike, enabled or not, which comes to 2.7 to 3.0 mW
+a memory, and no memory clock pin is behind a gate. The memory clock pins
+are therefore the largest line at both levels. Yet the state and
+accumulator macros are enabled in under 1.5% of cycles, and the history
+banks never on this workload. Gating each memory's
+clock with its own enable would save about 10.3 mW a partition and 21.5 mW
+at the top, or 63 mW of the 132.6 mW (est.). That is the case for an RTL
+change in a later release, since the RTL stays frozen in release 1.1.
+
+Of the lines that the layout controls, the tree's buffers are the largest,
+and release 1.1 builds its trees from smaller buffers (section "Tree
+buffers"). Hold buffers take under 0.03 mW at either level, because the
+paths they sit on seldom toggle, so their cost is area and leakage.
+Release 1.1 draws 24.398 mW a partition and 132.515 mW in all (run
+power-2): its hold buffers take 0.005 and 0.001 mW, the top's tree fell by
+0.34 mW and each partition's tree rose by 0.09 mW, and leakage fell by
+0.03 mW a partition and 0.08 mW at the top.
+
 Scan
 ----
 
 Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
-location after global placement. Each chain stays within one clock domain, so
+location after global placement. The members of a scheduled group are then
+drawn into one run of their chain, where the first member stood, so that a
+chain leaves an early group, or enters a late one, only once. Each chain stays within one clock domain, so
 no lockup latches are needed. A partition has four clk_core chains and one
 clk_smp chain; the top adds two clk_core chains and one clk_cfg chain, 23 in
 all. Reset synchronizers stay out of the chains, and no chain ends on a
