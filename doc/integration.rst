@@ -2,7 +2,7 @@ Naryn-CORR chip integration
 ===========================
 
 Naryn-CORR goes into the chip as one hard block, ``naryn_corr``. It is a
-794.1 x 153.4 um strip that holds the four band partitions (``u_band0`` to
+781.6 x 149.85 um strip that holds the four band partitions (``u_band0`` to
 ``u_band3``, one hardened ``corr_band`` placed four times) and, between
 them, the hub with the host interface, the code tables, the dump stream and
 the measurement history. The block is signed off in ASAP7 at a 1.0 GHz core
@@ -10,10 +10,14 @@ clock in two modes, ``func`` and ``shift``, at the slow (SS) and fast (FF)
 corners. These notes say what the chip must give the block and what it may
 rely on.
 
-Every figure names its run: route-4 for the partition, top-5 for the top,
-and "flat" for the project's flat timing and clock checks of both levels,
-whose results are in the top-5 record. Both runs are the release layouts,
-built from commit c71d125.
+Every figure names its run, and every figure is release 1.1's: route-5 for
+the partition and top-6 for the top, built from commit 5c91f0e. Release 1.1
+keeps release 1.0's RTL, ports and constraints. It changes the outline, the
+clock-tree buffers and the repair margins, and adds spare cells. Release 1.0
+figures (route-4 and top-5, commit c71d125) are kept only where the
+comparison helps, and are labelled as such. "Flat" names the project's flat
+timing and clock checks of both levels of release 1.1, whose results are in
+the run record release-1.1.
 
 Hand-off
 --------
@@ -33,6 +37,7 @@ Netlist of the routed layout               yes         yes
 SPEF of the routed layout, SS and FF       yes         yes
 SDC for ``func`` and for ``shift``         yes         yes
 Hold-buffer area                           yes         yes
+Spare-cell listing                         yes         yes
 Skew schedule                              yes         yes, the same file
 =========================================  ==========  ==========================
 
@@ -49,12 +54,16 @@ The read-backs compare the LEF with the GDS (outline and pins), the Liberty
 views with the netlist and SPEF (setup and hold slack of every data port),
 and the SDC, read with the netlist and SPEF, with the sign-off slack of each
 mode. Their tolerances are in the check scripts' notes ("Check scripts",
-section "Hand-off"). The skew schedule and the hold-buffer figures have no
-reader.
+section "Hand-off"). The skew schedule, the hold-buffer figures and the
+spare-cell listing have no reader.
 
-Every read-back passed on the hand-off of route-4 and top-5, which
-``make handoff`` built in the release run's clone (run record
-release-1.0).
+Every read-back passed on the hand-off of route-5 and top-6, which
+``make handoff`` built in release 1.1's clone, at commit dc13bc1. The top's
+``func`` SDC came closest to its tolerance. Read with the netlist and the FF
+parasitics, it gives -0.5 ps of hold where sign-off found +4.3 ps. The SDC
+fixes each port budget's reference register as the slow corner picks it,
+while sign-off picks it again at each corner, and at FF that moves the two
+scan-input paths described under Port budgets by 4.9 ps.
 
 Outline and placement
 ---------------------
@@ -62,24 +71,27 @@ Outline and placement
 ============================  ======================================  ========
 Item                          Value                                   Run
 ============================  ======================================  ========
-Die of ``naryn_corr``         794.124 x 153.360 um (121,787 um2)      top-5
-Core                          791.964 x 151.200 um, 1.08 um margin    top-5
-Die of ``corr_band``          121.014 x 135.000 um                    route-4
-Orientation                   as delivered (R0), pins on the north    top-5
+Die of ``naryn_corr``         781.596 x 149.850 um (117,122 um2)      top-6
+Core                          779.436 x 147.690 um, 1.08 um margin    top-6
+Die of ``corr_band``          117.882 x 131.490 um (15,500.3 um2)     route-5
+Orientation                   as delivered (R0), pins on the north    top-6
                               and south edges only
 ============================  ======================================  ========
 
-The partitions stand in one row. The hub is the 259.9 um between
-``u_band0`` and ``u_band3``, with 12 um gaps to its neighbours.
+Release 1.0's block was 794.124 x 153.360 um (121,787 um2), with
+partitions of 121.014 x 135.000 um. The partitions stand in one row above
+the 4 um south channel. The hub is the 259.9 um between ``u_band0`` and
+``u_band3``, with 12 um gaps to its neighbours.
 
-=========  ======================  ===========  =====
-Instance   Origin (um)             Orientation  Run
-=========  ======================  ===========  =====
-u_band1    (1.104, 5.080)          R0           top-5
-u_band0    (134.112, 5.080)        R0           top-5
-u_band3    (539.058, 5.080)        MY           top-5
-u_band2    (672.066, 5.080)        MY           top-5
-=========  ======================  ===========  =====
+=========  ======================================  ===========
+Instance   Place, west to east                     Orientation
+=========  ======================================  ===========
+u_band1    west end of the core                    R0
+u_band0    12 um east of ``u_band1``               R0
+u_band3    12 um east of the hub                   MY
+u_band2    12 um east of ``u_band3``, at the east  MY
+           end of the core
+=========  ======================================  ===========
 
 The pin plan expects the host and the dump consumer, with the clock and
 reset sources, on the north side, and the four ADC interfaces and the test
@@ -103,26 +115,30 @@ Pins
 Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge, so the
 chip reaches it with a vertical M5 wire from outside. Within a group the
 pins stand on every second M5 track (0.096 um), and the groups stand
-further apart. Coordinates are from the block's lower left corner (top-5).
+further apart. The pins are placed by query against the partitions and the
+hub, so release 1.1's outline moved every one of them from its release 1.0
+place. The x column gives the pin centres from the block's lower left
+corner (top-6). The top's LEF in the hand-off holds every pin.
 
 ============  ===========================================================  ====  =====================
 Edge          Ports                                                        Pins  x (um)
 ============  ===========================================================  ====  =====================
-north         ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``,    263   267.180 to 454.668
+north         ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``,    263   261.036 to 520.716
               ``epoch``, ``dump_*``, ``s_axi_*``
-south         ``smp1_data``, ``clk_smp1``, ``rst_smp1_n``,                 20    52.428 to 88.620
+south         ``smp1_data``, ``clk_smp1``, ``rst_smp1_n``,                 20    52.428 to 91.884
               ``scan_in/out[5:9]``
-south         ``smp0_data``, ``clk_smp0``, ``rst_smp0_n``,                 20    185.484 to 221.676
+south         ``smp0_data``, ``clk_smp0``, ``rst_smp0_n``,                 20    182.316 to 221.772
               ``scan_in/out[0:4]``
-south         ``scan_en``, ``scan_mode``, ``scan_in/out[20:22]``           8     267.180 to 468.396
-south         ``smp3_data``, ``clk_smp3``, ``rst_smp3_n``,                 20    572.460 to 608.652
+south         ``scan_en``, ``scan_mode``, ``scan_in/out[20:22]``           8     260.940 to 515.340
+south         ``smp3_data``, ``clk_smp3``, ``rst_smp3_n``,                 20    559.788 to 599.244
               ``scan_in/out[15:19]``
-south         ``smp2_data``, ``clk_smp2``, ``rst_smp2_n``,                 20    705.516 to 741.708
+south         ``smp2_data``, ``clk_smp2``, ``rst_smp2_n``,                 20    689.676 to 729.132
               ``scan_in/out[10:14]``
 ============  ===========================================================  ====  =====================
 
-Each band's sample and scan pins stand right below the partition pins they
-meet, so their wires cross only the south channel.
+The north pins stand over the hub, as do the eight south pins of the test
+controller. Each band's sample and scan pins stand within 1 um of the
+partition pins they meet, so their wires cross only the south channel.
 
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -130,7 +146,7 @@ Layers and keep-outs
 The partitions route on M1 to M6, and their LEF blocks M1 to M6 over the
 whole partition. The top routes on M2 to M7 across the whole strip and has
 only M7 over the partitions. The top's LEF blocks M1 to M7 over the whole
-outline (top-5's view). The chip may therefore route on M8 and M9
+outline (top-6's view). The chip may therefore route on M8 and M9
 over the block and on nothing below M8, over the partitions or over the hub.
 No chip cell goes inside the outline.
 
@@ -148,17 +164,18 @@ the top's M7 straps.
 ==========================  ======================================  =====
 Item                        Value                                   Run
 ==========================  ======================================  =====
-M7 straps                   147 for each rail, 0.544 um wide,       top-5
+M7 straps                   145 for each rail, 0.544 um wide,       top-6
                             5.4 um pitch, y from 1.071 to
-                            152.289 um
-VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 146       top-5
-VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 146       top-5
+                            148.779 um
+VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 144       top-6
+VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 144       top-6
 ==========================  ======================================  =====
 
 The chip must cross every M7 strap of a rail with its own M8 straps of that
 rail at a pitch of 20 um or less along the strap, with a V7 via array at
 each crossing. That is the chip grid that the specification's power section
-assumes. Over the 151.2 um of a strap it takes eight M8 straps a rail.
+assumes. Over the 147.7 um of a strap it takes eight M8 straps a rail.
+Release 1.0's strip had 147 straps a rail, 151.2 um long.
 
 Currents
 ~~~~~~~~
@@ -166,29 +183,37 @@ Currents
 The currents come from sign-off's static IR analysis on the workload run
 (``test=workload``, func mode, TT). A feed point's current is the sum of the
 currents in the vias under it. A partition draws the current of its own
-sign-off run, 24.33 mW in route-4, and the top's analysis loads it at the
-centre of each of its 25 M6 supply pins, so the straps over a partition's
+sign-off run, 24.40 mW in route-5, and the top's analysis loads it at the
+centre of each of its 24 M6 supply pins, so the straps over a partition's
 middle carry nearly all of it. The totals by region hold, but the share
 among the straps over a partition is the model's.
 
 ==========================  =========  ===========  ============  ===============  =======
 Feed points of a rail       Count      Total (mA)   Mean (mA)     Largest (mA)     Run
 ==========================  =========  ===========  ============  ===============  =======
-Top, all M7 straps          147        189.4        1.29          24.0 VDD,        top-5
-                                                                  26.2 VSS
-Top, over each partition    22 or 23   34.8         1.5 to 1.6    15.5 to 24.0     top-5
-                                                                  VDD, 18.2 to
-                                                                  26.2 VSS
-Top, over the hub           53         50.2         0.95          2.20 VDD,        top-5
-                                                                  2.17 VSS
-Top, over the 12 um gaps    2 or 3     0.01         0.00          0.01             top-5
-Partition, M6 supply pins   25         34.8         1.39          2.62 VDD,        route-4
-                                                                  2.60 VSS
+Top, all M7 straps          145        189.3        1.31          24.5 VDD,        top-6
+                                                                  21.9 VSS
+Top, over each partition    21 or 22   34.9         1.59 to 1.66  17.6 to 24.5     top-6
+                                                                  VDD, 20.2 to
+                                                                  21.9 VSS
+Top, over the hub           53         49.6         0.94          2.23 VDD,        top-6
+                                                                  2.25 VSS
+Top, over the 12 um gaps    2 or 3     0.01         0.00          0.01             top-6
+Partition, M6 supply pins   24         34.9         1.45          2.82 VDD,        route-5
+                                                                  2.82 VSS
 ==========================  =========  ===========  ============  ===============  =======
 
-The 189.4 mA is the top's 132.6 mW at 0.7 V (top-5), partitions included.
-With eight M8 straps a rail the chip feeds 1,176 crossings a rail, 0.16 mA
-each on average.
+The hub's straps include the 12 um gaps on either side of the hub, and the
+gaps in the table are the two between ``u_band1`` and ``u_band0`` and
+between ``u_band3`` and ``u_band2``. The 189.3 mA is the top's 132.52 mW at
+0.7 V (top-6), partitions included. About half of that power is the
+memories' clock pins, which the memories' typical-only views charge on
+every edge, enabled or not (specification, section "Workload power").
+Release 1.0 drew 132.61 mW (top-5). The smaller clock-tree buffers of
+release 1.1 saved 0.34 mW in the top's own tree and cost 0.09 mW in each
+partition's, as the line-by-line breakdown of run power-2 shows. With eight
+M8 straps a rail the chip feeds 1,160 crossings a rail, 0.16 mA each on
+average.
 
 Static drop
 ~~~~~~~~~~~
@@ -196,24 +221,28 @@ Static drop
 The specification allows 2% static drop on each rail (14 mV), split as 0.5%
 inside a partition and 1.5% in the top, since the two add.
 
-=======================  ============  =============  =============  ========
-Level                    Share         VDD            VSS            Run
-=======================  ============  =============  =============  ========
-corr_band                0.5%          0.29% 2.06 mV  0.27% 1.88 mV  route-4
-naryn_corr               1.5%          0.50% 3.48 mV  0.57% 3.98 mV  top-5
-Sum                      2.0%          0.79% 5.54 mV  0.84% 5.86 mV  both
-=======================  ============  =============  =============  ========
+=======================  ============  ===============  ===============  ========
+Level                    Share         VDD              VSS              Run
+=======================  ============  ===============  ===============  ========
+corr_band                0.5%          0.235% 1.643 mV  0.245% 1.715 mV  route-5
+naryn_corr               1.5%          0.477% 3.336 mV  0.430% 3.013 mV  top-6
+Sum                      2.0%          0.711% 4.979 mV  0.675% 4.728 mV  both
+=======================  ============  ===============  ===============  ========
 
-Both analyses hold their feed points ideal: the partition's over its 25 M6
-pins a rail, the top's over the whole length of its 147 M7 straps a rail.
+Release 1.0's sums were 0.79% (5.54 mV) on VDD and 0.84% (5.86 mV) on VSS.
+Both analyses hold their feed points ideal: the partition's over its 24 M6
+pins a rail, the top's over the whole length of its 145 M7 straps a rail.
 Any drop in the chip's own grid therefore comes on top of these figures, and
 so does the drop along the top's M7 straps between two of the chip's M8
-crossings, which the analysis did not model. The top's worst point is in the
-hub, at x = 441.666 um and y = 81.81 um (VDD) or 81.54 um (VSS), in the 3.9
-um channel of rows between the code-table memories ``g_table[2]`` and
-``g_table[3]``, next to a ``clk_core`` leaf buffer. Next come the centres of
-``u_band0`` and ``u_band3``, where the analysis applies their load, with
-3.29 mV on VDD and 3.14 mV on VSS.
+crossings, which the analysis did not model. In top-6 the worst points are
+the centres of the partitions, where the analysis applies their load. The
+centre of ``u_band1`` (x = 60.045 um) has 3.34 mV on VDD and 3.01 mV on VSS,
+and the other three have 2.03 to 3.22 mV on VDD and 2.71 to 2.94 mV on VSS.
+The hub's worst point, 2.75 mV on VDD and 2.25 mV on VSS, lies at x = 432.5
+um and y = 86.1 to 86.4 um, just north of the gap between the code-table
+memories ``g_table[2]`` and ``g_table[3]``, at the BUFx12f that drives
+the clock pins of both memories (``table_read`` group). In top-5 the hub
+held the worst point, with 3.48 mV on VDD and 3.98 mV on VSS.
 
 Clocks
 ------
@@ -245,7 +274,7 @@ amount. A late ``clk_cfg`` spends the setup slack of the paths from
 ``clk_cfg`` to ``clk_core`` and the hold slack of the paths back. An early
 one spends the other two.
 
-We timed top-5's sign-off netlist and parasitics, with route-4's Liberty
+We timed top-6's sign-off netlist and parasitics, with route-5's Liberty
 views for the partitions and the top's constraints, in ``func`` at SS and
 FF, and took the worst slack of each of the four checks between the two
 clocks:
@@ -253,56 +282,67 @@ clocks:
 ==============  ========================================  ============  =============
 ``clk_cfg``     Limiting check and path                   Slack SS      Slack FF
 ==============  ========================================  ============  =============
-late            hold, core to cfg: ``core_rdata[7]``      +106.6 ps     +39.7 ps
-                to ``rsp_rdata[7]``
-late            setup, cfg to core: ``request`` to        +298.6 ps     +646.0 ps
-                ``core_wdata[15]``
-early           hold, cfg to core: ``u_axi.core_wdata``   +91.7 ps      +31.6 ps
-                to ``u_bridge.core_wdata`` at FF, the
-                phase mark's own path at SS
-early           setup, core to cfg: ``core_state[0]``     +380.4 ps     +671.9 ps
+late            hold, core to cfg: ``core_rdata[8]`` to   +52.1 ps      +20.1 ps
+                ``rsp_rdata[8]`` at FF, bit 23 at SS
+late            setup, cfg to core: ``request`` to        +424.1 ps     +696.1 ps
+                ``core_addr[1]``
+early           hold, cfg to core: ``u_axi.core_addr``    +51.5 ps      +10.6 ps
+                to ``u_bridge.core_addr``, bit 10
+early           setup, core to cfg: ``core_state[1]``     +388.5 ps     +675.9 ps
                 to ``host_state[0]``
 ==============  ========================================  ============  =============
 
-The block therefore tolerates ``clk_cfg`` between 31 ps early and 39 ps late
-of ``clk_core`` at its pins, set by the fast-corner hold. The slacks already
-include the constraints' 10 ps hold uncertainty and 30 ps (``clk_core``) and
-60 ps (``clk_cfg``) setup uncertainty, and any skew the chip leaves comes
-out of the fast-corner hold margin. No scan chain crosses between the two
-clocks, so the shift mode adds nothing.
+The block therefore tolerates ``clk_cfg`` between 10 ps early and 20 ps late
+of ``clk_core`` at its pins, set by the fast-corner hold. Release 1.0
+tolerated 31 ps early and 39 ps late (top-5). Release 1.1 repairs hold to
+smaller margins (run top-6), and these paths kept less slack. The slacks
+already include the constraints' 10 ps hold uncertainty and 30 ps
+(``clk_core``) and 60 ps (``clk_cfg``) setup uncertainty, and any skew the
+chip leaves comes out of the fast-corner hold margin. No scan chain crosses
+between the two clocks, so the shift mode adds nothing.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The port budgets below are counted from the mean clock arrival at the
-block's port registers, so the chip balances its own registers at those
-ports against that arrival.
+The port budgets below are counted from the mean clock arrival over all
+registers of each clock, the top's own for ``clk_core`` and ``clk_cfg`` and
+the partition's for the sample clocks, not only over those at the ports.
+The constraints take the register nearest that mean as the reference of
+each budget, and the registers at the ports lie close to it. The chip
+balances its own registers at those ports against that arrival.
 
 =============  ===================================  ======================  ==============  ==============
-Clock          Mean at port registers, SS/TT/FF     Balanced insertion      Latest sink     Skew
+Clock          Mean arrival, SS/TT/FF               Balanced insertion      Latest sink     Skew
 =============  ===================================  ======================  ==============  ==============
-``clk_core``   355.8 / 265.6 / 217.2 ps (1,941      hub 356.7 ps,           449.1 ps        51.3 ps outside
-               registers, port skew 21.6 ps)        partitions 352.8 to     (flat)          groups (flat)
-                                                    358.3 ps (flat)
-``clk_cfg``    265.0 / 196.7 / 159.9 ps (118        hub only                286.7 ps        5.4 ps (flat)
-               registers, port skew 3.7 ps)                                 (flat)
-``clk_smpk``   148.5 / 110.7 / 90.4 ps from the     n/a                     177.6 ps        20.8 ps (flat)
-               partition's pin (64 registers,                               (flat)
-               route-4)
+``clk_core``   370.2 / 276.6 / 226.3 ps (9,586      hub 371.1 ps,           468.4 ps        56.2 ps outside
+               registers, the 1,941 at ports        partitions 369.1 to     (flat)          groups (flat)
+               within 13.5 ps)                      375.1 ps (flat)
+``clk_cfg``    277.0 / 206.7 / 169.0 ps (176        hub only                300.1 ps        3.9 ps (flat)
+               registers, the 118 at ports                                  (flat)
+               within 5.5 ps)
+``clk_smpk``   142.1 / 107.5 / 88.8 ps from the     n/a                     193.0 ps        22.3 ps (flat)
+               partition's pin (248 registers,                              (flat)
+               the 64 at ports within 5.1 ps,
+               route-5)
 =============  ===================================  ======================  ==============  ==============
 
-The port-register figures of ``clk_core`` and ``clk_cfg`` are top-5's
-sign-off. The sample clocks reach only the partitions, and the top adds one
-clock buffer between its south pin and the partition pin right above it.
+The mean arrivals of ``clk_core`` and ``clk_cfg`` are top-6's sign-off, and
+the spread at the ports is the largest offset from the mean at any corner.
+Against release 1.0 (355.8 ps and 265.0 ps at SS, top-5), ``clk_core``
+arrives 14.4 ps later and ``clk_cfg`` 12.0 ps later, so a chip balanced to
+release 1.0 should move its port registers' clocks by as much. The sample
+clocks arrive 6.4 ps earlier at SS than in route-4. They reach only the
+partitions, and the top adds one clock buffer between its south pin and the
+partition pin right above it.
 
 Scheduled groups
 ~~~~~~~~~~~~~~~~
 
 The block clocks five groups of registers off the balanced tree (see the
 specification, section "Clock tree and skew schedule"). None of them reaches
-a port. At the top, the 1,941 ``clk_core`` port registers lie within 21.6 ps
-of each other at SS (top-5), and in the partition its 317 ``clk_core`` port
-registers lie within 11.1 ps (route-4), while the nearest group sits 43 ps
+a port. At the top, the 1,941 ``clk_core`` port registers lie within 11.5 ps
+of the mean at SS (top-6), and in the partition its 317 ``clk_core`` port
+registers lie within 18.9 ps (route-5), while the nearest group sits 51 ps
 from balanced. The chip sees balanced clocks at every port and needs no
 knowledge of the schedule. The schedule ships with the hand-off so that a
 rebuild of either tree lands the same groups.
@@ -310,24 +350,25 @@ rebuild of either tree lands the same groups.
 ==============  ==========  ======  =========  ==========================================
 Group           Level       Plan    Flat, SS   Crosses the block boundary
 ==============  ==========  ======  =========  ==========================================
-bank_read       corr_band   +60     +56.6      no
-state_macro     corr_band   -80     -74.1      no
-code_window     corr_band   -50     -42.8      no
-table_read      naryn_corr  -80     -65.8      no
-cfg_boundary    naryn_corr  -100    -101.1     no, it follows ``clk_cfg`` inside the hub
+bank_read       corr_band   +60     +52.3      no
+state_macro     corr_band   -80     -75.7      no
+code_window     corr_band   -50     -50.9      no
+table_read      naryn_corr  -80     -77.3      no
+cfg_boundary    naryn_corr  -100    -98.9      no, it follows ``clk_cfg`` inside the hub
 ==============  ==========  ======  =========  ==========================================
 
 Offsets are in ps from the balanced registers of the group's own level, on
-route-4 and top-5. Every group lands within the specification's 20 ps of its
-plan, ``table_read`` with the least room (14.2 ps short).
+route-5 and top-6, and each partition's groups land on the same offsets in
+all four instances. Every group lands within 8 ps of its plan, well inside
+the specification's 20 ps. ``bank_read`` lands farthest from it, 7.7 ps
+short.
 
 Port budgets
 ------------
 
 These are the specification's port budgets, with half a period for the
 scan ports, as the block's constraints apply them. Each delay is counted
-from the mean clock arrival at the block's port registers (see Insertion
-delay). An input delay is the time after the clock edge by which the chip
+from the mean clock arrival of its clock (see Insertion delay). An input delay is the time after the clock edge by which the chip
 must deliver the input, and the block uses the rest of the cycle. An output
 delay is the time the block leaves to the chip before the next edge, for
 its wire and its capture. Every minimum delay is zero. ``shift`` keeps each
@@ -349,12 +390,19 @@ scan ports of chain 22             ``clk_cfg``   50%           1.0 ns        5.0
 ``rst_*`` in                       none          asynchronous  no budget     no budget
 =================================  ============  ============  ============  ===============
 
-The block meets these with margin in top-5's sign-off. In ``func`` at SS
-its worst output is ``scan_out[20]`` with +123.2 ps of setup, and its worst
-input path, from ``dump_ready``, has +92.5 ps. The least hold on a port path
-is +22.3 ps at FF, from ``s_axi_araddr[10]``. The raw resets are bounded
-inside the block to 1 ns from the pin to their synchronizers, so the chip
-needs to give them no timing.
+The block meets these in top-6's sign-off. In ``func`` at SS its worst
+output is ``scan_out[20]`` with +126.4 ps of setup, and its worst input
+path, from ``dump_ready``, has +98.7 ps. Hold is thin on two scan inputs.
+At FF in both modes, ``scan_in[10]`` has +4.4 ps into ``u_band2``'s chain 0
+and ``scan_in[5]`` has +4.6 ps into ``u_band1``'s, where release 1.0's
+least hold on a port path was +22.3 ps (top-5). Every other input has at
+least +6.6 ps at FF (``scan_in[11]`` and ``scan_in[6]``), and every output
+at least +51.9 ps. Both already include the constraints' 10 ps hold
+uncertainty, and any further early skew that the chip leaves on these
+inputs comes out of them. Timed with the hand-off's ``func`` SDC instead of
+the block's own constraints, the two paths show -0.5 and -0.3 ps (see
+Hand-off). The raw resets are bounded inside the block to 1 ns from the pin
+to their synchronizers, so the chip needs to give them no timing.
 
 Resets
 ------
@@ -433,8 +481,9 @@ The block has 23 scan chains, each within one clock domain, so no chain
 needs a lockup latch. Every ASAP7 scan flop has only an inverted output, so
 each stage inverts, and a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. The lengths are from the chain tracer on the sign-off
-netlists of route-4 and top-5, and the scan shift bench passed on all 23
-with no mismatch on the same netlists (top-5).
+netlists of route-5 and top-6 and are the same as release 1.0's. The scan
+shift bench passed on all 23 chains with no mismatch on the same netlists
+(top-6), as it did on the partition's five alone (route-5).
 
 =================  ================================  =============  ======  =========
 Chains             Flops                             Clock          Stages  Inverts
@@ -469,6 +518,34 @@ through its data input, which ``scan_en`` deselects.
 Not delivered: test patterns, a capture mode with its constraints, fault
 coverage and at-speed test. The equivalence checks compared the layouts
 with the RTL only at ``scan_en`` = 0 and ``scan_mode`` = 0.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for a later metal-only fix
+inside the block, 37 clusters of 22 cells in each partition and 68 of 18
+cells in the top.
+
+===================  ===========  ===========  ==============  =======
+Level                Spare cells  Area (um2)   Share of cells  Run
+===================  ===========  ===========  ==============  =======
+``corr_band``, each  814          86.85        2.01%           route-5
+``naryn_corr``, own  1,224        139.79       2.13%           top-6
+Whole block          4,480        487.19                       both
+===================  ===========  ===========  ==============  =======
+
+The share is taken of the level's standard-cell area. Every spare input is
+tied low by a tie cell of its cluster and every output is left open, so the
+spares take no part in the block's function or timing. They are LVT cells,
+named ``spare_<row>_<column>_*``, kept under dont_touch and fixed in place,
+and they appear in the netlists, the GDS and LVS like any other cell. A
+chip flow that removes unloaded cells must be told to keep them. The spare
+flops are plain flops and belong to no scan chain. Each level's listing,
+with every spare's master, origin, orientation and cluster, is
+``spares.tsv`` in that level's folder of the hand-off, and ``make signoff``
+writes the same listing to ``build/spares/<level>.tsv``.
+The mix, the grid and the checks are in the specification, section "Spare
+cells".
 
 Estimates
 ---------
