@@ -115,6 +115,11 @@ Open, with nothing listed in tb/pending:
 - Hold at FF is now +5.2 ps in the partition and +4.3 ps at the top, by
   design: the repair keeps only the measured gap to sign-off, and a new
   layout may need that gap measured again.
+- Read alone with the netlist and FF parasitics, the top's stand-alone
+  hand-off SDC gives -0.5 ps of hold on the port paths from `scan_in[10]`
+  and `scan_in[5]`, where sign-off gives +4.4 ps. The SDC keeps the slow
+  corner's reference registers for the port budgets at every corner
+  (doc/integration.rst); its read-back allows 5 ps and passes.
 - Mutants 9, 16 and 29 of the top's draw survive. runs/bench-3.rst gives for
   each why no test at the ports can see it; none is proved equivalent. The
   partition's own draw leaves 6, 15 and 19 of 30 (27 caught, above the bar).
