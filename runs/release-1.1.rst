@@ -21,9 +21,15 @@ timing, the flat clock check and both scan shifts) failed for want of
 input. The other checks passed. The sign-off command then ran at each level,
 one at a time, with ``--record`` and 8 jobs, on the same build, and the
 checks that had no input were run by hand on its results. ``make signoff``
-now refuses the two options together. No ``--release`` run was made for
-release 1.1, and the record that such a run compares with is the one these
-runs wrote (runs/signoff.csv).
+now refuses the two options together. Last, the sign-off command ran at
+each level with ``--release`` on the same build, one level at a time, and
+compared its figures with the record that the runs above had written
+(runs/signoff.csv). The partition's run passed in 30 min::
+
+  SIGNOFF PASS corr_band: 28 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults
+
+The top's ``--release`` run had not ended when this record was written.
 
 Sign-off
 --------

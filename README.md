@@ -102,9 +102,10 @@ release-1.1):
 
 Open, with nothing listed in tb/pending:
 
-- Release 1.1 has no `--release` run. Its figures are recorded in
-  runs/signoff.csv by the sign-off runs above, which a release run compares
-  with.
+- Release 1.1's figures are recorded in runs/signoff.csv by the sign-off
+  runs above. A `--release` run on the same build, which compares with that
+  record, passed at the partition; the top's had not ended when this was
+  written.
 - The smaller clock-tree buffers did not cut the partition's clock power on
   the workload (+0.09 mW; the top's tree fell by 0.34 mW). The tree's power
   is in the trunk above the clock gates, which toggles every cycle, and
