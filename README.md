@@ -131,9 +131,9 @@ Open, with nothing listed in tb/pending:
 - Test patterns are not delivered; scan is checked by shifting through every
   chain.
 
-CI (`.ci/run`) passed 14 of 14 steps in 976 s on a clean clone of commit
-c9e26c0 with an empty HOME, beside the top's sign-off run; the later commits
-change the hand-off, `make signoff`'s options, documents and records.
+CI (`.ci/run`) passed 14 of 14 steps in 1,095 s on a clean clone of commit
+16b3bf5 with an empty HOME, beside the top's `--release` run; the later
+commits change records only.
 
 ## Building
 
