@@ -29,7 +29,12 @@ compared its figures with the record that the runs above had written
   SIGNOFF PASS corr_band: 28 passed; not applicable: lock, frozen, antenna,
   rebuilt, levels, faults
 
-The top's ``--release`` run had not ended when this record was written.
+The top's ``--release`` run passed in 58 min::
+
+  SIGNOFF PASS naryn_corr: 29 passed; not applicable: lock, frozen, antenna,
+  rebuilt, faults
+
+Both ``record`` checks compared 17 figures each and passed.
 
 Sign-off
 --------
@@ -125,6 +130,8 @@ the top's own clock tree fell by 0.34 mW and each partition's tree rose by
 Not run
 -------
 
-No ``--release`` run. The trial builds on the way are in runs/route-5.rst;
+The ``--release`` runs ran after the recording runs on the same build, not
+within one ``make signoff``. The trial builds on the way are in
+runs/route-5.rst;
 only their own checks and, for three of them, sign-off's timing and
 electrical checks were run.

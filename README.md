@@ -16,8 +16,8 @@ chip integration must provide and may rely on in doc/integration.rst.
 the west edge, the two sample banks on the south edge, the lanes in the
 middle. The routed top is in runs/top-6.rst.*
 
-**Status: Release 1.1, from commit 5c91f0e. Both levels give SIGNOFF PASS;
-no `--release` run was made for 1.1.** Release 1.1 recovers power and area on
+**Status: Release 1.1, from commit 5c91f0e. Both levels give SIGNOFF PASS
+with `--release`.** Release 1.1 recovers power and area on
 release 1.0 (commit c71d125) from the same frozen RTL: hold buffers repaired
 to margins measured against sign-off, smaller clock-tree buffers, spare
 cells at both levels and a partition outline at the specification's 54%.
@@ -26,7 +26,9 @@ rebuilt both levels from the RTL to GDS, ECOs included (runs route-5 and
 top-6). Its sign-off steps stopped at once, because a run cannot both write
 and compare the record, so the sign-off command then ran at each level with
 `--record` in runs of their own, and the project's checks that need those
-runs were repeated by hand. Every step passed (runs/release-1.1.rst). Every
+runs were repeated by hand. A `--release` run at each level on the same
+build then compared its figures with that record and passed. Every step
+passed (runs/release-1.1.rst). Every
 figure below comes from that build unless the table names another. The
 open-item list `tb/pending` is empty. The RTL is frozen from commit 55859f7,
 and the bench is held equal to its locked copy.
@@ -102,10 +104,9 @@ release-1.1):
 
 Open, with nothing listed in tb/pending:
 
-- Release 1.1's figures are recorded in runs/signoff.csv by the sign-off
-  runs above. A `--release` run on the same build, which compares with that
-  record, passed at the partition; the top's had not ended when this was
-  written.
+- Release 1.1's `--release` runs passed at both levels against the figures
+  recorded in runs/signoff.csv, but on the clean build after the recording
+  runs, not within one `make signoff`.
 - The smaller clock-tree buffers did not cut the partition's clock power on
   the workload (+0.09 mW; the top's tree fell by 0.34 mW). The tree's power
   is in the trunk above the clock gates, which toggles every cycle, and
