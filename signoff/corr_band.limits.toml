@@ -36,7 +36,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
-# Outline at the planned 54% utilization: 121.0 x 135.0 um
+# Outline of release 1.1 at the planned 54% utilization: 117.9 x 131.5 um
+# (15,500.3 um2); a later job keeps it or shrinks it
 [[goal]]
 figure = "die_area_um2"
-max = 16340
+max = 15510

@@ -66,10 +66,11 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# Strip outline: 794.1 x 153.4 um with the partitions at 121.0 x 135.0 um
+# Strip outline of release 1.1: 781.6 x 149.9 um (117,122.2 um2) with the
+# partitions at 117.9 x 131.5 um; a later job keeps it or shrinks it
 [[goal]]
 figure = "die_area_um2"
-max = 121800
+max = 117130
 
 # Throughput at the workload
 [[goal]]
