@@ -3,6 +3,7 @@
   "files": [
     "rtl/cdc_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/lane_offsets.sv",
     "rtl/carrier_nco.sv",
     "rtl/carrier_wipe.sv",

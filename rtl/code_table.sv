@@ -2,6 +2,7 @@
 module code_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Host staging
   input  logic         stage_valid,
@@ -47,8 +48,17 @@ module code_table (
     end
   end
 
+  logic ram_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (mem_ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_256x256 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (mem_ce),
     .we_in   (mem_we),
     .addr_in (mem_addr),

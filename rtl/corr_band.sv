@@ -100,25 +100,27 @@ module corr_band #(
   );
 
   smp_bank u_bank0 (
-    .clk_smp  (clk_smp),
-    .clk_core (clk_core),
-    .wr_en    (bank_wr_en[0]),
-    .wr_addr  (bank_wr_addr),
-    .wr_data  (bank_wr_data),
-    .rd_en    (run & ~block_bank),
-    .rd_addr  (bank_addr),
-    .rd_data  (bank0_rdata)
+    .clk_smp     (clk_smp),
+    .clk_core    (clk_core),
+    .test_enable (scan_en),
+    .wr_en       (bank_wr_en[0]),
+    .wr_addr     (bank_wr_addr),
+    .wr_data     (bank_wr_data),
+    .rd_en       (run & ~block_bank),
+    .rd_addr     (bank_addr),
+    .rd_data     (bank0_rdata)
   );
 
   smp_bank u_bank1 (
-    .clk_smp  (clk_smp),
-    .clk_core (clk_core),
-    .wr_en    (bank_wr_en[1]),
-    .wr_addr  (bank_wr_addr),
-    .wr_data  (bank_wr_data),
-    .rd_en    (run & block_bank),
-    .rd_addr  (bank_addr),
-    .rd_data  (bank1_rdata)
+    .clk_smp     (clk_smp),
+    .clk_core    (clk_core),
+    .test_enable (scan_en),
+    .wr_en       (bank_wr_en[1]),
+    .wr_addr     (bank_wr_addr),
+    .wr_data     (bank_wr_data),
+    .rd_en       (run & block_bank),
+    .rd_addr     (bank_addr),
+    .rd_data     (bank1_rdata)
   );
 
   assign bank_rdata = block_bank ? bank1_rdata : bank0_rdata;
@@ -267,21 +269,23 @@ module corr_band #(
   logic [255:0] accum_rdata;
 
   chan_state u_state (
-    .clk   (clk_core),
-    .ce    (state_ce),
-    .we    (state_we),
-    .addr  (state_addr),
-    .wdata (state_wdata),
-    .rdata (state_rdata)
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .ce          (state_ce),
+    .we          (state_we),
+    .addr        (state_addr),
+    .wdata       (state_wdata),
+    .rdata       (state_rdata)
   );
 
   chan_accum u_accum (
-    .clk   (clk_core),
-    .ce    (accum_ce),
-    .we    (accum_we),
-    .addr  (accum_addr),
-    .wdata (accum_wdata),
-    .rdata (accum_rdata)
+    .clk         (clk_core),
+    .test_enable (scan_en),
+    .ce          (accum_ce),
+    .we          (accum_we),
+    .addr        (accum_addr),
+    .wdata       (accum_wdata),
+    .rdata       (accum_rdata)
   );
 
   // Prefetch and code fetch

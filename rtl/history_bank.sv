@@ -1,6 +1,7 @@
 // One band's measurement history: 256x128 macro, writer first
 module history_bank (
   input  logic         clk,
+  input  logic         test_enable,
 
   // Writer
   input  logic         wr_valid,
@@ -15,8 +16,11 @@ module history_bank (
 );
 
   logic [7:0] addr;
+  logic       ram_ce;
+  logic       ram_clk;
 
   assign rd_ready = !wr_valid;
+  assign ram_ce = wr_valid | rd_valid;
 
   always_comb begin
     if (wr_valid) begin
@@ -26,9 +30,16 @@ module history_bank (
     end
   end
 
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
-    .ce_in   (wr_valid | rd_valid),
+    .clk     (ram_clk),
+    .ce_in   (ram_ce),
     .we_in   (wr_valid),
     .addr_in (addr),
     .wd_in   (wr_data),

@@ -408,6 +408,7 @@ module naryn_corr (
     code_table u_table (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
+      .test_enable (scan_en),
       .stage_valid (table_valid[t] & table_write),
       .stage_word  (table_word),
       .stage_data  (table_wdata),
@@ -460,14 +461,15 @@ module naryn_corr (
     );
 
     history_bank u_bank (
-      .clk      (clk_core),
-      .wr_valid (wr_valid),
-      .wr_entry (wr_entry),
-      .wr_data  (wr_data),
-      .rd_valid (hist_valid[b]),
-      .rd_ready (hist_ready[b]),
-      .rd_entry (hist_entry),
-      .rd_data  (hist_rdata[b])
+      .clk         (clk_core),
+      .test_enable (scan_en),
+      .wr_valid    (wr_valid),
+      .wr_entry    (wr_entry),
+      .wr_data     (wr_data),
+      .rd_valid    (hist_valid[b]),
+      .rd_ready    (hist_ready[b]),
+      .rd_entry    (hist_entry),
+      .rd_data     (hist_rdata[b])
     );
 
   end

@@ -2,6 +2,7 @@
 module smp_bank (
   input  logic        clk_smp,
   input  logic        clk_core,
+  input  logic        test_enable,
 
   // Write port
   input  logic        wr_en,
@@ -14,13 +15,31 @@ module smp_bank (
   output logic [63:0] rd_data
 );
 
+  // Each port is clocked only on the edges that it is enabled for.
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk_smp),
+    .enable      (wr_en),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (rd_en),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_128x64 u_regfile (
-    .wclk      (clk_smp),
+    .wclk      (write_clk),
     .wen_in    (wr_en),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (clk_core),
+    .rclk      (read_clk),
     .ren_in    (rd_en),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data)
