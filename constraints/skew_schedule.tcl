@@ -174,11 +174,43 @@ proc skew_remove_buffers {added} {
     }
 }
 
+# Head of the clock branch that serves one pin alone. A memory behind a
+# clock gate and a buffer of its own moves with both, so that the buffer goes
+# on driving the gate from beside it and only its input wire grows.
+proc skew_branch_head {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            return $iterm
+        }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[string match BUF* $name]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return $iterm
+        }
+    }
+}
+
+proc skew_own_gate {iterm} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [llength [$net getITerms]] == 2
+          && [string match ICG* [[[$driver getInst] getMaster] getName]]}
+}
+
 # Returns 0 when some pin sits below a cell that is not a plain buffer.
 proc skew_lift_group {pins} {
     set moves {}
     foreach pin $pins {
         set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set iterm [skew_branch_head $iterm]
+        }
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             return 0
@@ -201,6 +233,41 @@ proc skew_lift_group {pins} {
         }
     }
     return 1
+}
+
+# Memories outside the groups
+# A memory behind a clock gate of its own sees the clock a gate's delay after
+# the registers of its leaf, about 60 ps at SS, which would put the sample
+# banks' read clocks as late as the bank_read group that takes their data.
+# Each such memory is lifted with its gate and buffer while it is more than
+# half a tree level late of its clock's balanced registers.
+proc skew_balance_memories {level {tolerance 20}} {
+    set members {}
+    dict for {group plan} [dict get $::skew_schedule $level] {
+        lappend members {*}[[dict get $plan members]]
+    }
+    foreach clock [all_clocks] {
+        set registers {}
+        set memories {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {$pin in $members} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend registers $pin
+            } elseif {[skew_own_gate $iterm]} {
+                lappend memories $pin
+            }
+        }
+        if {![llength $registers] || ![llength $memories]} continue
+        set balanced [skew_mean_latency $registers]
+        foreach pin $memories {
+            while {[skew_pin_latency $pin] > $balanced + $tolerance} {
+                if {![skew_lift_group [list $pin]]} break
+            }
+            puts [format "memory %s: %+.1f ps from balanced %s" [get_full_name $pin] \
+                [expr {[skew_pin_latency $pin] - $balanced}] [get_name $clock]]
+        }
+    }
 }
 
 # A tolerance is one figure for every group, or a dictionary of groups with

@@ -40,17 +40,25 @@ proc cell_center { iterm } {
 # Memory clock pins back on the tree
 # Each gets a tree buffer of its own beside the pin, fed from the net above
 # the nearest leaf buffer, so that it sits one level down like the registers.
+# A memory's own clock gate goes beside its pin with the buffer.
 # Hung on a leaf itself, the two sample banks' write clocks put 67 fF and a
 # long wire on one clk_smp leaf, and its registers saw 83 ps of slew at the
 # typical corner.
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set index 0
 foreach entry $::band_memory_clocks {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name net_name memory_name memory_pin
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set pin_box [$iterm getBBox]
+  if { $memory_name ne "" } {
+    set pin_box [[[$block findInst $memory_name] findITerm $memory_pin] getBBox]
+  }
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if { $memory_name ne "" } {
+    [$iterm getInst] setLocation $x $y
+    [$iterm getInst] setPlacementStatus PLACED
+  }
   set best ""
   set best_distance 0
   foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
@@ -140,6 +148,11 @@ proc lift_gates { plan } {
         incr outside
       }
     }
+    # A memory's own gate moves with its buffer in the schedule.
+    set sinks [gate_sinks $gate]
+    if { [llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock] } {
+      continue
+    }
     set clock_iterm [$gate findITerm CLK]
     set leaf [$clock_iterm getNet]
     set driver [$leaf getFirstOutput]
@@ -200,6 +213,8 @@ proc land_schedule { tolerance } {
   }
   error "skew schedule: no buffer cell lands every group"
 }
+estimate_parasitics -placement
+skew_balance_memories corr_band
 land_schedule {bank_read 8 code_window 8 default 15}
 
 # Groups on global-route parasitics
@@ -210,9 +225,13 @@ land_schedule {bank_read 8 code_window 8 default 15}
 # difference, and the trial is repeated, three times at most. A new landing
 # can change the branch that drives a group and with it the difference:
 # state_macro moved by -17 ps on the first trial of one tree and by +2 ps once
-# it had been landed again. The trials are dropped.
+# it had been landed again. The trials are dropped. Each runs on a legal
+# placement, since the memories' gates and buffers stand on the memory pins
+# until then.
 set planned $::skew_schedule
 for { set trial 1 } { 1 } { incr trial } {
+  detailed_placement
+  estimate_parasitics -placement
   set on_placement [skew_landed_offsets corr_band]
   source $::env(BAND_GRT_SETTINGS)
   global_route

@@ -68,11 +68,17 @@ proc update_clock_timing {} {
 # Memory clock pins back on the tree
 # Each gets a tree buffer of its own beside the pin, fed from the net above
 # the nearest leaf buffer, so that it sits one level down like the registers.
+# A memory's own clock gate goes beside its pin with the buffer.
 set index 0
 foreach entry $::top_memory_clocks {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name net_name memory_name memory_pin
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [box_center [$iterm getBBox]] x y
+  if { $memory_name ne "" } {
+    lassign [box_center [[[$block findInst $memory_name] findITerm $memory_pin] getBBox]] x y
+    [$iterm getInst] setLocation $x $y
+    [$iterm getInst] setPlacementStatus PLACED
+  }
   set best ""
   set best_distance 0
   foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
@@ -301,7 +307,10 @@ dict for {group plan} [dict get $::skew_schedule naryn_corr] {
     set iterm [sta::sta_to_db_pin $pin]
     set gate [gate_above $iterm]
     set branch $iterm
-    if { $gate ne "" } {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      # A memory moves with its own gate and the buffer beside it.
+      set branch [skew_branch_head $iterm]
+    } elseif { $gate ne "" } {
       set whole 1
       foreach sink [gate_sinks $gate] {
         if { ![dict exists $members $sink] } {
@@ -461,6 +470,7 @@ proc land_schedule { tolerance } {
   }
   error "skew schedule: no buffer cell lands every group"
 }
+skew_balance_memories naryn_corr
 land_schedule 15
 
 # The schedule's buffers load the tree a little, so the hub is balanced again
@@ -471,9 +481,9 @@ set hub_delays [balance_hub]
 # The placement estimate prices every clock wire as M5. On global-route
 # parasitics table_read then came out 20 ps further ahead of the hub's
 # registers than on that estimate, and 27 ps after detailed routing. So a
-# trial global route measures each group once more, the schedule is applied
-# again with each offset moved by the difference and a tolerance of 8 ps, and
-# the trial is dropped.
+# trial global route measures each group, and where one lies more than 8 ps
+# from plan the schedule is applied again with each offset moved by the
+# difference and a tolerance of 8 ps. The trials are dropped.
 proc landed_offsets {} {
   set grouped {}
   dict for {group plan} [dict get $::skew_schedule naryn_corr] {
@@ -494,25 +504,41 @@ proc landed_offsets {} {
   return $landed
 }
 
-set on_placement [landed_offsets]
-source $::env(TOP_GRT_SETTINGS)
-global_route
-estimate_parasitics -global_routing
-set on_routing [landed_offsets]
-update_clock_timing
-
+#
+# The trial runs on a legal placement, since the memories' gates and buffers
+# still stand on the memory pins until then. With the gates in place, one
+# trial that aimed table_read at -66 ps left it 15 ps from plan after
+# detailed routing, so the trial is repeated, three times at most.
 set planned $::skew_schedule
-dict for {group landed} $on_placement {
-  set drift [expr {[dict get $on_routing $group] - $landed}]
-  set aim [expr {round([skew_offset naryn_corr $group] - $drift)}]
-  dict set ::skew_schedule naryn_corr $group offset [expr {abs($aim)}]
-  dict set ::skew_schedule naryn_corr $group direction [expr {$aim < 0 ? "early" : "late"}]
-  utl::report [format "Group %s: %+.1f ps on placement, %+.1f on global routing, aimed at %+d ps" \
-    $group $landed [dict get $on_routing $group] $aim]
+for { set trial 1 } { 1 } { incr trial } {
+  detailed_placement
+  update_clock_timing
+  set on_placement [landed_offsets]
+  source $::env(TOP_GRT_SETTINGS)
+  global_route
+  estimate_parasitics -global_routing
+  set on_routing [landed_offsets]
+  update_clock_timing
+  set worst 0.0
+  dict for {group landed} $on_routing {
+    set worst [expr {max($worst, abs($landed - [skew_offset naryn_corr $group]))}]
+  }
+  utl::report [format "Trial route %d: the farthest group is %.1f ps from plan" $trial $worst]
+  if { $worst <= 8 || $trial == 3 } {
+    break
+  }
+  dict for {group landed} $on_placement {
+    set drift [expr {[dict get $on_routing $group] - $landed}]
+    set aim [expr {round([skew_offset naryn_corr $group] - $drift)}]
+    dict set ::skew_schedule naryn_corr $group offset [expr {abs($aim)}]
+    dict set ::skew_schedule naryn_corr $group direction [expr {$aim < 0 ? "early" : "late"}]
+    utl::report [format "Group %s: %+.1f ps on placement, %+.1f on global routing, aimed at %+d ps" \
+      $group $landed [dict get $on_routing $group] $aim]
+  }
+  land_schedule 8
+  set ::skew_schedule $planned
+  incr hub_delays [balance_hub]
 }
-land_schedule 8
-set ::skew_schedule $planned
-incr hub_delays [balance_hub]
 
 set balanced [hub_latency clk_core]
 set trunk [trunk_latency]
