@@ -91,3 +91,46 @@ define equiv_run
 	SYNTH_DIR=$(BUILD_DIR)/synth/$(1) \
 	$(NARYN_ROOT)/tools/hooks/equiv.sh $(1) $(2) $(BUILD_DIR)/$(1)/eqcheck$(3)
 endef
+
+# Equivalence of a synthesized netlist with an earlier release's RTL, with each
+# memory as a recorder of its enabled edges (tools/hooks/memory_shells.sv)
+EQUIV_RELEASE_COMMIT ?= 5c91f0e
+EQUIV_RELEASE_DIR ?= $(BUILD_DIR)/equiv_release
+EQUIV_RELEASE_WALL_S ?= 900
+equiv_release_netlist = $(or $(NETLIST),$(BUILD_DIR)/synth/$(1)/$(1).v)
+
+# Two memories of one clock trade their gate enables in the doctored copy.
+EQUIV_RELEASE_SWAP_corr_band := u_state.u_clock_gate.u_icg u_accum.u_clock_gate.u_icg
+EQUIV_RELEASE_SWAP_naryn_corr := g_table[0].u_table.u_clock_gate.u_icg g_history[0].u_bank.u_clock_gate.u_icg
+
+# equiv_release_run TOP NETLIST WORK_DIR
+define equiv_release_run
+	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) TMPDIR=/tmp \
+	SYNTH_LIBS="$(SYNTH_CELL_LIBS)" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_PARAMS="$(SYNTH_PARAMS_$(1))" \
+	EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(1))" \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_RELEASE_WALL_S) \
+	$(NARYN_ROOT)/tools/hooks/equiv_release.sh $(1) $(2) $(EQUIV_RELEASE_COMMIT) $(3)
+endef
+
+EQUIV_RELEASE_LEVELS := corr_band naryn_corr
+
+.PHONY: $(foreach level,$(EQUIV_RELEASE_LEVELS),equiv-release-$(level) equiv-release-$(level)-doctored)
+
+$(EQUIV_RELEASE_LEVELS:%=equiv-release-%): equiv-release-%:
+	$(call equiv_release_run,$*,$(call equiv_release_netlist,$*),$(EQUIV_RELEASE_DIR)/$*)
+
+# The doctored copy has to fail with a difference (exit 1) at a memory's
+# recorder, not with a refusal or no answer.
+$(EQUIV_RELEASE_LEVELS:%=equiv-release-%-doctored): equiv-release-%-doctored:
+	mkdir -p $(EQUIV_RELEASE_DIR)/$*-doctored
+	$(or $(PYTHON),python3) $(NARYN_ROOT)/tools/hooks/swap_gate_pins.py \
+	  $(call equiv_release_netlist,$*) ENA $(EQUIV_RELEASE_SWAP_$*) \
+	  -o $(EQUIV_RELEASE_DIR)/$*-doctored/$*.v
+	$(call equiv_release_run,$*,$(EQUIV_RELEASE_DIR)/$*-doctored/$*.v,$(EQUIV_RELEASE_DIR)/$*-doctored/check); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv-release-$*-doctored: exit $$status, not a difference"; exit 1; fi
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_RELEASE_DIR)/$*-doctored/check/run.log
+	grep -q "Found difference for PO: .*\.u_pins\." $(EQUIV_RELEASE_DIR)/$*-doctored/check/run.log
+	@echo "equiv-release-$*-doctored: caught"
