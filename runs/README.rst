@@ -56,3 +56,4 @@ Records:
 - top-6.rst: the top on route-5, with measured margins and spare cells.
 - power-2.rst: release 1.1's workload power by line against release 1.0.
 - release-1.1.rst: the clean build of release 1.1, its sign-off runs with ``--record`` and the hand-off.
+- power-3.rst: release 1.1's power on the steady-state window of the workload, line by line against the whole run.

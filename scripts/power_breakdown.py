@@ -5,6 +5,7 @@ import argparse
 import csv
 import json
 import os
+import re
 import sys
 import tomllib
 from collections import defaultdict
@@ -62,21 +63,60 @@ def read_json(path):
     return json.loads(path.read_text())
 
 
-def load_level(out):
+def power_notes(report, path):
+    """The power check's notes: the activity window in ns (None for the whole run) and the partitions' mW as printed."""
+    notes = report.get("checks", {}).get("power", {}).get("notes")
+    if notes is None:
+        raise Miss(f"{path} has no notes of the power check")
+    window = None
+    blocks = {}
+    for note in notes:
+        if found := re.match(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)$", note):
+            window = tuple(float(value) for value in found.groups())
+        elif found := re.match(r"each (\S+) counts with the (\S+) mW of its own run$", note):
+            blocks[found[1]] = found[2]
+    return window, blocks
+
+
+def read_config(root, path):
+    """A sign-off configuration with its included files, as one table; tables add up as sign-off adds them."""
+    if not path.is_file():
+        raise Miss(f"missing {path} (set POWER_ROOT or --config)")
+    config = tomllib.loads(path.read_text())
+    include = config.pop("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        for key, value in read_config(root, root / name).items():
+            if isinstance(value, dict) and isinstance(config.get(key), dict):
+                config[key] = value | config[key]
+            elif isinstance(value, list) and isinstance(config.get(key), list):
+                config[key] = value + config[key]
+            else:
+                config.setdefault(key, value)
+    return config
+
+
+def load_level(out, configs):
     meta = dict(line.split("\t", 1) for line in (out / "run.txt").read_text().splitlines() if line)
     run = Path(meta["run"])
     level = meta["level"]
-    figures = read_json(run / "report.json")["figures"]
-    for key in ["power_mw", "leakage_power_mw"] + [group for group, _ in GROUPS]:
+    report = read_json(run / "report.json")
+    figures = report["figures"]
+    for key in ["power_mw", "leakage_power_mw", "workload_ns"] + [group for group, _ in GROUPS]:
         if key not in figures:
             raise Miss(f"{run}/report.json has no figure {key}")
+    window, block_notes = power_notes(report, run / "report.json")
 
     # The sign-off configuration sits in the clone that made the run.
     root = Path(os.environ.get("POWER_ROOT", run.parents[2]))
-    limits_path = root / "signoff" / f"{level}.limits.toml"
-    if not limits_path.is_file():
-        raise Miss(f"missing {limits_path} (set POWER_ROOT)")
-    macro_mw = tomllib.loads(limits_path.read_text()).get("power", {}).get("macro_mw", {})
+    config_path = configs.get(level, root / "signoff" / f"{level}.toml")
+    config = read_config(root, config_path)
+    macro_mw = config.get("power", {}).get("macro_mw", {})
+    bounds = [config.get("power", {}).get(key) for key in ("from_ns", "to_ns")]
+    if all(isinstance(bound, (int, float)) for bound in bounds):
+        if window is None or any(abs(bound - found) > 0.5 for bound, found in zip(bounds, window)):
+            raise Miss(f"{config_path} sets the window {bounds[0]:g} to {bounds[1]:g} ns, and {run} did not count it")
+    elif not any(bounds) and window is not None:
+        raise Miss(f"{config_path} sets no window, and {run} counted one")
 
     rows = read_tsv(out / "instances.tsv")
     lines = {key: defaultdict(float) for key, _, _ in LINES}
@@ -110,20 +150,36 @@ def load_level(out):
             memories[row["instance"]] = {"cell": row["cell"], "total": total, "clock": clock,
                                          "added": 0.0, "pins": {}}
             if row["cell"] not in macro_mw:
-                raise Miss(f"no macro_mw for {row['cell']} in {limits_path}")
+                raise Miss(f"no macro_mw for {row['cell']} in {config_path} or its includes")
             lines["memory_added"]["count"] += 1
             lines["memory_added"]["other"] += macro_mw[row["cell"]]
             memories[row["instance"]]["added"] = macro_mw[row["cell"]]
         if kind == "partition":
             partitions[row["cell"]] += 1
 
-    # A hardened block counts with its own run's power, from the sibling run folder.
+    # A hardened block counts with the power of the run that the configuration
+    # names (macro report), else of the sibling run folder. That run must have
+    # counted the same window, and its figure must be the one the top printed.
     partition_runs = {}
+    variables = config.get("vars", {})
     for cell, count in partitions.items():
-        block_report = run.parent / cell / "report.json"
-        block_figures = read_json(block_report)["figures"]
-        partition_runs[cell] = (count, block_figures["power_mw"], block_report)
-        lines["partition"]["other"] += count * block_figures["power_mw"]
+        named = [macro["report"] for macro in config.get("macro", []) if macro.get("name") == cell and macro.get("report")]
+        if named:
+            text = re.sub(r"\$(\w+)", lambda m: str(variables.get(m[1], m[0])), named[0])
+            block_report = root / os.path.expandvars(text)
+        else:
+            block_report = run.parent / cell / "report.json"
+        block = read_json(block_report)
+        block_power = block["figures"]["power_mw"]
+        block_window, _ = power_notes(block, block_report)
+        if block_window != window:
+            spans = [f"{span[0]:g} to {span[1]:g} ns" if span else "the whole run" for span in (block_window, window)]
+            raise Miss(f"{block_report} counts activity over {spans[0]}, {run} over {spans[1]}")
+        if block_notes.get(cell) != f"{block_power:.4g}":
+            raise Miss(f"{run} counts each {cell} at {block_notes.get(cell)} mW, "
+                       f"{block_report} has power_mw {block_power:.4g}")
+        partition_runs[cell] = (count, block_power, block_report)
+        lines["partition"]["other"] += count * block_power
 
     for line in lines.values():
         line["total"] = line["internal"] + line["switching"] + line["leakage"] + line["other"]
@@ -133,10 +189,27 @@ def load_level(out):
     for row in read_tsv(out / "memories.tsv"):
         memories[row["memory"]]["pins"][row["pin"]] = (float(row["density_per_ns"]), float(row["duty"]))
 
-    return {"level": level, "run": run, "figures": figures, "lines": lines, "repair": repair,
+    # Tree buffers above and below the clock gates; together they are the clock-tree line
+    tree = defaultdict(lambda: {"above": [0, 0.0], "below": [0, 0.0]})
+    for row in read_tsv(out / "tree.tsv"):
+        for root_name in (row["root"], "all"):
+            side = tree[root_name]["below" if row["gate"] else "above"]
+            side[0] += 1
+            side[1] += float(row["total_w"]) * 1e3
+    if abs(sum(side[1] for side in tree["all"].values()) - lines["clock_tree"]["total"]) > 1e-6:
+        raise Miss(f"{out}/tree.tsv does not add up to the clock-tree line")
+
+    return {"level": level, "run": run, "figures": figures, "window": window, "lines": lines, "repair": repair,
             "leakage": leakage, "memories": memories, "partition_runs": partition_runs,
-            "computed": computed, "reference": reference, "macro_mw": macro_mw,
+            "computed": computed, "reference": reference, "macro_mw": macro_mw, "tree": tree,
             "gates": read_tsv(out / "gates.tsv"), "sinks": read_tsv(out / "sinks.tsv")}
+
+
+def window_text(data):
+    if data["window"] is None:
+        return f"whole workload run, {data['figures']['workload_ns']:.1f} ns"
+    start, end, length = data["window"]
+    return f"activity from {start:g} to {end:g} ns of the workload run's {length:g} ns"
 
 
 def gating(data):
@@ -284,6 +357,18 @@ def level_tables(data):
     out["bins"] = rst_table(["Enable duty", "Gates", "Registers behind", "Gate power mW"], rows)
 
     rows = []
+    for root_name in sorted(data["tree"], key=lambda name: (name == "all", name)):
+        above, below = data["tree"][root_name]["above"], data["tree"][root_name]["below"]
+        tree_mw = above[1] + below[1]
+        rows.append([root_name, above[0], f"{above[1]:.4f}", below[0], f"{below[1]:.4f}",
+                     percent(above[1] / tree_mw) if tree_mw else "n/a"])
+    out["tree"] = rst_table(["Clock", "Cells above the gates", "mW above", "Cells below a gate", "mW below",
+                             "Share above"], rows)
+    above, below = data["tree"]["all"]["above"][1], data["tree"]["all"]["below"][1]
+    out["tree_above"] = above / (above + below) if above + below else None
+    out["duties"] = {row["root"]: row["mean"] for row in table}
+
+    rows = []
     for name, memory in sorted(data["memories"].items()):
         pins = memory["pins"]
         clocks = ", ".join(f"{pin} {pins[pin][0]:.3f}" for pin in ("clk", "rclk", "wclk") if pin in pins)
@@ -314,10 +399,18 @@ def main():
     parser.add_argument("--rst", type=Path, help="write the tables as reStructuredText")
     parser.add_argument("--title", default="Power at TT on the workload")
     parser.add_argument("--run-name", default="", help="name of the sign-off run, for the text")
+    parser.add_argument("--config", action="append", default=[], metavar="LEVEL=PATH",
+                        help="sign-off configuration of a level's run (default: POWER_ROOT/signoff/LEVEL.toml)")
     args = parser.parse_args()
 
     try:
-        levels = [load_level(out) for out in args.outputs]
+        configs = {}
+        for given in args.config:
+            level, _, path = given.partition("=")
+            if not path:
+                raise Miss(f"--config takes LEVEL=PATH, not {given}")
+            configs[level] = Path(path)
+        levels = [load_level(out, configs) for out in args.outputs]
         tables = [level_tables(data) for data in levels]
     except (Miss, KeyError, ValueError, OSError) as error:
         print(f"FAIL {error}", file=sys.stderr)
@@ -326,13 +419,18 @@ def main():
     misses = []
     for data, table in zip(levels, tables):
         level = data["level"]
-        print(f"== {level} ({data['run']})")
+        print(f"== {level} ({data['run']}), {window_text(data)}")
         for key in ("breakdown", "reconcile", "groups", "repair", "leakage", "sinks", "gating", "bins",
-                    "top_gates", "memories"):
+                    "top_gates", "tree", "memories"):
             print(table[key])
             print()
         print(f"FIGURE {level}_power_lines_mw {table['total']:.4f}")
         print(f"FIGURE {level}_power_gap_pct {table['gap']:+.4f}")
+        if table["tree_above"] is not None:
+            print(f"FIGURE {level}_tree_above_gates_pct {100 * table['tree_above']:.2f}")
+        for root_name, mean in table["duties"].items():
+            if mean is not None:
+                print(f"FIGURE {level}_gate_enable_duty_mean_pct_{root_name} {100 * mean:.2f}")
         if abs(table["gap"]) > TOLERANCE_PCT:
             misses.append(f"{level}: the lines miss power_mw by {table['gap']:+.3f}%")
         if abs(data["computed"] - data["reference"]) > 1e-6 * data["reference"]:
@@ -362,7 +460,7 @@ def write_rst(args, levels, tables):
     for data, table in zip(levels, tables):
         level = data["level"]
         heading = f"{level}"
-        text += [heading, "-" * len(heading), ""]
+        text += [heading, "-" * len(heading), "", f"Activity: {window_text(data)}.", ""]
         sections = [
             ("Breakdown", "breakdown"),
             ("Reconciliation with power_mw", "reconcile"),
@@ -373,6 +471,7 @@ def write_rst(args, levels, tables):
             ("Clock gating", "gating"),
             ("Clock gates by enable duty", "bins"),
             ("Clock gates with the most power", "top_gates"),
+            ("Clock tree above and below the gates", "tree"),
             ("Memory enables", "memories"),
         ]
         for title, key in sections:

@@ -127,6 +127,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
         switch $kind {
             buffer {
                 set tree($name) $root
+                set tree_gate($name) $gate
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $gate $root] }
                 }
@@ -271,6 +272,18 @@ foreach key $clock_as_data { puts $sinks "$key\tclock_as_data\t\t" }
 foreach name $clock_logic { puts $sinks "$name\tlogic_on_clock\t\t" }
 close $sinks
 
+# Tree buffers above the clock gates and below them
+set buffers [open $out/tree.tsv w]
+puts $buffers "buffer\tcell\troot\tgate\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach side {above below} { set tree_sum($side) {0 0.0} }
+foreach name [lsort [array names tree]] {
+    puts $buffers [join [list $name [lindex $class_of($name) 0] $tree($name) $tree_gate($name) {*}$power($name)] \t]
+    set side [expr {$tree_gate($name) eq "" ? "above" : "below"}]
+    lassign $tree_sum($side) count watts
+    set tree_sum($side) [list [incr count] [expr {$watts + [lindex $power($name) 3]}]]
+}
+close $buffers
+
 set enables [open $out/memories.tsv w]
 puts $enables "memory\tcell\tpin\tdensity_per_ns\tduty"
 foreach name [lsort [array names class_of]] {
@@ -376,6 +389,10 @@ if {[llength $clock_named_off_tree]} {
 }
 puts [format "Clock sinks: %d registers, %d memory pins, %d partition pins; clock as data %d, logic on clock nets %d" \
     [array size register_gate] [array size memory_clock] [array size partition_clock] [llength $clock_as_data] [llength $clock_logic]]
+
+puts [format "Clock tree: %d buffers above the gates %.4f mW, %d below %.4f mW" \
+    [lindex $tree_sum(above) 0] [expr {[lindex $tree_sum(above) 1] * 1e3}] \
+    [lindex $tree_sum(below) 0] [expr {[lindex $tree_sum(below) 1] * 1e3}]]
 
 set meta [open $out/run.txt w]
 puts $meta "run\t$run"

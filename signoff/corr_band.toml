@@ -95,3 +95,11 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode reaches every partition with the other scan controls; the partition has no test-mode bypass to select, because its flops reset synchronously and its reset synchronizers stay out of the chains"
+
+# The workload run spends about half its time in host setup over AXI, so its
+# average is not the operating power. Power is counted from the start of the
+# first sample block to the end of the last one over the four bands, as found
+# by tools/power_window.sh.
+[power]
+from_ns = 62694.0
+to_ns = 110265.0

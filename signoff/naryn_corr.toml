@@ -47,6 +47,7 @@ model = [
   "macros/fakeram7_64x256.sv",
   "rtl/cdc_sync.sv",
   "rtl/reset_sync.sv",
+  "rtl/clock_gate.sv",
   "rtl/lane_offsets.sv",
   "rtl/carrier_nco.sv",
   "rtl/carrier_wipe.sv",
@@ -121,3 +122,18 @@ reason = "flip-flops are swapped for scan flip-flops after the floorplan and sti
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
 reason = "accesses are whole 32-bit words, so the two byte-address bits select nothing, and the registers grant every protection type alike"
+
+# The workload run spends about half its time in host setup over AXI, so its
+# average is not the operating power. Power is counted from the start of the
+# first sample block to the end of the last one over the four bands, as found
+# by tools/power_window.sh.
+[power]
+from_ns = 62694.0
+to_ns = 110265.0
+
+# Release 1.2 gates every memory clock with its memory's enable. Its goal is
+# at least 30% below release 1.1's 138.25 mW on the same steady-state window
+# (run power-3).
+[[goal]]
+figure = "power_mw"
+max = 96.77
