@@ -35,7 +35,7 @@ LEF                                        yes         yes
 Liberty, slow, typical and fast            yes         yes
 Netlist of the routed layout               yes         yes
 SPEF of the routed layout, SS and FF       yes         yes
-SDC for ``func`` and for ``shift``         yes         yes
+SDC for each mode and corner               yes         yes
 Hold-buffer area                           yes         yes
 Spare-cell listing                         yes         yes
 Skew schedule                              yes         yes, the same file
@@ -46,24 +46,44 @@ Liberty views. The views are written in ``func`` from the routed layout and
 the router's own extraction, one corner at a time and without input drivers,
 and the top's views time the partitions through the partition's own. They
 hold no ``shift`` timing, so the chip times ``shift`` from the netlists and
-SPEF of both levels with the ``shift`` SDC. Each SDC file stands alone:
-every value is resolved, every object is named, and each exception keeps the
-comment that gives its reason.
+SPEF of both levels with the ``shift`` SDC.
+
+Each mode has one SDC for each corner, ``LEVEL.MODE.CORNER.sdc`` (for
+example ``naryn_corr.func.FF.sdc``). Each file stands alone: every value is
+resolved, every object is named, and each exception keeps the comment that
+gives its reason. The port budgets count from the register nearest the mean
+arrival of their clock (see Insertion delay), and that register changes from
+corner to corner. Each file names the register that sign-off used at its
+corner, so the files of one mode differ only there: in 18 budget lines of
+``clk_core`` and ``clk_cfg`` at the top and 14 of ``clk_core`` and
+``clk_smp`` in the partition. The top's sample ports have no reference
+register, since no register of the top is on a sample clock. The chip must
+time each corner with its own file, as a multi-mode, multi-corner flow binds
+one constraint set to each analysis view. TT is timed with the SS SPEF,
+because sign-off extracts one set of RC for every corner.
 
 The read-backs compare the LEF with the GDS (outline and pins), the Liberty
 views with the netlist and SPEF (setup and hold slack of every data port),
-and the SDC, read with the netlist and SPEF, with the sign-off slack of each
-mode. Their tolerances are in the check scripts' notes ("Check scripts",
-section "Hand-off"). The skew schedule, the hold-buffer figures and the
-spare-cell listing have no reader.
+and each SDC, read with the netlist and SPEF of its corner, with the
+sign-off setup and hold slack of its mode and corner. Their tolerances are
+in the check scripts' notes ("Check scripts", section "Hand-off"). The skew
+schedule, the hold-buffer figures and the spare-cell listing have no reader.
 
 Every read-back passed on the hand-off of route-5 and top-6, which
-``make handoff`` built in release 1.1's clone, at commit dc13bc1. The top's
-``func`` SDC came closest to its tolerance. Read with the netlist and the FF
-parasitics, it gives -0.5 ps of hold where sign-off found +4.3 ps. The SDC
-fixes each port budget's reference register as the slow corner picks it,
-while sign-off picks it again at each corner, and at FF that moves the two
+``make handoff`` built in release 1.1's clone, at commit dc13bc1. That
+hand-off had one SDC for each mode, with the reference registers that the
+slow corner gives, and its read-back compared setup at SS and hold at FF
+only, within 5 ps. Read with the netlist and the FF parasitics, the top's
+``func`` file gave -0.5 ps of hold where sign-off found +4.3 ps. Sign-off
+picks the registers again at each corner, and at FF that moves the two
 scan-input paths described under Port budgets by 4.9 ps.
+
+The SDC files were then resolved again for each mode and corner from the
+same netlists and SPEF of route-5 and top-6. At both levels, in both modes
+and at SS, TT and FF, each file gives sign-off's worst setup and hold slack
+to within 0.0005 ps. The read-back's tolerance is tightened to match, it
+also fails on any slack whose sign differs from sign-off's, and it fails at
+both levels on the files of dc13bc1.
 
 Outline and placement
 ---------------------
@@ -399,10 +419,10 @@ least hold on a port path was +22.3 ps (top-5). Every other input has at
 least +6.6 ps at FF (``scan_in[11]`` and ``scan_in[6]``), and every output
 at least +51.9 ps. Both already include the constraints' 10 ps hold
 uncertainty, and any further early skew that the chip leaves on these
-inputs comes out of them. Timed with the hand-off's ``func`` SDC instead of
-the block's own constraints, the two paths show -0.5 and -0.3 ps (see
-Hand-off). The raw resets are bounded inside the block to 1 ns from the pin
-to their synchronizers, so the chip needs to give them no timing.
+inputs comes out of them. Timed with the hand-off's ``func`` SDC for FF
+instead of the block's own constraints, the two paths show the same slack
+(see Hand-off). The raw resets are bounded inside the block to 1 ns from
+the pin to their synchronizers, so the chip needs to give them no timing.
 
 Resets
 ------

@@ -19,10 +19,13 @@ $(TOP_DIR)/views/naryn_corr.lef: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fin
 
 # Hand-off of both routed levels in build/handoff, each view read back once.
 # A read-back that fails is listed in the manifest and fails the target
-# after the manifest is written.
+# after the manifest is written. Each mode gets one SDC for every corner,
+# resolved in openroad, because sign-off picks the reference register of
+# each port budget again at each corner and leaves the macros out of it.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_SCRATCH ?= $(BUILD_DIR)/handoff_scratch
 HANDOFF_STA := sta -no_init -no_splash -threads 1 -exit
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_LEVELS := corr_band naryn_corr
 signoff_out = $(BUILD_DIR)/signoff_run/$(1)
@@ -57,17 +60,22 @@ handoff: $(TOP_DIR)/views/naryn_corr.lef
 	grep "^GDS " $(HANDOFF_SCRATCH)/gds_naryn_corr.log
 	printf '%s\t%s\t%s\t%s\n' naryn_corr/naryn_corr.gds naryn_corr - "$(TOP_DIR)/final.gds with $(BAND_DIR)/final.gds" \
 	  >> $(HANDOFF_SCRATCH)/sources.tsv
-	@echo "SDC by mode"
+	@echo "SDC by mode and corner"
 	for level in $(HANDOFF_LEVELS); do \
-	  libs=""; [ $$level = naryn_corr ] && libs=$(HANDOFF_DIR)/corr_band/corr_band_slow.lib; \
-	  for mode in func shift; do \
-	    CHECK_LIBS="$$libs" HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode \
-	    HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF_DIR)/$$level/$$level.SS.spef \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/$$level/$$level.$$mode.sdc \
-	      $(HANDOFF_STA) $(NARYN_ROOT)/scripts/handoff_sdc.tcl > $(HANDOFF_SCRATCH)/sdc_$${level}_$$mode.log 2>&1 \
-	      || { tail -3 $(HANDOFF_SCRATCH)/sdc_$${level}_$$mode.log; exit 1; }; \
-	    printf '%s\t%s\t%s\t%s\n' $$level/$$level.$$mode.sdc $$level $$mode constraints/$$level.sdc \
-	      >> $(HANDOFF_SCRATCH)/sources.tsv; \
+	  for corner in SS TT FF; do \
+	    role=slow; spef=SS; \
+	    [ $$corner = TT ] && role=typical; \
+	    [ $$corner = FF ] && role=fast && spef=FF; \
+	    libs=""; lefs=""; \
+	    [ $$level = naryn_corr ] && libs=$(HANDOFF_DIR)/corr_band/corr_band_$$role.lib && lefs=$(HANDOFF_DIR)/corr_band/corr_band.lef; \
+	    for mode in func shift; do \
+	      sdc=$$level/$$level.$$mode.$$corner.sdc; log=$(HANDOFF_SCRATCH)/sdc_$${level}_$${mode}_$$corner.log; \
+	      CHECK_LIBS="$$libs" CHECK_LEFS="$$lefs" HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	      HANDOFF_NETLIST=$(HANDOFF_DIR)/$$level/$$level.v HANDOFF_SPEF=$(HANDOFF_DIR)/$$level/$$level.$$spef.spef \
+	      HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_SDC=$(HANDOFF_DIR)/$$sdc \
+	        $(HANDOFF_OPENROAD) $(NARYN_ROOT)/scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -3 $$log; exit 1; }; \
+	      printf '%s\t%s\t%s\t%s\n' $$sdc $$level "$$mode at $$corner" constraints/$$level.sdc >> $(HANDOFF_SCRATCH)/sources.tsv; \
+	    done; \
 	  done; \
 	done
 	@echo "hold-buffer area"

@@ -102,10 +102,10 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
         # the derates and its outputs without them.
         set derates {}
         if {$kind eq "netlist"} {
-            set channel [open [check_file $folder/$level.func.sdc]]
+            set channel [open [check_file $folder/$level.func.$corner.sdc]]
             set derates [regexp -all -inline -line {^set_timing_derate .*$} [read $channel]]
             close $channel
-            if {![llength $derates]} { error "no set_timing_derate in $level.func.sdc" }
+            if {![llength $derates]} { error "no set_timing_derate in $level.func.$corner.sdc" }
         }
         foreach direction {input output} {
             if {$direction eq "input"} {

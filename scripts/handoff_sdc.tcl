@@ -1,4 +1,4 @@
-# Constraints of one level in one mode, resolved into a plain SDC, in sta
+# Constraints of one level in one mode and corner, resolved into a plain SDC, in openroad
 
 source [file join [file dirname [info script]] check_views.tcl]
 
@@ -220,13 +220,48 @@ proc ::handoff::sourced {args} {
 check_run handoff_sdc {
     set level [check_env HANDOFF_LEVEL]
     set mode [check_env HANDOFF_MODE]
+    set corner [check_env HANDOFF_CORNER]
     set target [check_env HANDOFF_SDC]
     set ::handoff::sdc [file normalize [check_file [check_env HANDOFF_SOURCE_SDC $check_root/constraints/$level.sdc]]]
     ::handoff::load $::handoff::sdc
 
-    # Layout at the slow corner
+    # The arrival helper leaves macros and partitions out of the tree's sinks
+    # only where it finds the layout database, as in sign-off. In sta it counts
+    # them and picks other reference registers.
+    if {[info commands ::ord::get_db] eq ""} {
+        error "the reference registers are chosen as sign-off does only in openroad"
+    }
+
+    # Cells of the corner. The sequential libraries lose the when condition
+    # of the clock gates' clock arc, as in sign-off, because with it the
+    # registers behind a gate whose scan enable is held at 1 get no clock edge
+    # and drop out of the tree's sinks.
+    if {![dict exists {SS slow TT typical FF fast} $corner]} { error "unknown corner '$corner'" }
+    set role [dict get {SS slow TT typical FF fast} $corner]
+    if {$role eq "typical"} {
+        set files [lmap file [check_lib_files slow] { string map {_SS_ _TT_} $file }]
+    } else {
+        set files [check_lib_files $role]
+    }
+    set scratch [check_env HANDOFF_SCRATCH]/sdc_libs_${level}_${mode}_$corner
+    file mkdir $scratch
     suppress_msg 1212
-    foreach lib [check_lib_files slow] { read_liberty $lib }
+    foreach lib $files {
+        check_file $lib
+        if {[string match "*_SEQ_*" [file tail $lib]]} {
+            set channel [open $lib]
+            set text [read $channel]
+            close $channel
+            set lib $scratch/[file tail $lib]
+            set channel [open $lib w]
+            puts -nonewline $channel [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text ""]
+            close $channel
+        }
+        read_liberty $lib
+    }
+
+    # Layout of the corner
+    check_read_lefs
     read_verilog [check_file [check_env HANDOFF_NETLIST]]
     link_design $level
     set spef [check_file [check_env HANDOFF_SPEF]]
@@ -248,12 +283,12 @@ check_run handoff_sdc {
     set commands [llength [lsearch -all -regexp $::handoff::out {^[a-z_]+ }]]
     if {$commands == 0} { error "the SDC gave no constraint" }
     set channel [open $target w]
-    puts $channel "# $level, mode $mode: [file tail $::handoff::sdc] with its port arrivals resolved (ps, fF)"
-    puts $channel "# Reference registers of the port arrivals as the slow corner's layout gives them"
-    puts $channel "# ([file tail [check_env HANDOFF_NETLIST]], [file tail $spef])"
+    puts $channel "# $level, mode $mode, corner $corner: [file tail $::handoff::sdc] with its port arrivals resolved (ps, fF)"
+    puts $channel "# Reference registers of the port arrivals as this corner's layout gives them"
+    puts $channel "# ([file tail [check_env HANDOFF_NETLIST]], [file tail $spef], $role Liberty)"
     puts $channel ""
     puts $channel [join $::handoff::out \n]
     close $channel
-    figure sdc_commands_${level}_$mode $commands
+    figure sdc_commands_${level}_${mode}_$corner $commands
     return {}
 }

@@ -75,6 +75,9 @@ step "flat timing" env FLAT_TOP_OUT=build/signoff_run/naryn_corr FLAT_BAND_OUT=b
 step "check_clocks flat" env CHECK_FLAT_TOP_OUT=build/signoff_run/naryn_corr \
     CHECK_FLAT_BAND_OUT=build/signoff_run/corr_band CHECK_LEVEL="corr_band naryn_corr" \
     sta -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl
+step "memory gates flat" env CHECK_FLAT_TOP_OUT=build/signoff_run/naryn_corr \
+    CHECK_FLAT_BAND_OUT=build/signoff_run/corr_band CHECK_LEVEL="corr_band naryn_corr" \
+    sta -no_init -no_splash -threads 1 -exit scripts/check_memory_gates.tcl
 step "scan shift naryn_corr" make --no-print-directory scan-naryn_corr
 step "four-state reset check" make --no-print-directory xcheck
 

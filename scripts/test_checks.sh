@@ -115,5 +115,69 @@ expect flat_timing_unannotated FAIL 'shift_fast: 2 drivers have no parasitics' f
 expect flat_timing_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_run FLAT_SDC=$cases/flat_timing/top.sdc \
   FLAT_BAND_OUT=$cases/flat_timing/no_such
 
+# Memory clock gates
+gates=$cases/memory_gates
+gates_run() {
+  env CHECK_OUT=$gates/gated CHECK_LEVEL=membank CHECK_MEMORIES=1 CHECK_MEMORY_PINS=2 CHECK_SDC=$gates/membank.sdc \
+    CHECK_SCHEDULE=$gates/schedule.tcl CHECK_REPORT=$scratch/memory_gates.rpt "$@" \
+    sta -no_init -no_splash -threads 1 -exit $scripts/check_memory_gates.tcl
+}
+flat_gates_run() {
+  gates_run CHECK_FLAT_TOP_OUT=$gates/top CHECK_FLAT_BAND_OUT=$gates/gated CHECK_FLAT_TOP=memtop \
+    CHECK_FLAT_INSTANCES="u_band0 u_band1" CHECK_MEMORIES=2 CHECK_MEMORY_PINS=4 CHECK_SDC=$gates/memtop.sdc \
+    CHECK_FLAT_SDC=$gates/memtop_flat.sdc "$@"
+}
+expect memory_gates_gated PASS 'memory_gates' gates_run
+expect memory_gates_ungated FAIL '2 of 2 memory clock pins are not behind their own clock gate' gates_run \
+  CHECK_OUT=$gates/ungated
+expect memory_gates_count FAIL 'expected 3 memory clock pins, found 2' gates_run CHECK_MEMORY_PINS=3
+expect memory_gates_memories FAIL 'expected 2 memories, found 1' gates_run CHECK_MEMORIES=2
+expect memory_gates_setup FAIL 'enable of u_read_gate has -[0-9.]+ ps of setup slack' gates_run \
+  CHECK_SDC=$gates/membank_late.sdc
+expect memory_gates_hold FAIL 'enable of u_write_gate has -[0-9.]+ ps of hold slack' gates_run \
+  CHECK_SDC=$gates/membank_early.sdc
+expect memory_gates_scan FAIL 'u_write_gate/SE is X in func, not 0' gates_run CHECK_SDC=$gates/membank_scan.sdc
+expect memory_gates_flat PASS 'memory_gates' flat_gates_run
+expect memory_gates_flat_ungated FAIL '4 of 4 memory clock pins are not behind their own clock gate' flat_gates_run \
+  CHECK_FLAT_BAND_OUT=$gates/ungated
+expect memory_gates_flat_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_gates_run \
+  CHECK_FLAT_BAND_OUT=$gates/no_such
+
+# Hand-off SDC
+# The small partition as a hand-off folder, with one SDC copied to every mode
+# and corner. report.json stands in for sign-off's report and holds the slack
+# that tiny.sdc gives. tiny_stale.sdc moves the hold budget of dout by 4.9 ps,
+# as a reference register picked at another corner did on the top's scan
+# inputs, so its FF hold turns negative within the old 5 ps tolerance.
+script=$scripts/check_handoff_sdc.tcl
+sdc_folder() {
+  local folder=$scratch/$1
+  rm -rf "$folder"
+  mkdir -p "$folder/tiny"
+  cp $cases/flat_timing/band/layout/final.v "$folder/tiny/tiny.v"
+  for corner in SS FF; do
+    cp $cases/flat_timing/band/parasitics/$corner.spef "$folder/tiny/tiny.$corner.spef"
+  done
+  for mode in func shift; do
+    for corner in SS TT FF; do
+      cp $cases/handoff_sdc/$2.sdc "$folder/tiny/tiny.$mode.$corner.sdc"
+    done
+  done
+}
+sdc_run() {
+  env CHECK_LEVEL=tiny HANDOFF_SCRATCH=$scratch/sdc_sessions CHECK_REPORT=$cases/handoff_sdc/report.json \
+    HANDOFF_SDC_JOBS=2 "$@" sta -no_init -no_splash -threads 1 -exit $script
+}
+sdc_folder sdc_match tiny
+sdc_folder sdc_stale tiny_stale
+sdc_folder sdc_no_corner tiny
+rm "$scratch/sdc_no_corner/tiny/tiny.shift.TT.sdc"
+expect handoff_sdc_match PASS 'handoff_sdc' sdc_run HANDOFF_DIR=$scratch/sdc_match
+expect handoff_sdc_sign FAIL 'hold WNS shift at FF: -0\.5 ps, sign-off 4\.4 ps, of the other sign' sdc_run \
+  HANDOFF_DIR=$scratch/sdc_stale HANDOFF_SLACK_TOLERANCE_PS=5
+expect handoff_sdc_gap FAIL 'hold WNS shift at FF: -0\.4987 ps, sign-off 4\.4010 ps \(tolerance 0\.01 ps\)' sdc_run \
+  HANDOFF_DIR=$scratch/sdc_stale
+expect handoff_sdc_no_corner FAIL 'cannot read .*/tiny\.shift\.TT\.sdc' sdc_run HANDOFF_DIR=$scratch/sdc_no_corner
+
 echo "check_tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
