@@ -9,7 +9,8 @@ import sys
 
 STD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
-CLASSES = ["reg-to-reg", "scan hop", "clock-gate enable", "port", "memory input", "partition pin"]
+CLASSES = ["reg-to-reg", "scan hop", "clock-gate enable", "memory gate enable", "port", "memory input",
+           "partition pin"]
 
 ECO_FIELDS = {
     "setup": ["endpoint", "startpoint", "slack_ps", "endpoint_cell", "startpoint_cell"],
@@ -42,8 +43,9 @@ def read_lines(path):
 
 
 def read_eco(path):
-    """Rows of the ECO's TSV by record. Every line must parse."""
+    """Rows of the ECO's TSV by record, and the memories' clock gates. Every line must parse."""
     rows = {record: [] for record in ECO_FIELDS}
+    gates = set()
     ended = None
     for line_number, line in enumerate(read_lines(path), 1):
         where = f"{path}:{line_number}"
@@ -56,9 +58,14 @@ def read_eco(path):
         if record == "record":
             continue
         if record == "end":
-            if len(fields) != 3:
+            if len(fields) != 4:
                 raise InputError(f"{where}: cannot parse the end record")
-            ended = (int(parse_number(fields[1], where)), int(parse_number(fields[2], where)))
+            ended = tuple(int(parse_number(text, where)) for text in fields[1:])
+            continue
+        if record == "memory_gate":
+            if len(fields) != 2 or not fields[1]:
+                raise InputError(f"{where}: cannot parse the memory_gate record")
+            gates.add(fields[1])
             continue
         if record not in ECO_FIELDS:
             raise InputError(f"{where}: unknown record '{record}'")
@@ -71,12 +78,13 @@ def read_eco(path):
         rows[record].append(row)
     if ended is None:
         raise InputError(f"{path}: no end record, the file is incomplete")
-    if ended != (len(rows["setup"]) + len(rows["hold"]), len(rows["hop"])):
+    if ended != (len(rows["setup"]) + len(rows["hold"]), len(rows["hop"]), len(gates)):
         raise InputError(f"{path}: the end record counts {ended}, the file holds "
-                         f"{len(rows['setup']) + len(rows['hold'])} slacks and {len(rows['hop'])} hops")
+                         f"{len(rows['setup']) + len(rows['hold'])} slacks, {len(rows['hop'])} hops "
+                         f"and {len(gates)} memory gates")
     if not rows["setup"] or not rows["hold"]:
         raise InputError(f"{path}: no setup or no hold slacks")
-    return rows
+    return rows, gates
 
 
 def read_signoff(path):
@@ -112,11 +120,13 @@ def read_signoff(path):
     return slacks
 
 
-def classify(row):
+def classify(row, memory_gates):
     end_cell, start_cell = row["endpoint_cell"], row["startpoint_cell"]
-    pin = row["endpoint"].rsplit("/", 1)[-1]
+    instance, _, pin = row["endpoint"].rpartition("/")
     if end_cell.startswith("fake"):
         return "memory input"
+    if end_cell.startswith("ICG") and instance in memory_gates:
+        return "memory gate enable"
     if "port" in (end_cell, start_cell):
         return "port"
     if not STD_CELL.search(end_cell) or not (STD_CELL.search(start_cell) or start_cell.startswith("fake")):
@@ -133,7 +143,7 @@ def percentile(values, share):
     return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
 
 
-def join(eco_rows, signoff):
+def join(eco_rows, memory_gates, signoff):
     """Matched rows with the class and both slacks, and the unmatched counts."""
     eco = {}
     for row in eco_rows:
@@ -142,7 +152,7 @@ def join(eco_rows, signoff):
     matched = []
     for endpoint, row in eco.items():
         if endpoint in signoff:
-            matched.append((classify(row), signoff[endpoint], row["slack_ps"]))
+            matched.append((classify(row, memory_gates), signoff[endpoint], row["slack_ps"]))
     eco_only = len(eco) - len(matched)
     signoff_only = len([endpoint for endpoint in signoff if endpoint not in eco])
     return matched, eco_only, signoff_only
@@ -159,8 +169,8 @@ def table(headers, rows):
     return "\n".join(lines)
 
 
-def compare(title, eco_rows, signoff, near):
-    matched, eco_only, signoff_only = join(eco_rows, signoff)
+def compare(title, eco_rows, memory_gates, signoff, near):
+    matched, eco_only, signoff_only = join(eco_rows, memory_gates, signoff)
     if not matched:
         raise InputError(f"{title}: no endpoint is in both files")
     rows = []
@@ -277,8 +287,10 @@ def main():
     options = parser.parse_args()
 
     try:
-        flow = read_eco(options.eco_flow)
-        shift = read_eco(options.eco_shift)
+        flow, flow_gates = read_eco(options.eco_flow)
+        shift, shift_gates = read_eco(options.eco_shift)
+        if flow_gates != shift_gates:
+            raise InputError("the two ECO files name different memory clock gates")
         timing = os.path.join(options.signoff, "timing")
         func_ff = read_signoff(os.path.join(timing, "func", "FF", "sta.tsv"))
         shift_ff = read_signoff(os.path.join(timing, "shift", "FF", "sta.tsv"))
@@ -286,9 +298,9 @@ def main():
 
         print("Sign-off slack minus ECO slack, ps. Min is where sign-off is most pessimistic.")
         print()
-        compare("Hold at FF, func", flow["hold"], func_ff["min"], options.hold_near)
-        compare("Hold at FF, shift", shift["hold"], shift_ff["min"], options.hold_near)
-        compare("Setup at SS, func", flow["setup"], func_ss["max"], options.setup_near)
+        compare("Hold at FF, func", flow["hold"], flow_gates, func_ff["min"], options.hold_near)
+        compare("Hold at FF, shift", shift["hold"], flow_gates, shift_ff["min"], options.hold_near)
+        compare("Setup at SS, func", flow["setup"], flow_gates, func_ss["max"], options.setup_near)
         scan_hops(shift["hop"], shift_ff["min"], options.margin, options.repair_margin, options.listed,
                   options.late_derate)
     except (InputError, OSError) as error:

@@ -25,6 +25,31 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
+# A memory's own clock gate, behind any skew buffers on its clock pin
+proc memory_gate {iterm} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set pin [sta::find_pin [$inst getName]/[[$driver getMTerm] getName]]
+            if {$pin eq "NULL"} { error "the timer has no pin [$inst getName]/[[$driver getMTerm] getName]" }
+            return [name [$pin instance]]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+        set inputs {}
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { lappend inputs $input }
+        }
+        if {[llength $inputs] != 1} { return "" }
+        set iterm [lindex $inputs 0]
+    }
+    return ""
+}
+
 proc ps {seconds} { format %.3f [expr {$seconds * 1e12}] }
 
 proc path_ends {side corner} {
@@ -92,6 +117,7 @@ if {[catch {
     # a pin's uncertainty replaces the clock's for setup as well, so these
     # pins then have none for setup, in the ECO's own step too.
     set memory_clocks {}
+    set memory_gates {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match fake* [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
@@ -99,12 +125,16 @@ if {[catch {
             set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
             if {$pin eq "NULL"} { error "the timer has no pin [$inst getName]/[[$iterm getMTerm] getName]" }
             lappend memory_clocks $pin
+            set gate [memory_gate $iterm]
+            if {$gate ne ""} { lappend memory_gates $gate }
         }
     }
+    set memory_gates [lsort -unique $memory_gates]
     if {[llength $memory_clocks]} {
         set_clock_uncertainty -hold [expr {$hold_margin + $memory_extra}] $memory_clocks
     }
-    puts "eco_correlation: mode $mode, [llength $memory_clocks] memory clock pins"
+    puts "eco_correlation: mode $mode, [llength $memory_clocks] memory clock pins,\
+        [llength $memory_gates] memory clock gates"
 
     # Endpoint slacks
     # Setup at the slow corner, hold at the fast one
@@ -191,8 +221,11 @@ if {[catch {
             launch_ps capture_ps crpr_ps hold_time_ps distance_um} \t]
         puts $tsv [join $hop_rows \n]
     }
+    foreach gate $memory_gates {
+        puts $tsv [join [list memory_gate $gate] \t]
+    }
     set hops [llength $hop_rows]
-    puts $tsv [join [list end $rows $hops] \t]
+    puts $tsv [join [list end $rows $hops [llength $memory_gates]] \t]
     close $tsv
     puts "eco_correlation: $rows endpoint slacks, $hops scan hops in $out"
 } message]} {
