@@ -6,7 +6,8 @@ area and pins against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Each row is
 a case that failed on the plan as first written, the fix now in the
 specification, and the test or run that must show the fix. A second round of
-cases (S1 to S6) came later from the specification alone.
+cases (S1 to S6) came later from the specification alone, and a third (G1 to
+G9) from the specification of release 1.2's memory clock gating alone.
 
 Rows whose test column names a bench run are covered by that run once it
 passes; the bench's status is in the README.
@@ -96,4 +97,42 @@ S5      Med   A sample clock that stops after the          If bank-ready does no
 S6      Med   After a sample reset the ingress compared    After reset the ingress waits four cycles   Bench run ``resets``: no epoch mark
               the shared epoch count with a cleared        and loads the synchronized number without   and no ``epoch_skip`` after a sample
               previous value and marked a false epoch.     marking or flagging.                        reset.
+G1      High  The gating table put the accumulator         The table now gives state_macro for both    Routed group landing of state_macro and
+              macro's gate in no group while the skew      gates, as the schedule's member list does.  flat ``check_clocks``;
+              schedule puts both 64x256 clock pins in      The tree stage lifts both gates with their  ``check_memory_gates`` reports each gate's
+              state_macro. Built from the table, the       buffers.                                    group.
+              accumulator would land near balanced and
+              lose 80 ps of setup on the context read.
+G2      Med   A memory outside the groups sees the clock   Each gated memory outside the groups is     Tree-stage log of each memory's landing;
+              a gate's delay after its leaf's registers.   lifted with its gate and buffer while it    ``check_memory_gates`` gives each pin's
+              In a trial layout the sample banks' read     is more than 20 ps late on the placement    arrival (runs route-6 and top-7).
+              clocks landed +58 and +63 ps late, as late   estimate. On extracted parasitics the read
+              as the bank_read group that takes their      clocks still land 42 to 57 ps late and the
+              data.                                        history banks 31 to 33 ps, so the case
+                                                           stays open.
+G3      Med   state_macro moves by 25 to 50 ps a step, so  The gate's buffer moves up the tree with    Routed landing and flat ``check_clocks``
+              with the gate in the path it could stop up   the gate, and the trial routes re-aim the   (20 ps limit).
+              to 25 ps from plan.                          group up to three times.
+G4      Med   The top took one trial global route. With    The top repeats its trial, three times at   Top tree-stage log and flat
+              the gates in place that trial aimed          most, on a legal placement, as the          ``check_clocks``.
+              table_read at -66 ps and it landed 15 ps     partition does.
+              from plan after detailed routing.
+G5      Low   The 24 memories have 32 clock pins. A check  The specification counts 32 pins, 14 gates  ``check_memory_gates``: 32 of 32 pins
+              that counted 24 gates would pass with the    in the RTL. The check counts pins, not      behind a gate of their own.
+              eight sample-bank write clocks ungated.      gates.
+G6      Low   The saving of 63 mW was estimated from the   Power is measured on the steady-state       Runs power-3 and power-4.
+              whole-run enable duty. In steady state each  window with each pin's activity, gates and
+              bank is read in 37.5% of cycles, so its      their buffers included.
+              saving is smaller, and the gates' own power
+              was left out.
+G7      Low   The ECO's memory-input margins were          The gaps are measured again on the gated    Run eco-2.
+              measured without gates in the clock path,    layouts.
+              and the gates' enables are a new kind of
+              endpoint.
+G8      Low   The power section still said that no memory  The power section and tables say which      This specification.
+              clock pin is behind a gate, and the tables   release carries the gates.
+              did not show the gates.
+G9      Low   If a memory model set its output unknown on  The project's memory models act only when   Equivalence of release 1.2's netlists with
+              an idle edge, gating that edge would change  enabled, and the proof of equal enabled     release 1.1's RTL (tools/README.rst).
+              the read data seen between accesses.         edges says it rests on them.
 ======  ====  ===========================================  ==========================================  ==========================================

@@ -1046,6 +1046,92 @@ and 1.5% in the top, since the drops add. IR analysis assumes 2 mW for each
 its own sign-off run (cells and macros), so the top's M7 straps carry the
 partitions' current.
 
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Every memory clock pin sits behind a clock gate of its own, enabled by that
+memory's own enable, so that a memory is clocked only on the edges where it
+reads or writes. The gate is the kit's integrated clock gate, instantiated
+in the memory's wrapper through ``clock_gate``. Like the gates that
+synthesis infers, it takes ``scan_en`` on its test enable, so in shift every
+memory is clocked as before. The memory's own enable pin stays connected, so
+the memory does exactly what it did on the same edges.
+
+==============================  =========  ==================================  ===========  ==============
+Gate                            Clock      Enable                              Enable from  Skew group
+==============================  =========  ==================================  ===========  ==============
+``u_bank0.u_read_gate``         clk_core   ``rd_en`` (``run`` and bank 0)      logic        none
+``u_bank1.u_read_gate``         clk_core   ``rd_en`` (``run`` and bank 1)      logic        none
+``u_bank0.u_write_gate``        clk_smp    ``wr_en``, bank 0                   logic        none
+``u_bank1.u_write_gate``        clk_smp    ``wr_en``, bank 1                   logic        none
+``u_state.u_clock_gate``        clk_core   ``state_ce``                        logic        state_macro
+``u_accum.u_clock_gate``        clk_core   ``accum_ce``                        logic        state_macro
+``u_table[t].u_clock_gate``     clk_core   ``mem_ce``, a register              register     table_read
+``u_bank[b].u_clock_gate``      clk_core   write or host read of the history   logic        none
+==============================  =========  ==================================  ===========  ==============
+
+The first six gates are in each partition and the last two in the top's
+generate blocks, four of each. The 24 memories have 32 clock pins, because
+each sample bank has a read and a write clock, so there are 14 gates in the
+RTL and 32 in the flat design.
+Each enable is a function of clk_core (or, for the write gates, clk_smp)
+registers of the cycle before the edge it gates, exactly as the memory's
+own enable pin was. The gate latches it while the clock is low.
+
+The gate adds its delay to the memory's clock path, and the tree stage
+accounts for it. The tree builder sees the gate's clock pin in place of
+the memory's, the gate is moved beside the memory's clock pin and sized up
+to ICGx5, because the ICGx1 that synthesis keeps would give the 25 fF pin an
+edge of about 330 ps at SS. A tree buffer of its own, fed from the net above
+the nearest leaf, drives the gate. In the early groups ``state_macro`` and
+``table_read``, the schedule lifts that buffer up the tree with the gate and
+the memory behind it, so the group's offset is measured at the memory's
+pin with the gate in the path. The enable must then meet the gate's setup
+with the gate's clock even earlier than the memory's. A memory outside the
+groups would see the clock about 60 ps after the registers of its leaf, and
+the sample banks' read clocks would then be as late as the ``bank_read``
+group that takes their data. So each such memory is lifted with its gate and
+buffer while it is more than 20 ps late of its clock's balanced registers.
+
+In release 1.2 (runs route-6 and top-7) every enable meets the gate's setup
+and hold with room to spare. The figures are the memory gate check's, flat
+on the sign-off netlists and parasitics, in ps, the same in each partition:
+
+==========================  ==========  =========  ===========  ===========
+Gates                       Gate delay  Setup, SS  Hold, FF     Landing
+==========================  ==========  =========  ===========  ===========
+Sample banks, read          68 to 70    301.1      133.7        +50 to +57
+Sample banks, write         67 to 68    7,371.9    63.0         about +60
+State and accumulator       88          188.7      213.9        -74.7 to
+                                                                -84.9
+Code tables                 68          524.2      127.5        -68.5 to
+                                                                -70.4
+History banks               68          494.9      105.6        +31 to +33
+==========================  ==========  =========  ===========  ===========
+
+The landing is the memory pin's clock arrival less its level's balanced
+registers (in ``state_macro`` and ``table_read``, against their -80 ps
+plan). The state and accumulator gates drive their memories through the
+three buffers with which the schedule trimmed ``state_macro``, hence their
+longer delay. The memories outside the groups are lifted on the placement
+estimate, on which the sample banks' read clocks came within 18 ps of
+balanced. On extracted parasitics the gate's delay is about 25 ps longer,
+so the read clocks land about as late as ``bank_read``, which then buys
+nothing on the bank's read path, and the history banks land 31 to 33 ps
+late. The write clocks were not lifted at all, because the lifting step did not
+find them among clk_smp's register clock pins, and they land about 60 ps
+after the clk_smp registers, which costs nothing at 8 ns. Timing is met either way. Landing these memories on the trial
+route's parasitics, as the groups are, is left for a later release.
+
+The proof that each memory sees the same enabled edges as before rests on
+the memory models, which act on an edge only when the memory's enable is
+high. The memories' Liberty views do not state it.
+
+The saving rests on how the memories' views charge power. They charge
+clock-pin power on every edge, enabled or not, so a gated edge saves the
+whole clock-pin charge. A compiled memory that gates its clock inside saves
+less, though the gate still stops the clock net's own toggling.
+
 Workload power
 ~~~~~~~~~~~~~~
 
@@ -1065,15 +1151,13 @@ Everything else                                1.875      1.736
 In all                                         24.330     35.289
 =============================================  =========  ===============
 
-With its four partitions the top draws 132.609 mW. The memories' views
+With its four partitions the top drew 132.609 mW. The memories' views
 charge every clock edge alike, enabled or not, which comes to 2.7 to 3.0 mW
-a memory, and no memory clock pin is behind a gate. The memory clock pins
-are therefore the largest line at both levels. Yet the state and
-accumulator macros are enabled in under 1.5% of cycles, and the history
-banks never on this workload. Gating each memory's
-clock with its own enable would save about 10.3 mW a partition and 21.5 mW
-at the top, or 63 mW of the 132.6 mW (est.). That is the case for an RTL
-change in a later release, since the RTL stays frozen in release 1.1.
+a memory, and in releases 1.0 and 1.1 no memory clock pin was behind a
+gate. The memory clock pins were therefore the largest line at both levels,
+although the state and accumulator macros are enabled in under 1.5% of
+cycles and the history banks never on this workload. That was the case for
+the memory clock gates of release 1.2 (section "Memory clock gating").
 
 Of the lines that the layout controls, the tree's buffers are the largest,
 and release 1.1 builds its trees from smaller buffers (section "Tree
@@ -1083,6 +1167,14 @@ Release 1.1 draws 24.398 mW a partition and 132.515 mW in all (run
 power-2): its hold buffers take 0.005 and 0.001 mW, the top's tree fell by
 0.34 mW and each partition's tree rose by 0.09 mW, and leakage fell by
 0.03 mW a partition and 0.08 mW at the top.
+
+From release 1.2 sign-off counts power over the workload's steady state,
+from the start of the first block to the end of the last (62,694 to
+110,265 ns of the run), because half of the whole run is host setup over
+AXI. On that window release 1.1 draws 25.84 mW a partition and 138.25 mW in
+all (run power-3), and release 1.2 draws 16.66 mW a partition and 79.86 mW
+in all (runs route-6 and top-7), 42% less. Run power-4 gives the lines and
+the whole-run figures of all three releases.
 
 Scan
 ----

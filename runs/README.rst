@@ -26,6 +26,8 @@ route-4  c71d125  corr_band   SIGNOFF PASS      +47.6      0.0          +19.2   
 top-5    c71d125  naryn_corr  SIGNOFF PASS      +79.2      0.0          +18.7   0         0      46,643 cells, 7,174 um2
 route-5  5c91f0e  corr_band   SIGNOFF PASS      +31.1      0.0          +5.2    0         0      27,383 cells, 53.8%
 top-6    5c91f0e  naryn_corr  SIGNOFF PASS      +68.4      0.0          +4.3    0         0      39,085 cells, 6,564 um2
+route-6  1bf25f9  corr_band   SIGNOFF PASS      +20.3      0.0          +3.3    0         0      27,591 cells, 54.0%
+top-7    1bf25f9  naryn_corr  SIGNOFF PASS      +44.3      0.0          +5.5    0         0      38,925 cells, 6,531 um2
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 \* One track over the adjusted capacity each, with free tracks; detailed
@@ -57,3 +59,6 @@ Records:
 - power-2.rst: release 1.1's workload power by line against release 1.0.
 - release-1.1.rst: the clean build of release 1.1, its sign-off runs with ``--record`` and the hand-off.
 - power-3.rst: release 1.1's power on the steady-state window of the workload, line by line against the whole run.
+- eco-2.rst: the ECO's timing against sign-off's on release 1.2's layouts, with the memory gates' enables as a class.
+- route-6.rst: the partition with its memory clocks gated.
+- top-7.rst: the top with its memory clocks gated, on route-6, with flat timing and clocks.

@@ -8,6 +8,9 @@ accumulator macros). The floorplan, outline, spare grid and repair margins
 are release 1.1's. Three trial builds led to it, judged at the tree stage and
 after routing.
 
+.. image:: img/route-6_corr_band.png
+   :alt: Routed corr_band, run route-6
+
 Trials
 ------
 
