@@ -10,14 +10,17 @@ clock in two modes, ``func`` and ``shift``, at the slow (SS) and fast (FF)
 corners. These notes say what the chip must give the block and what it may
 rely on.
 
-Every figure names its run, and every figure is release 1.1's: route-5 for
-the partition and top-6 for the top, built from commit 5c91f0e. Release 1.1
-keeps release 1.0's RTL, ports and constraints. It changes the outline, the
-clock-tree buffers and the repair margins, and adds spare cells. Release 1.0
-figures (route-4 and top-5, commit c71d125) are kept only where the
-comparison helps, and are labelled as such. "Flat" names the project's flat
-timing and clock checks of both levels of release 1.1, whose results are in
-the run record release-1.1.
+Every figure names its run. The figures are release 1.2's, route-6 for the
+partition and top-7 for the top, built from commit 1bf25f9, unless they are
+marked as an earlier release's. Release 1.2 keeps release 1.1's ports, SDC,
+outline, floorplan, spare grid and repair margins. Its RTL puts a clock gate
+in front of every memory clock pin (see Memory clock gates), and both levels
+were placed, clock-tree built and routed again around the gates. Figures of
+release 1.1 (route-5 and top-6, commit 5c91f0e) and release 1.0 (route-4 and
+top-5, commit c71d125) are kept where the comparison helps or where release
+1.2 has none yet, and are labelled as such. "Flat" names the project's flat
+timing and clock checks of both levels, run on the sign-off netlists and
+parasitics of route-6 and top-7, whose results are in the run record top-7.
 
 Hand-off
 --------
@@ -25,7 +28,8 @@ Hand-off
 ``make handoff`` collects the views of both routed levels in
 ``build/handoff``, reads each view back once with the program that will use
 it, and writes a manifest (``MANIFEST.rst``) with the source, run, commit and
-read-back verdict of every file.
+read-back verdict of every file. It has not yet been run on route-6 and
+top-7, so the read-backs below are those of release 1.1's hand-off.
 
 =========================================  ==========  ==========================
 Item                                       corr_band   naryn_corr
@@ -91,17 +95,18 @@ Outline and placement
 ============================  ======================================  ========
 Item                          Value                                   Run
 ============================  ======================================  ========
-Die of ``naryn_corr``         781.596 x 149.850 um (117,122 um2)      top-6
-Core                          779.436 x 147.690 um, 1.08 um margin    top-6
-Die of ``corr_band``          117.882 x 131.490 um (15,500.3 um2)     route-5
-Orientation                   as delivered (R0), pins on the north    top-6
+Die of ``naryn_corr``         781.596 x 149.850 um (117,122 um2)      top-7
+Core                          779.436 x 147.690 um, 1.08 um margin    top-7
+Die of ``corr_band``          117.882 x 131.490 um (15,500.3 um2)     route-6
+Orientation                   as delivered (R0), pins on the north    top-7
                               and south edges only
 ============================  ======================================  ========
 
-Release 1.0's block was 794.124 x 153.360 um (121,787 um2), with
-partitions of 121.014 x 135.000 um. The partitions stand in one row above
-the 4 um south channel. The hub is the 259.9 um between ``u_band0`` and
-``u_band3``, with 12 um gaps to its neighbours.
+The outline and the partitions' places are release 1.1's. Release 1.0's
+block was 794.124 x 153.360 um (121,787 um2), with partitions of 121.014 x
+135.000 um. The partitions stand in one row above the 4 um south channel.
+The hub is the 259.9 um between ``u_band0`` and ``u_band3``, with 12 um
+gaps to its neighbours.
 
 =========  ======================================  ===========
 Instance   Place, west to east                     Orientation
@@ -136,39 +141,45 @@ Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge, so the
 chip reaches it with a vertical M5 wire from outside. Within a group the
 pins stand on every second M5 track (0.096 um), and the groups stand
 further apart. The pins are placed by query against the partitions and the
-hub, so release 1.1's outline moved every one of them from its release 1.0
-place. The x column gives the pin centres from the block's lower left
-corner (top-6). The top's LEF in the hand-off holds every pin.
+hub, so a new layout of either moves them even where the outline stays.
+Release 1.2 moved 314 of the 351 signal pins from their release 1.1 places,
+by up to 40.4 um along the edge (6.0 um in the median), and a chip floorplan
+made against top-6's pins must be updated. The x column gives the pin centres
+from the block's lower left corner (top-7). The top's LEF in the hand-off
+holds every pin.
 
 ============  ===========================================================  ====  =====================
 Edge          Ports                                                        Pins  x (um)
 ============  ===========================================================  ====  =====================
 north         ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``,    263   261.036 to 520.716
               ``epoch``, ``dump_*``, ``s_axi_*``
-south         ``smp1_data``, ``clk_smp1``, ``rst_smp1_n``,                 20    52.428 to 91.884
+south         ``smp1_data``, ``clk_smp1``, ``rst_smp1_n``,                 20    55.500 to 90.252
               ``scan_in/out[5:9]``
-south         ``smp0_data``, ``clk_smp0``, ``rst_smp0_n``,                 20    182.316 to 221.772
+south         ``smp0_data``, ``clk_smp0``, ``rst_smp0_n``,                 20    185.388 to 220.140
               ``scan_in/out[0:4]``
 south         ``scan_en``, ``scan_mode``, ``scan_in/out[20:22]``           8     260.940 to 515.340
-south         ``smp3_data``, ``clk_smp3``, ``rst_smp3_n``,                 20    559.788 to 599.244
+south         ``smp3_data``, ``clk_smp3``, ``rst_smp3_n``,                 20    561.420 to 596.172
               ``scan_in/out[15:19]``
-south         ``smp2_data``, ``clk_smp2``, ``rst_smp2_n``,                 20    689.676 to 729.132
+south         ``smp2_data``, ``clk_smp2``, ``rst_smp2_n``,                 20    691.308 to 726.060
               ``scan_in/out[10:14]``
 ============  ===========================================================  ====  =====================
 
 The north pins stand over the hub, as do the eight south pins of the test
-controller. Each band's sample and scan pins stand within 1 um of the
-partition pins they meet, so their wires cross only the south channel.
+controller. Each band's sample and scan pins stand within 0.05 um of the
+partition pins they meet (top-7), so their wires cross only the south
+channel.
 
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
 The partitions route on M1 to M6, and their LEF blocks M1 to M6 over the
 whole partition. The top routes on M2 to M7 across the whole strip and has
-only M7 over the partitions. The top's LEF blocks M1 to M7 over the whole
-outline (top-6's view). The chip may therefore route on M8 and M9
-over the block and on nothing below M8, over the partitions or over the hub.
-No chip cell goes inside the outline.
+only M7 over the partitions. In top-7 no signal wire of the top lies over a
+partition at all. The top's LEF blocks M1 to M7 over the whole outline
+(top-6's view, as the top's views were not written again for top-7). The
+chip may therefore route on M8 and M9 over the block and on nothing below
+M8, over the partitions or over the hub. No chip cell goes inside the
+outline.
 
 The block's parasitics were extracted with nothing above M7. We expect M8
 over the block to carry the chip's supply straps. Signals that the chip
@@ -181,14 +192,23 @@ Power
 The block has one supply, VDD at 0.7 V, and ground VSS. Its supply pins are
 the top's M7 straps.
 
+Sign-off counts power over the steady state of the workload run
+(``test=workload``, ``func`` mode, TT), from the start of the first block of
+any band to the end of the last one, 62,694 to 110,265 ns of the run. Every
+power and current figure below is counted over that window. Release 1.2's
+goal is at most 96.77 mW there, 30% below release 1.1's 138.25 mW on the
+same window (run power-3), and top-7 draws 79.86 mW. The average over the
+whole run, which spends about half its time in host setup over AXI, was not
+measured on release 1.2.
+
 ==========================  ======================================  =====
 Item                        Value                                   Run
 ==========================  ======================================  =====
-M7 straps                   145 for each rail, 0.544 um wide,       top-6
+M7 straps                   145 for each rail, 0.544 um wide,       top-7
                             5.4 um pitch, y from 1.071 to
                             148.779 um
-VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 144       top-6
-VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 144       top-6
+VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 144       top-7
+VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 144       top-7
 ==========================  ======================================  =====
 
 The chip must cross every M7 strap of a rail with its own M8 straps of that
@@ -200,40 +220,40 @@ Release 1.0's strip had 147 straps a rail, 151.2 um long.
 Currents
 ~~~~~~~~
 
-The currents come from sign-off's static IR analysis on the workload run
-(``test=workload``, func mode, TT). A feed point's current is the sum of the
-currents in the vias under it. A partition draws the current of its own
-sign-off run, 24.40 mW in route-5, and the top's analysis loads it at the
-centre of each of its 24 M6 supply pins, so the straps over a partition's
-middle carry nearly all of it. The totals by region hold, but the share
-among the straps over a partition is the model's.
+The currents come from sign-off's static IR analysis on the workload's
+steady state. A feed point's current is the sum of the currents in the vias
+under it. A partition draws the current of its own sign-off run, 16.66 mW in
+route-6, and the top's analysis loads it at the centre of each of its 24 M6
+supply pins, so the straps over a partition's middle carry nearly all of
+it. The totals by region hold, but the share among the straps over a
+partition is the model's.
 
 ==========================  =========  ===========  ============  ===============  =======
 Feed points of a rail       Count      Total (mA)   Mean (mA)     Largest (mA)     Run
 ==========================  =========  ===========  ============  ===============  =======
-Top, all M7 straps          145        189.3        1.31          24.5 VDD,        top-6
-                                                                  21.9 VSS
-Top, over each partition    21 or 22   34.9         1.59 to 1.66  17.6 to 24.5     top-6
-                                                                  VDD, 20.2 to
-                                                                  21.9 VSS
-Top, over the hub           53         49.6         0.94          2.23 VDD,        top-6
-                                                                  2.25 VSS
-Top, over the 12 um gaps    2 or 3     0.01         0.00          0.01             top-6
-Partition, M6 supply pins   24         34.9         1.45          2.82 VDD,        route-5
-                                                                  2.82 VSS
+Top, all M7 straps          145        114.1        0.79          16.8 VDD,        top-7
+                                                                  14.9 VSS
+Top, over each partition    21 or 22   23.8 to      1.08 to 1.14  12.0 to 16.8     top-7
+                                       23.9                       VDD, 13.8 to
+                                                                  14.9 VSS
+Top, over the hub           53         18.65        0.35          0.85 VDD,        top-7
+                                                                  0.85 VSS
+Top, over the 12 um gaps    2 or 3     0.01 or      0.00          0.01             top-7
+                                       less
+Partition, M6 supply pins   24         23.8         0.99          2.05 VDD,        route-6
+                                                                  2.04 VSS
 ==========================  =========  ===========  ============  ===============  =======
 
 The hub's straps include the 12 um gaps on either side of the hub, and the
 gaps in the table are the two between ``u_band1`` and ``u_band0`` and
-between ``u_band3`` and ``u_band2``. The 189.3 mA is the top's 132.52 mW at
-0.7 V (top-6), partitions included. About half of that power is the
-memories' clock pins, which the memories' typical-only views charge on
-every edge, enabled or not (specification, section "Workload power").
-Release 1.0 drew 132.61 mW (top-5). The smaller clock-tree buffers of
-release 1.1 saved 0.34 mW in the top's own tree and cost 0.09 mW in each
-partition's, as the line-by-line breakdown of run power-2 shows. With eight
-M8 straps a rail the chip feeds 1,160 crossings a rail, 0.16 mA each on
-average.
+between ``u_band3`` and ``u_band2``. The 114.1 mA is the top's 79.86 mW at
+0.7 V (top-7), partitions included. Release 1.1 drew 197.5 mA on the same
+window (138.25 mW, run power-3), and about half of that went into the
+memories' clock pins, which the memories' typical-only views charge on every
+edge that reaches them (specification, section "Workload power"). With the
+gates a memory's clock pin sees only the edges on which it is enabled. Run
+power-4 breaks release 1.2's figure down by line. With eight M8 straps a
+rail the chip feeds 1,160 crossings a rail, 0.10 mA each on average.
 
 Static drop
 ~~~~~~~~~~~
@@ -244,25 +264,50 @@ inside a partition and 1.5% in the top, since the two add.
 =======================  ============  ===============  ===============  ========
 Level                    Share         VDD              VSS              Run
 =======================  ============  ===============  ===============  ========
-corr_band                0.5%          0.235% 1.643 mV  0.245% 1.715 mV  route-5
-naryn_corr               1.5%          0.477% 3.336 mV  0.430% 3.013 mV  top-6
-Sum                      2.0%          0.711% 4.979 mV  0.675% 4.728 mV  both
+corr_band                0.5%          0.269% 1.882 mV  0.304% 2.130 mV  route-6
+naryn_corr               1.5%          0.325% 2.278 mV  0.294% 2.057 mV  top-7
+Sum                      2.0%          0.594% 4.160 mV  0.598% 4.187 mV  both
 =======================  ============  ===============  ===============  ========
 
-Release 1.0's sums were 0.79% (5.54 mV) on VDD and 0.84% (5.86 mV) on VSS.
+Release 1.1's sums were 0.71% (4.98 mV) on VDD and 0.68% (4.73 mV) on VSS
+over the whole workload run (route-5 and top-6), and release 1.0's 0.79%
+(5.54 mV) and 0.84% (5.86 mV). The partition's drop rose although its power
+fell. Its worst points now lie at its own clock buffers, the clk_core root
+buffer on VSS (x = 68.5 um, y = 97.2 um in the partition) and a
+``bank_read`` buffer on VDD, where in route-5 they lay at a sample bank.
+
 Both analyses hold their feed points ideal: the partition's over its 24 M6
 pins a rail, the top's over the whole length of its 145 M7 straps a rail.
 Any drop in the chip's own grid therefore comes on top of these figures, and
 so does the drop along the top's M7 straps between two of the chip's M8
-crossings, which the analysis did not model. In top-6 the worst points are
+crossings, which the analysis did not model. In top-7 the worst points are
 the centres of the partitions, where the analysis applies their load. The
-centre of ``u_band1`` (x = 60.045 um) has 3.34 mV on VDD and 3.01 mV on VSS,
-and the other three have 2.03 to 3.22 mV on VDD and 2.71 to 2.94 mV on VSS.
-The hub's worst point, 2.75 mV on VDD and 2.25 mV on VSS, lies at x = 432.5
-um and y = 86.1 to 86.4 um, just north of the gap between the code-table
-memories ``g_table[2]`` and ``g_table[3]``, at the BUFx12f that drives
-the clock pins of both memories (``table_read`` group). In top-5 the hub
-held the worst point, with 3.48 mV on VDD and 3.98 mV on VSS.
+centre of ``u_band1`` (x = 60.045 um) has 2.28 mV on VDD and 2.06 mV on VSS,
+and the other three have 1.39 to 2.20 mV on VDD and 1.85 to 2.01 mV on VSS.
+In the hub the worst VDD point, 1.80 mV, lies at x = 366.0 um and y = 109.9
+um, among the dump unit's registers north of the code table ``g_table[1]``,
+and the worst VSS point, 1.77 mV, at x = 434.5 um and y = 55.6 um, at a
+clk_core leaf buffer between ``g_table[2]`` and ``g_table[3]``. In top-6 the
+hub's worst point, 2.75 mV on VDD and 2.25 mV on VSS, was the buffer that
+drove the clock pins of those two memories.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each clock pin of the block's 24 memories, 32 pins in all, now sits behind a
+clock gate of its own, which passes an edge only when that memory's own
+enable asks for it (specification, section "Memory clock gating"). The gates
+and their enables lie wholly inside the block and need nothing from the
+chip. The memory gate check, run flat on the sign-off netlists and
+parasitics of route-6 and top-7, found every memory clock pin behind its own
+gate and at least 188.7 ps of setup at SS and 63.0 ps of hold at FF on the
+enables.
+
+For the chip the gates change two things. The block draws 42% less on the
+workload than release 1.1, and the currents above are lower by as much.
+The gates take ``scan_en`` on their test enable, so in shift every memory is
+clocked on every edge, as before (see Scan). No power figure was measured in
+shift on either release.
 
 Clocks
 ------
@@ -294,7 +339,7 @@ amount. A late ``clk_cfg`` spends the setup slack of the paths from
 ``clk_cfg`` to ``clk_core`` and the hold slack of the paths back. An early
 one spends the other two.
 
-We timed top-6's sign-off netlist and parasitics, with route-5's Liberty
+We timed top-7's sign-off netlist and parasitics, with route-6's Liberty
 views for the partitions and the top's constraints, in ``func`` at SS and
 FF, and took the worst slack of each of the four checks between the two
 clocks:
@@ -302,20 +347,23 @@ clocks:
 ==============  ========================================  ============  =============
 ``clk_cfg``     Limiting check and path                   Slack SS      Slack FF
 ==============  ========================================  ============  =============
-late            hold, core to cfg: ``core_rdata[8]`` to   +52.1 ps      +20.1 ps
-                ``rsp_rdata[8]`` at FF, bit 23 at SS
-late            setup, cfg to core: ``request`` to        +424.1 ps     +696.1 ps
-                ``core_addr[1]``
-early           hold, cfg to core: ``u_axi.core_addr``    +51.5 ps      +10.6 ps
-                to ``u_bridge.core_addr``, bit 10
-early           setup, core to cfg: ``core_state[1]``     +388.5 ps     +675.9 ps
+late            hold, core to cfg: ``core_rdata[14]`` to  +47.5 ps      +11.9 ps
+                ``rsp_rdata[14]`` at FF, bit 16 at SS
+late            setup, cfg to core: ``request`` to        +334.4 ps     +657.6 ps
+                ``core_state[2]`` at SS, bit 0 at FF
+early           hold, cfg to core: ``u_axi.core_wdata``   +45.1 ps      +12.0 ps
+                to ``u_bridge.core_wdata``, bit 11 at
+                FF, ``core_addr[8]`` at SS
+early           setup, core to cfg: ``core_state[1]``     +395.2 ps     +674.8 ps
                 to ``host_state[0]``
 ==============  ========================================  ============  =============
 
-The block therefore tolerates ``clk_cfg`` between 10 ps early and 20 ps late
-of ``clk_core`` at its pins, set by the fast-corner hold. Release 1.0
-tolerated 31 ps early and 39 ps late (top-5). Release 1.1 repairs hold to
-smaller margins (run top-6), and these paths kept less slack. The slacks
+The block therefore tolerates ``clk_cfg`` up to 11 ps early or late of
+``clk_core`` at its pins, set by the fast-corner hold. Release 1.1 tolerated
+10 ps early and 20 ps late (top-6), and release 1.0 31 ps early and 39 ps
+late (top-5). On the late side the limiting path already loses 26.5 ps at
+FF inside the block, as its ``rsp_rdata`` register takes ``clk_cfg`` that
+much later than its ``core_rdata`` register takes ``clk_core``. The slacks
 already include the constraints' 10 ps hold uncertainty and 30 ps
 (``clk_core``) and 60 ps (``clk_cfg``) setup uncertainty, and any skew the
 chip leaves comes out of the fast-corner hold margin. No scan chain crosses
@@ -334,24 +382,24 @@ balances its own registers at those ports against that arrival.
 =============  ===================================  ======================  ==============  ==============
 Clock          Mean arrival, SS/TT/FF               Balanced insertion      Latest sink     Skew
 =============  ===================================  ======================  ==============  ==============
-``clk_core``   370.2 / 276.6 / 226.3 ps (9,586      hub 371.1 ps,           468.4 ps        56.2 ps outside
-               registers, the 1,941 at ports        partitions 369.1 to     (flat)          groups (flat)
-               within 13.5 ps)                      375.1 ps (flat)
-``clk_cfg``    277.0 / 206.7 / 169.0 ps (176        hub only                300.1 ps        3.9 ps (flat)
+``clk_core``   377.5 / 279.5 / 226.2 ps (9,586      hub 378.3 ps,           483.4 ps        49.7 ps outside
+               registers, the 1,941 at ports        partitions 382.3 to     (flat)          groups (flat)
+               within 17.7 ps)                      386.4 ps (flat)
+``clk_cfg``    283.7 / 211.6 / 172.9 ps (176        hub only                309.2 ps        6.7 ps (flat)
                registers, the 118 at ports                                  (flat)
-               within 5.5 ps)
-``clk_smpk``   142.1 / 107.5 / 88.8 ps from the     n/a                     193.0 ps        22.3 ps (flat)
+               within 3.0 ps)
+``clk_smpk``   141.2 / 104.0 / 83.9 ps from the     n/a                     168.2 ps        16.6 ps (flat)
                partition's pin (248 registers,                              (flat)
-               the 64 at ports within 5.1 ps,
-               route-5)
+               the 64 at ports within 2.3 ps,
+               route-6)
 =============  ===================================  ======================  ==============  ==============
 
-The mean arrivals of ``clk_core`` and ``clk_cfg`` are top-6's sign-off, and
+The mean arrivals of ``clk_core`` and ``clk_cfg`` are top-7's sign-off, and
 the spread at the ports is the largest offset from the mean at any corner.
-Against release 1.0 (355.8 ps and 265.0 ps at SS, top-5), ``clk_core``
-arrives 14.4 ps later and ``clk_cfg`` 12.0 ps later, so a chip balanced to
-release 1.0 should move its port registers' clocks by as much. The sample
-clocks arrive 6.4 ps earlier at SS than in route-4. They reach only the
+Against release 1.1 (370.2 ps and 277.0 ps at SS, top-6), ``clk_core``
+arrives 7.3 ps later and ``clk_cfg`` 6.7 ps later, so a chip balanced to
+release 1.1 should move its port registers' clocks by as much. The sample
+clocks arrive 0.9 ps earlier at SS than in route-5. They reach only the
 partitions, and the top adds one clock buffer between its south pin and the
 partition pin right above it.
 
@@ -360,9 +408,9 @@ Scheduled groups
 
 The block clocks five groups of registers off the balanced tree (see the
 specification, section "Clock tree and skew schedule"). None of them reaches
-a port. At the top, the 1,941 ``clk_core`` port registers lie within 11.5 ps
-of the mean at SS (top-6), and in the partition its 317 ``clk_core`` port
-registers lie within 18.9 ps (route-5), while the nearest group sits 51 ps
+a port. At the top, the 1,941 ``clk_core`` port registers lie within 17.3 ps
+of the mean at SS (top-7), and in the partition its 317 ``clk_core`` port
+registers lie within 14.5 ps (route-6), while the nearest group sits 44 ps
 from balanced. The chip sees balanced clocks at every port and needs no
 knowledge of the schedule. The schedule ships with the hand-off so that a
 rebuild of either tree lands the same groups.
@@ -370,18 +418,19 @@ rebuild of either tree lands the same groups.
 ==============  ==========  ======  =========  ==========================================
 Group           Level       Plan    Flat, SS   Crosses the block boundary
 ==============  ==========  ======  =========  ==========================================
-bank_read       corr_band   +60     +52.3      no
-state_macro     corr_band   -80     -75.7      no
-code_window     corr_band   -50     -50.9      no
-table_read      naryn_corr  -80     -77.3      no
-cfg_boundary    naryn_corr  -100    -98.9      no, it follows ``clk_cfg`` inside the hub
+bank_read       corr_band   +60     +53.7      no
+state_macro     corr_band   -80     -79.8      no
+code_window     corr_band   -50     -43.8      no
+table_read      naryn_corr  -80     -69.5      no
+cfg_boundary    naryn_corr  -100    -94.2      no, it follows ``clk_cfg`` inside the hub
 ==============  ==========  ======  =========  ==========================================
 
 Offsets are in ps from the balanced registers of the group's own level, on
-route-5 and top-6, and each partition's groups land on the same offsets in
-all four instances. Every group lands within 8 ps of its plan, well inside
-the specification's 20 ps. ``bank_read`` lands farthest from it, 7.7 ps
-short.
+route-6 and top-7, and each partition's groups land on the same offsets in
+all four instances. In ``state_macro`` and ``table_read`` the memories'
+clock pins are reached through their clock gates. Every group lands within
+10.5 ps of its plan, inside the specification's 20 ps. ``table_read`` lands
+farthest from it, 10.5 ps short.
 
 Port budgets
 ------------
@@ -410,19 +459,20 @@ scan ports of chain 22             ``clk_cfg``   50%           1.0 ns        5.0
 ``rst_*`` in                       none          asynchronous  no budget     no budget
 =================================  ============  ============  ============  ===============
 
-The block meets these in top-6's sign-off. In ``func`` at SS its worst
-output is ``scan_out[20]`` with +126.4 ps of setup, and its worst input
-path, from ``dump_ready``, has +98.7 ps. Hold is thin on two scan inputs.
-At FF in both modes, ``scan_in[10]`` has +4.4 ps into ``u_band2``'s chain 0
-and ``scan_in[5]`` has +4.6 ps into ``u_band1``'s, where release 1.0's
-least hold on a port path was +22.3 ps (top-5). Every other input has at
-least +6.6 ps at FF (``scan_in[11]`` and ``scan_in[6]``), and every output
-at least +51.9 ps. Both already include the constraints' 10 ps hold
-uncertainty, and any further early skew that the chip leaves on these
-inputs comes out of them. Timed with the hand-off's ``func`` SDC for FF
-instead of the block's own constraints, the two paths show the same slack
-(see Hand-off). The raw resets are bounded inside the block to 1 ns from
-the pin to their synchronizers, so the chip needs to give them no timing.
+The block meets these in top-7's sign-off. In ``func`` at SS its worst
+output is ``scan_out[2]`` with +200.5 ps of setup, and its worst input
+path, from ``dump_ready``, has +121.2 ps. Hold is least on the scan inputs
+of the partitions. At FF in both modes, ``scan_in[13]`` has +8.7 ps into
+``u_band2``'s chain 3 and ``scan_in[12]`` has +9.9 ps into its chain 2,
+where release 1.1's least hold on a port path was +4.4 ps (``scan_in[10]``,
+top-6). Every other input has at least +10.0 ps at FF (``scan_in[10]``),
+and every output at least +52.0 ps. Both already include the constraints'
+10 ps hold uncertainty, and any further early skew that the chip leaves on
+these inputs comes out of them. The hand-off's SDC files for each corner
+gave sign-off's slack on route-5 and top-6 (see Hand-off), and have not yet
+been resolved for top-7. The raw resets are bounded inside the block to 1 ns
+from the pin to their synchronizers, so the chip needs to give them no
+timing.
 
 Resets
 ------
@@ -501,9 +551,11 @@ The block has 23 scan chains, each within one clock domain, so no chain
 needs a lockup latch. Every ASAP7 scan flop has only an inverted output, so
 each stage inverts, and a chain of odd length inverts from ``scan_in`` to
 ``scan_out``. The lengths are from the chain tracer on the sign-off
-netlists of route-5 and top-6 and are the same as release 1.0's. The scan
-shift bench passed on all 23 chains with no mismatch on the same netlists
-(top-6), as it did on the partition's five alone (route-5).
+netlists of route-6 and top-7 and are the same as release 1.1's. The scan
+shift bench passed on the partition's five chains with no mismatch on
+route-6's netlist. On all 23 chains it last passed on top-6's netlists. A
+run on top-7's netlists had not finished, so the full-block result is
+release 1.1's.
 
 =================  ================================  =============  ======  =========
 Chains             Flops                             Clock          Stages  Inverts
@@ -528,8 +580,11 @@ Mode        ``scan_en``   ``scan_mode``   Clocks
 ==========  ============  ==============  ====================================
 
 ``scan_en`` reaches every scan flop and every clock gate, which opens in
-shift. ``scan_mode`` drives no logic in this design, since there is no
-test-mode bypass to select. Both are constants in the signed-off modes, so
+shift. That includes the memories' clock gates, so in shift every memory is
+clocked on every edge, as in release 1.1. The chain tracer found 632 gates
+on ``scan_en`` in each partition (route-6) and 1,533 in the top (top-7).
+``scan_mode`` drives no logic in this design, since there is no test-mode
+bypass to select. Both are constants in the signed-off modes, so
 no timing of their transitions was checked. The shift mode is signed off
 with the resets held inactive by the tester. The shift bench held them
 asserted and every chain still shifted, because a chained flop resets
@@ -549,8 +604,8 @@ cells in the top.
 ===================  ===========  ===========  ==============  =======
 Level                Spare cells  Area (um2)   Share of cells  Run
 ===================  ===========  ===========  ==============  =======
-``corr_band``, each  814          86.85        2.01%           route-5
-``naryn_corr``, own  1,224        139.79       2.13%           top-6
+``corr_band``, each  814          86.85        2.00%           route-6
+``naryn_corr``, own  1,224        139.79       2.14%           top-7
 Whole block          4,480        487.19                       both
 ===================  ===========  ===========  ==============  =======
 
@@ -581,6 +636,9 @@ without layout. These figures rest on them and are estimates:
 - The power of both levels and every figure under Power (currents and
   static drop), since the memories' power is what their views and the
   assumed figures of the specification's power section state.
+- The saving of the memory clock gates, which rests on the memories' views
+  charging clock-pin power on every edge that reaches the pin. A memory
+  that gates its clock inside saves less.
 - The Liberty views of both levels, where a port's path passes a memory.
 - DRC and LVS inside the memories, which sign-off takes as their LEF pins.
 
