@@ -80,6 +80,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
                       BUFx2_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/band_cts_pre.tcl
+# 1 merges the register clock gates that share an enable (run power-4); 0 in
+# every release build
+export BAND_MERGE_GATES ?= 0
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/band_cts_post.tcl
 # Global-route settings for the tree stage's trial route
 export BAND_GRT_SETTINGS = $(FLOW_SCRIPTS)/band_fastroute.tcl

@@ -44,3 +44,109 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "Memory clock pins off the tree: [llength $::band_memory_clocks]"
+
+# Merged clock gates (a power experiment, off in every release build)
+# Synthesis gives each group of registers its own gate, so that many gates
+# share one enable. With BAND_MERGE_GATES = 1, gates whose clock, enable and
+# test enable come from the same nets, through buffers and inverters of the
+# same parity, become one gate at their centroid, and the
+# tree builder then buffers the merged gated net. This moves the gating
+# toward the root: the trunk drives one gate for each enable instead of one
+# for each register group. The memories' own gates stay as they are.
+
+# The net's source through buffers and inverters, with the number of
+# inverters on the way: placement and the scan-enable tree buffer the enables,
+# so that gates that share an enable hang on different nets.
+proc net_source { net } {
+  set inverted 0
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if { [string match BUF* $cell] || [string match HB* $cell] } {
+      set step 0
+    } elseif { [string match INV* $cell] } {
+      set step 1
+    } else {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set inverted [expr { $inverted ^ $step }]
+    set net [$input getNet]
+  }
+  if { $net == "NULL" } {
+    return ""
+  }
+  return [list [$net getName] $inverted]
+}
+
+proc merge_register_gates {} {
+  set groups [dict create]
+  set before 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if { $gclk == "NULL" } {
+      continue
+    }
+    set memory 0
+    foreach iterm [$gclk getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set memory 1
+      }
+    }
+    if { $memory } {
+      continue
+    }
+    incr before
+    set key {}
+    foreach pin {CLK ENA SE} {
+      lappend key [net_source [[$inst findITerm $pin] getNet]]
+    }
+    dict lappend groups $key [list [$inst getName] $inst]
+  }
+  set after 0
+  dict for {key members} $groups {
+    incr after
+    set members [lsort -index 0 $members]
+    if { [llength $members] < 2 } {
+      continue
+    }
+    set keeper [lindex $members 0 1]
+    set keep_net [[$keeper findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [[lindex $member 1] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    foreach member [lrange $members 1 end] {
+      set gate [lindex $member 1]
+      set net [[$gate findITerm GCLK] getNet]
+      foreach iterm [$net getITerms] {
+        if { [$iterm getInst] != $gate } {
+          $iterm disconnect
+          $iterm connect $keep_net
+        }
+      }
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $net
+    }
+    set count [llength $members]
+    $keeper setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+    $keeper setPlacementStatus PLACED
+  }
+  utl::report "Register clock gates merged by enable: $before to $after"
+}
+
+if { [info exists ::env(BAND_MERGE_GATES)] && $::env(BAND_MERGE_GATES) == 1 } {
+  merge_register_gates
+}
