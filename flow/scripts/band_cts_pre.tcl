@@ -52,7 +52,8 @@ utl::report "Memory clock pins off the tree: [llength $::band_memory_clocks]"
 # same parity, become one gate at their centroid, and the
 # tree builder then buffers the merged gated net. This moves the gating
 # toward the root: the trunk drives one gate for each enable instead of one
-# for each register group. The memories' own gates stay as they are.
+# for each register group. The memories' own gates stay as they are, and so
+# do the gates in front of a skew group.
 
 # The net's source through buffers and inverters, with the number of
 # inverters on the way: placement and the scan-enable tree buffer the enables,
@@ -86,8 +87,20 @@ proc net_source { net } {
 }
 
 proc merge_register_gates {} {
+  # Gates in front of a skew group stay as synthesized, since the schedule
+  # lifts and trims them one gate at a time. Merged, the code loop's gate
+  # drove 26 registers with no buffer below it and their clock slew was
+  # 149 ps at TT, over the 60 ps limit.
+  source $::env(BAND_SKEW_SCHEDULE)
+  set scheduled [dict create]
+  dict for {group plan} [dict get $::skew_schedule corr_band] {
+    foreach pin [[dict get $plan members]] {
+      dict set scheduled [sta::sta_to_db_pin $pin] 1
+    }
+  }
   set groups [dict create]
   set before 0
+  set kept 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match ICG* [[$inst getMaster] getName]] } {
       continue
@@ -106,13 +119,23 @@ proc merge_register_gates {} {
       continue
     }
     incr before
+    set in_group 0
+    foreach iterm [$gclk getITerms] {
+      if { [dict exists $scheduled $iterm] } {
+        set in_group 1
+      }
+    }
+    if { $in_group } {
+      incr kept
+      continue
+    }
     set key {}
     foreach pin {CLK ENA SE} {
       lappend key [net_source [[$inst findITerm $pin] getNet]]
     }
     dict lappend groups $key [list [$inst getName] $inst]
   }
-  set after 0
+  set after $kept
   dict for {key members} $groups {
     incr after
     set members [lsort -index 0 $members]
@@ -144,7 +167,7 @@ proc merge_register_gates {} {
     $keeper setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
     $keeper setPlacementStatus PLACED
   }
-  utl::report "Register clock gates merged by enable: $before to $after"
+  utl::report "Register clock gates merged by enable: $before to $after, $kept of them in front of a skew group and kept"
 }
 
 if { [info exists ::env(BAND_MERGE_GATES)] && $::env(BAND_MERGE_GATES) == 1 } {
