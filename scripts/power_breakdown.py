@@ -191,17 +191,23 @@ def load_level(out, configs):
 
     # Tree buffers above and below the clock gates; together they are the clock-tree line
     tree = defaultdict(lambda: {"above": [0, 0.0], "below": [0, 0.0]})
+    tree_by_gate = defaultdict(lambda: [0, 0.0])
     for row in read_tsv(out / "tree.tsv"):
         for root_name in (row["root"], "all"):
             side = tree[root_name]["below" if row["gate"] else "above"]
             side[0] += 1
             side[1] += float(row["total_w"]) * 1e3
+        if row["gate"]:
+            tree_by_gate[row["gate"]][0] += 1
+            tree_by_gate[row["gate"]][1] += float(row["total_w"]) * 1e3
     if abs(sum(side[1] for side in tree["all"].values()) - lines["clock_tree"]["total"]) > 1e-6:
         raise Miss(f"{out}/tree.tsv does not add up to the clock-tree line")
 
     return {"level": level, "run": run, "figures": figures, "window": window, "lines": lines, "repair": repair,
             "leakage": leakage, "memories": memories, "partition_runs": partition_runs,
             "computed": computed, "reference": reference, "macro_mw": macro_mw, "tree": tree,
+            "tree_by_gate": tree_by_gate,
+            "instances": {row["instance"]: (row["cell"], float(row["total_w"]) * 1e3) for row in rows},
             "gates": read_tsv(out / "gates.tsv"), "sinks": read_tsv(out / "sinks.tsv")}
 
 
@@ -388,6 +394,52 @@ def level_tables(data):
             first = False
     out["memories"] = rst_table(["Instance", "Macro", "Enable (active high)", "Duty", "Clock toggles/ns",
                                  "Clock pins mW (est.)", "Computed mW (est.)", "Configured mW"], rows)
+    # Each memory clock pin with the nearest clock gate above it. A gate is the
+    # pin's own when nothing else (register, pin or gate) hangs below it. The
+    # feed is the cell that drives the gate's clock pin; outputs written before
+    # the feed columns existed leave it blank.
+    gates = {row["gate"]: row for row in data["gates"]}
+    fanout = defaultdict(int)
+    for row in data["sinks"]:
+        if row["gate"]:
+            fanout[row["gate"]] += 1
+    for row in data["gates"]:
+        if row["parent"]:
+            fanout[row["parent"]] += 1
+    rows = []
+    own = 0
+    sums = [0.0, 0.0, 0, 0.0]
+    for row in sorted(memory_pins, key=lambda row: row["sink"]):
+        memory, pin = row["sink"].rsplit("/", 1)
+        gate = row["gate"]
+        if not gate:
+            rows.append([memory, pin, "none", "", "no", "", "", "", "", "", "", ""])
+            continue
+        if gate not in gates:
+            raise Miss(f"clock gate {gate} of {row['sink']} is not in gates.tsv")
+        alone = fanout[gate] == 1
+        own += alone
+        feed = gates[gate].get("feed") or ""
+        if feed and feed not in data["instances"]:
+            raise Miss(f"feed {feed} of {gate} is not in instances.tsv")
+        feed_cell, feed_mw = data["instances"].get(feed, ("", 0.0))
+        buffers, buffer_mw = data["tree_by_gate"].get(gate, (0, 0.0))
+        gate_uw = float(gates[gate]["power_w"]) * 1e6
+        sums[0] += gate_uw
+        sums[1] += feed_mw * 1e3
+        sums[2] += buffers
+        sums[3] += buffer_mw * 1e3
+        rows.append([memory, pin, gate, "yes" if alone else f"no, {fanout[gate]} sinks",
+                     percent(float(gates[gate]["ena_duty"])), f"{float(gates[gate]['gclk_density_per_ns']):.4f}",
+                     f"{gate_uw:.2f}", feed_cell, gates[gate].get("feed_loads", ""),
+                     f"{feed_mw * 1e3:.2f}" if feed else "", buffers, f"{buffer_mw * 1e3:.2f}"])
+    rows.append(["All", len(memory_pins), "", f"{own} of {len(memory_pins)}", "", "", f"{sums[0]:.2f}", "", "",
+                 f"{sums[1]:.2f}", sums[2], f"{sums[3]:.2f}"])
+    out["memory_gates"] = rst_table(["Memory", "Clock pin", "Clock gate", "Own gate", "Enable duty",
+                                     "Gated clock toggles/ns", "Gate uW", "Feed cell", "Feed loads", "Feed uW",
+                                     "Tree cells below", "Tree cells uW"], rows)
+    out["memory_pins"] = (own, len(memory_pins))
+
     out["gap"] = gap
     out["total"] = total
     return out
@@ -421,13 +473,15 @@ def main():
         level = data["level"]
         print(f"== {level} ({data['run']}), {window_text(data)}")
         for key in ("breakdown", "reconcile", "groups", "repair", "leakage", "sinks", "gating", "bins",
-                    "top_gates", "tree", "memories"):
+                    "top_gates", "tree", "memories", "memory_gates"):
             print(table[key])
             print()
         print(f"FIGURE {level}_power_lines_mw {table['total']:.4f}")
         print(f"FIGURE {level}_power_gap_pct {table['gap']:+.4f}")
         if table["tree_above"] is not None:
             print(f"FIGURE {level}_tree_above_gates_pct {100 * table['tree_above']:.2f}")
+        print(f"FIGURE {level}_memory_pins {table['memory_pins'][1]}")
+        print(f"FIGURE {level}_memory_pins_own_gate {table['memory_pins'][0]}")
         for root_name, mean in table["duties"].items():
             if mean is not None:
                 print(f"FIGURE {level}_gate_enable_duty_mean_pct_{root_name} {100 * mean:.2f}")
@@ -473,6 +527,7 @@ def write_rst(args, levels, tables):
             ("Clock gates with the most power", "top_gates"),
             ("Clock tree above and below the gates", "tree"),
             ("Memory enables", "memories"),
+            ("Memory clock pins and their gates", "memory_gates"),
         ]
         for title, key in sections:
             text += [title, "~" * len(title), "", table[key], ""]

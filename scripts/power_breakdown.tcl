@@ -139,6 +139,15 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
                 }
                 set gate_root($name) $root
                 set gate_parent($name) $gate
+                set gate_feed($name) ""
+                set gate_feed_loads($name) 0
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set gate_feed($name) [string map {\\ {}} [[$other getInst] getName]]
+                    } elseif {[$other isInputSignal]} {
+                        incr gate_feed_loads($name)
+                    }
+                }
                 set output [$inst findITerm GCLK]
                 if {[$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $name $root] }
             }
@@ -241,7 +250,7 @@ if {[array size class_of] != $instance_count} {
 
 # Clock gates and memory enables before the activity is changed
 set gates [open $out/gates.tsv w]
-puts $gates "gate\tcell\troot\tparent\tena_density_per_ns\tena_duty\tse_density_per_ns\tgclk_density_per_ns\tgclk_duty\tregisters\tmemory_pins\tpower_w"
+puts $gates "gate\tcell\troot\tparent\tena_density_per_ns\tena_duty\tse_density_per_ns\tgclk_density_per_ns\tgclk_duty\tregisters\tmemory_pins\tpower_w\tfeed\tfeed_loads"
 foreach name [lsort [array names gate_root]] {
     set behind($name) 0
     set memories_behind($name) 0
@@ -259,7 +268,7 @@ foreach name [lsort [array names gate_root]] {
     puts $gates [join [list $name [lindex $class_of($name) 0] $gate_root($name) $gate_parent($name) \
         [expr {$ena_density * 1e-9}] $ena_duty [expr {$se_density * 1e-9}] \
         [expr {$gclk_density * 1e-9}] $gclk_duty $behind($name) $memories_behind($name) \
-        [lindex $power($name) 3]] \t]
+        [lindex $power($name) 3] $gate_feed($name) $gate_feed_loads($name)] \t]
 }
 close $gates
 
