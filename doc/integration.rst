@@ -28,8 +28,9 @@ Hand-off
 ``make handoff`` collects the views of both routed levels in
 ``build/handoff``, reads each view back once with the program that will use
 it, and writes a manifest (``MANIFEST.rst``) with the source, run, commit and
-read-back verdict of every file. It has not yet been run on route-6 and
-top-7, so the read-backs below are those of release 1.1's hand-off.
+read-back verdict of every file. The read-backs below are those of release
+1.2's hand-off, built from route-6 and top-7 in the release run's clone
+(run record release-1.2).
 
 =========================================  ==========  ==========================
 Item                                       corr_band   naryn_corr
@@ -73,21 +74,26 @@ sign-off setup and hold slack of its mode and corner. Their tolerances are
 in the check scripts' notes ("Check scripts", section "Hand-off"). The skew
 schedule, the hold-buffer figures and the spare-cell listing have no reader.
 
-Every read-back passed on the hand-off of route-5 and top-6, which
-``make handoff`` built in release 1.1's clone, at commit dc13bc1. That
-hand-off had one SDC for each mode, with the reference registers that the
-slow corner gives, and its read-back compared setup at SS and hold at FF
-only, within 5 ps. Read with the netlist and the FF parasitics, the top's
-``func`` file gave -0.5 ps of hold where sign-off found +4.3 ps. Sign-off
-picks the registers again at each corner, and at FF that moves the two
-scan-input paths described under Port budgets by 4.9 ps.
+Every read-back passed on the hand-off of route-6 and top-7, which ``make
+handoff`` built in release 1.2's clone at commit 1bf25f9. Each of the twelve
+SDC files, read with the netlist and the SPEF of its corner, gave sign-off's
+worst setup and hold slack of its mode and corner to within 0.0005 ps, and
+none of the other sign. The Liberty views' port timing came within 9.63 ps
+of the netlist and SPEF at the partition and 8.66 ps at the top, inside the
+10 ps tolerance. Each corner's view is written in a session that loads that
+corner alone, so the fast view carries the fast corner's delays (for
+``res_valid`` of the partition, a clock-to-output of about 190 ps at the
+table's least load against about 340 ps in the slow view).
 
-The SDC files were then resolved again for each mode and corner from the
-same netlists and SPEF of route-5 and top-6. At both levels, in both modes
-and at SS, TT and FF, each file gives sign-off's worst setup and hold slack
-to within 0.0005 ps. The read-back's tolerance is tightened to match, it
-also fails on any slack whose sign differs from sign-off's, and it fails at
-both levels on the files of dc13bc1.
+Release 1.1's hand-off (route-5 and top-6, commit dc13bc1) had one SDC for
+each mode, with the reference registers that the slow corner gives, and its
+read-back compared setup at SS and hold at FF only, within 5 ps. Read with
+the netlist and the FF parasitics, the top's ``func`` file gave -0.5 ps of
+hold where sign-off found +4.3 ps, because sign-off picks the registers
+again at each corner. The files are now resolved for each mode and corner,
+the read-back's tolerance is 0.01 ps, it fails on any slack whose sign
+differs from sign-off's, and it fails at both levels on the files of
+dc13bc1.
 
 Outline and placement
 ---------------------
@@ -469,8 +475,7 @@ top-6). Every other input has at least +10.0 ps at FF (``scan_in[10]``),
 and every output at least +52.0 ps. Both already include the constraints'
 10 ps hold uncertainty, and any further early skew that the chip leaves on
 these inputs comes out of them. The hand-off's SDC files for each corner
-gave sign-off's slack on route-5 and top-6 (see Hand-off), and have not yet
-been resolved for top-7. The raw resets are bounded inside the block to 1 ns
+give sign-off's slack on route-6 and top-7 (see Hand-off). The raw resets are bounded inside the block to 1 ns
 from the pin to their synchronizers, so the chip needs to give them no
 timing.
 
