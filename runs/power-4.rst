@@ -188,11 +188,12 @@ work tree of its own:
   sign-off run with the release's configuration passed 27 checks and failed
   only ``record``, which compares the figures with release 1.2's record and
   found five of them outside its tolerance: cell area, power, setup slack,
-  timed endpoints and wire length, all of them lower or better.
+  timed endpoints and wire length, each lower than the record's (setup
+  slack higher).
 
-========================================  =========================  ==============
+========================================  =========================  ===============
 Figure (sign-off unless marked)           route-6                    merge-2
-========================================  =========================  ==============
+========================================  =========================  ===============
 Register clock gates                      626                        102
 Clock tree buffers and inverters (cells)  890                        384
 Clock tree buffers and inverters (mW)     2.647                      1.644
@@ -208,29 +209,36 @@ Static IR drop                            0.30%                      0.24%
 Cells placed                              27,591                     26,189
 Standard-cell area (um2)                  4,342.3                    4,127.2
 Utilization                               53.97%                     52.54%
-Hold buffers (breakdown)                  485                        565
+Hold-buffer area (own)                    0.75%                      0.95%
+SLVT share of cells (own)                 5.10%                      4.52%
 Control mutants caught of 20              16; 15 in the release run  16
-state_macro, plan -80 (flow's report)     -80.0 ps                   -64.3 ps
-code_window, plan -50 (flow's report)     -44.3 ps                   -42.7 ps
-========================================  =========================  ==============
+clk_core insertion / skew (own)           311.9 / 45.6 ps            268.1 / 29.0 ps
+bank_read, plan +60 (own)                 +53.7 ps                   +52.1 ps
+state_macro, plan -80 (own)               -78.8 ps                   -62.9 ps
+code_window, plan -50 (own)               -43.8 ps                   -42.4 ps
+========================================  =========================  ===============
+
+"Own" marks the project's checks on each layout with sign-off's SS
+parasitics (``check_clocks``, ``check_hold_area``, ``check_vt_share``,
+``check_utilization``), run on merge-2 by hand with the same inputs as
+``make signoff`` gives them.
 
 Merging saves 1.22 mW in each partition, 7.3% of its power on the window:
 0.86 mW in the trunk, 0.20 mW in the gates and 0.14 mW below them. Four
 partitions would bring the whole block from 79.86 to about 75.0 mW,
 computed from the partition's figure, not measured: the top's own tree
 balances against the partition's clock latency, which the merged partition
-changes (its flow report gives a mean ``clk_core`` latency of 196.3 ps at
-SS against 229.3 ps for route-6), so the top would have to be built again
-on it.
+changes (the flow's reports give a mean ``clk_core`` latency of 196.3 ps
+at SS against 229.3 ps for route-6), so the top would have to be built
+again on it.
 
 The attempt is not in release 1.2, and it would not go in as it stands:
 
 - The partition's utilization falls to 52.54%, outside the 54% within half
-  a point that the outline is sized for; the outline would have to shrink
-  to about 15,000 um2.
-- ``state_macro`` lands 15.7 ps from its plan in the flow's report, inside
-  the 20 ps limit but outside the 10 ps that the tree stage aims for; the
-  project's own clock checks were not run on merge-2.
+  a point that the outline is sized for; the core would have to shrink by
+  about 2.7% to bring it back.
+- ``state_macro`` lands 17.1 ps from its plan (own clock check), inside
+  the 20 ps limit but outside the 10 ps that the tree stage aims for.
 - The top was not built on it, so flat timing, the flat clock checks and
   the hand-off were not run.
 
@@ -254,7 +262,9 @@ renamed.
 Not run
 -------
 
-A top built on merge-2, and the project's own checks on it. A whole-run
-power figure of the merged-gate partitions. The IR-drop checks of the
-whole-run copies (the release run's own sign-off runs checked IR drop with
-their configurations).
+A top built on merge-2, and on merge-2 the scan shift and the spare listing
+of ``make signoff``. Its utilization check ran (52.54%, which passes that
+check's bound of at most 54%, though the outline is sized for 54% within
+half a point). A whole-run power figure of the merged-gate partitions. The
+IR-drop checks of the whole-run copies (the release run's own sign-off runs
+checked IR drop with their configurations).

@@ -165,7 +165,7 @@ Open, with nothing listed in tb/pending:
   figures (cell area, power, setup slack, timed endpoints, wire length)
   outside release 1.2's record, as a different layout must. It is not in release 1.2: its utilization
   falls to 52.5% against the 54% the outline is sized for, `state_macro`
-  lands 15.7 ps from plan in the flow's report, and no top was built on it.
+  lands 17.1 ps from plan (own clock check), and no top was built on it.
 - Hold at FF is +3.3 ps in the partition and +5.5 ps at the top, by design:
   the repair keeps only the measured gap to sign-off.
 - The saving rests on the memories' views, which charge clock-pin power on
