@@ -184,9 +184,13 @@ Open, with nothing listed in tb/pending:
 - Test patterns are not delivered; scan is checked by shifting through every
   chain.
 
-CI (`.ci/run`) passed 14 of 14 steps in 1,297 s on a clean clone of commit
-1bf25f9 with an empty HOME, beside the release run; the later commits change
-documents and records only.
+CI (`.ci/run`) passed 14 of 14 steps in 981 s on a clean clone of commit
+617d13e with an empty HOME; the later commits change documents and records
+only. Commit 617d13e differs from the release commit 1bf25f9 in records,
+documents, the power breakdown scripts and the partition's opt-in
+`BAND_MERGE_GATES` (off unless set on the command line). With the option
+off the tree stage does what release 1.2's does; a layout built at 617d13e
+was not compared with the release's.
 
 ## Building
 
