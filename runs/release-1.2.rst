@@ -39,9 +39,13 @@ four-state reset check                   passed   2
 =======================================  =======  ========
 
 The partition's DEF is byte-identical to the trial build's (SHA-256
-b97dd01c...). The top's DEF was not compared, since the trial build's files
-were lost with its machine; its figures match the record (below), and the
-own checks give the trial's figures to the last digit.
+b97dd01c...). The top's DEF (c9ae1df6...) was not compared with the trial
+build's, whose files were lost with its machine; its figures match the
+record (below), and the own checks give the trial's figures to the last
+digit. Both levels were later laid out again in CI's clean clone at commit
+617d13e, which adds the opt-in ``BAND_MERGE_GATES`` of run power-4 and
+changes records and documents, with the option off and the pinned thread
+counts: both routed DEFs are byte-identical to this run's.
 
 Sign-off
 --------
@@ -162,4 +166,5 @@ Not run
 -------
 
 The top's DEF against the trial build's (see above). CI (``.ci/run``) is
-not part of this run; its result is in the README.
+not part of this run; its result is in the README. Sign-off was not run on
+the layouts of 617d13e, which are byte-identical to this run's.

@@ -188,9 +188,9 @@ CI (`.ci/run`) passed 14 of 14 steps in 981 s on a clean clone of commit
 617d13e with an empty HOME; the later commits change documents and records
 only. Commit 617d13e differs from the release commit 1bf25f9 in records,
 documents, the power breakdown scripts and the partition's opt-in
-`BAND_MERGE_GATES` (off unless set on the command line). With the option
-off the tree stage does what release 1.2's does; a layout built at 617d13e
-was not compared with the release's.
+`BAND_MERGE_GATES` (off unless set on the command line). Built at 617d13e
+with the option off, both levels' routed DEFs are byte-identical to the
+release run's (runs/release-1.2.rst).
 
 ## Building
 
