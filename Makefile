@@ -28,3 +28,4 @@ HANDOFF_RUN ?= unrecorded
 -include flow/flow.mk
 -include flow/handoff.mk
 -include tools/sim.mk
+-include eco/eco.mk

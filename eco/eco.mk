@@ -1,0 +1,89 @@
+# Release 1.3: the patched RTL and bench, and their synthesis
+
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(NARYN_ROOT)/eco/rtl.patch $(NARYN_ROOT)/eco/tb.patch
+
+.PHONY: eco-sources eco-synth-corr_band eco-synth-naryn_corr
+
+# A copy of rtl/ and tb/ with the patches applied; rtl/ and tb/ stay as
+# release 1.2 has them.
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard $(NARYN_ROOT)/rtl/*.sv) $(wildcard $(NARYN_ROOT)/tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(NARYN_ROOT)/rtl $(NARYN_ROOT)/tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# Synthesis of the patched RTL, which sign-off's equivalence takes as the
+# reference of the patched layouts
+ECO_SYNTH_SOURCES = $(wildcard $(ECO_SRC)/rtl/*.sv) $(wildcard $(NARYN_ROOT)/macros/*.sv)
+
+eco-synth-corr_band eco-synth-naryn_corr: eco-synth-%: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory -f $(NARYN_ROOT)/Makefile synth-$* BUILD_DIR=$(ECO_DIR) \
+	  SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)"
+
+# Metal-only ECO on each level's routed base, in the flow variant "eco"
+# eco_layout LEVEL: edits, routing of the changed nets alone, the spliced
+# layout, then the flow's final report and GDS. The results stand in
+# build/LEVEL/results/asap7/LEVEL/eco and are copied to build/eco/LEVEL.
+ECO_SCRIPTS := $(addprefix $(NARYN_ROOT)/eco/, eco_edit.tcl eco_route.tcl splice_def.py eco_load.tcl)
+eco_results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco
+ECO_FLOW_ARGS_corr_band :=
+ECO_FLOW_ARGS_naryn_corr = $(TOP_KEEP) BAND_VIEWS_DIR=$(ECO_DIR)/corr_band/views \
+  BAND_GDS=$(ECO_DIR)/corr_band/final.gds
+
+define eco_layout
+	rm -rf $(call eco_results,$(1)) $(ECO_DIR)/$(1)/final.*
+	mkdir -p $(call eco_results,$(1)) $(ECO_DIR)/$(1)
+	$(call flow_make,$(1)) $(ECO_FLOW_ARGS_$(1)) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(NARYN_ROOT)/eco/eco_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
+	  ECO_BASE_ODB=$(call results,$(1))/6_final.odb ECO_EDITS=$(NARYN_ROOT)/eco/$(1)_edits.tcl \
+	  ECO_CHANGED_NETS=$(ECO_DIR)/$(1)/changed_nets.txt ECO_EDITED_DEF=$(ECO_DIR)/$(1)/edited.def \
+	  ECO_USED_SPARES=$(ECO_DIR)/$(1)/used_spares.txt \
+	  > $(ECO_DIR)/$(1)/eco_1_edit.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/eco_1_edit.log; exit 1; }
+	$(call flow_make,$(1)) $(ECO_FLOW_ARGS_$(1)) FLOW_VARIANT=eco NUM_CORES=$(call route_threads,$(1)) run \
+	  RUN_SCRIPT=$(NARYN_ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route ECO_EXTRA_LEFS= \
+	  ECO_CHANGED_NETS=$(ECO_DIR)/$(1)/changed_nets.txt ECO_EDITED_DEF=$(ECO_DIR)/$(1)/edited.def \
+	  ECO_ROUTED_DEF=$(ECO_DIR)/$(1)/routed.def \
+	  > $(ECO_DIR)/$(1)/eco_2_route.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/eco_2_route.log; exit 1; }
+	$(PYTHON) $(NARYN_ROOT)/eco/splice_def.py --edited $(ECO_DIR)/$(1)/edited.def \
+	  --routed $(ECO_DIR)/$(1)/routed.def --nets $(ECO_DIR)/$(1)/changed_nets.txt \
+	  -o $(ECO_DIR)/$(1)/patched.def
+	$(call flow_make,$(1)) $(ECO_FLOW_ARGS_$(1)) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(NARYN_ROOT)/eco/eco_load.tcl RUN_LOG_NAME_STEM=eco_3_load \
+	  ECO_PATCHED_DEF=$(ECO_DIR)/$(1)/patched.def \
+	  > $(ECO_DIR)/$(1)/eco_3_load.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/eco_3_load.log; exit 1; }
+	cp $(call results,$(1))/6_1_fill.sdc $(call eco_results,$(1))/6_1_fill.sdc
+	cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_final.sdc
+	$(call flow_make,$(1)) $(ECO_FLOW_ARGS_$(1)) FLOW_VARIANT=eco do-6_report do-gds \
+	  > $(ECO_DIR)/$(1)/eco_4_finish.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/eco_4_finish.log; exit 1; }
+	cp $(call eco_results,$(1))/6_final.gds $(ECO_DIR)/$(1)/final.gds
+	cp $(call eco_results,$(1))/6_final.def $(ECO_DIR)/$(1)/final.def
+endef
+
+.PHONY: eco-corr_band eco-naryn_corr eco-views-corr_band
+
+eco-corr_band: $(ECO_DIR)/corr_band/final.def
+eco-naryn_corr: $(ECO_DIR)/naryn_corr/final.def
+
+$(ECO_DIR)/corr_band/final.def: $(BAND_DIR)/final.def $(NARYN_ROOT)/eco/corr_band_edits.tcl $(ECO_SCRIPTS)
+	$(call eco_layout,corr_band)
+
+$(ECO_DIR)/naryn_corr/final.def: $(TOP_DIR)/final.def $(ECO_DIR)/corr_band/views/corr_band.lef \
+    $(NARYN_ROOT)/eco/naryn_corr_edits.tcl $(ECO_SCRIPTS)
+	$(call eco_layout,naryn_corr)
+
+# Views of the patched partition for the top's ECO, one corner a session as
+# for the base
+eco-views-corr_band: $(ECO_DIR)/corr_band/views/corr_band.lef
+
+$(ECO_DIR)/corr_band/views/corr_band.lef: $(ECO_DIR)/corr_band/final.def $(FLOW_DIR)/scripts/band_views.tcl
+	mkdir -p $(ECO_DIR)/corr_band/views
+	for corner in slow typical fast; do \
+	  $(call flow_make,corr_band) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/band_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(ECO_DIR)/corr_band/views \
+	    > /dev/null || exit 1; \
+	done
