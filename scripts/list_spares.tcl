@@ -1,7 +1,9 @@
 # Spare cells listed for a metal-only ECO, and checked for area, reach, ties and open outputs
 #
 # A spare is an instance named spare_<row>_<column>_..., and the two numbers
-# name its cluster. Registers are the logic cells with a clock pin other than
+# name its cluster. Spares that a metal-only ECO has taken are named one per
+# line in the file CHECK_USED: each is listed with its nets, must drive a
+# load, and stays out of the share and reach, which count what remains. Registers are the logic cells with a clock pin other than
 # clock gates. The distance is straight-line, from a register's centre to the
 # mean of the cell centres of the nearest cluster. The listing gives each
 # spare's origin in um and its orientation as OpenROAD names it (R0, MX).
@@ -11,6 +13,13 @@ source [file join [file dirname [info script]] check_views.tcl]
 check_run spares {
     set def [check_file [check_env CHECK_DEF]]
     set list_file [check_env CHECK_LIST]
+    set used {}
+    set eco [expr {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""}]
+    if {$eco} {
+        set used_file [open [check_file $::env(CHECK_USED)]]
+        set used [split [string trim [read $used_file]] \n]
+        close $used_file
+    }
     set share_min [check_env CHECK_SHARE_MIN 1.5]
     set share_max [check_env CHECK_SHARE_MAX 3]
     set distance_limit [check_env CHECK_DISTANCE 22]
@@ -22,6 +31,7 @@ check_run spares {
     set std_area 0.0
     set spare_area 0.0
     set spares {}
+    set taken {}
     set registers {}
     foreach inst [$block getInsts] {
         if {[check_instance_kind $inst] ne "std"} continue
@@ -29,6 +39,10 @@ check_run spares {
         set area [check_master_area $master]
         set std_area [expr {$std_area + $area}]
         if {[regexp {^spare_([0-9]+)_([0-9]+)_} [$inst getName] -> row column]} {
+            if {[$inst getName] in $used} {
+                lappend taken $inst
+                continue
+            }
             set spare_area [expr {$spare_area + $area}]
             lappend spares [list $inst ${row}_$column]
             continue
@@ -58,6 +72,41 @@ check_run spares {
     }
     close $out
 
+    # Spares taken by the ECO, with their new nets
+    set misses {}
+    foreach name $used {
+        if {[lsearch -exact [lmap inst $taken {$inst getName}] $name] < 0} {
+            lappend misses "used spare $name is not in the layout"
+        }
+    }
+    if {$eco} {
+        set out [open [file rootname $list_file]_used.tsv w]
+        puts $out [join {name master x_um y_um cluster nets} \t]
+        foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taken] {
+            regexp {^spare_([0-9]+)_([0-9]+)_} [$inst getName] -> row column
+            lassign [$inst getLocation] x y
+            set nets {}
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                lappend nets "[$mterm getName]=[expr {$net eq {NULL} ? {open} : [$net getName]}]"
+                if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+                    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                }
+            }
+            if {$loads == 0} {
+                lappend misses "used spare [$inst getName] drives no load"
+            }
+            puts $out [join [list [$inst getName] [[$inst getMaster] getName] [format %.3f [expr {double($x) / $dbu}]] \
+                [format %.3f [expr {double($y) / $dbu}]] ${row}_$column [join $nets " "]] \t]
+        }
+        close $out
+        figure spare_cells_used [llength $taken]
+        figure spare_used_list [file rootname $list_file]_used.tsv
+    }
+
     if {![llength $spares]} {
         figure spare_cells 0
         return [list "no spare cells (instances named spare_<row>_<column>_*)"]
@@ -66,7 +115,6 @@ check_run spares {
     # Types, area and clusters
     set types [dict create]
     set sums [dict create]
-    set misses {}
     foreach entry $spares {
         lassign $entry inst cluster
         set master [$inst getMaster]

@@ -71,6 +71,35 @@ expect spares_output_used FAIL 'spare output spare_0_0_inv0/Y drives net eco0 \(
 expect spares_input_logic FAIL 'spare input spare_0_0_inv0/A is on net n3' openroad_run \
   CHECK_DEF=$cases/spares_input_logic.def CHECK_LIST=$scratch/spares_input_logic.tsv
 expect spares_no_list FAIL 'cannot run: CHECK_LIST is not set' openroad_run CHECK_DEF=$cases/spares_placed.def
+# One used inverter leaves 1.35% of the small case's area in spares, so
+# these cases take a lower share limit.
+echo spare_0_0_inv0 > $scratch/spares_used.txt
+expect spares_used PASS 'spares' openroad_run CHECK_DEF=$cases/spares_output_used.def \
+  CHECK_LIST=$scratch/spares_used.tsv CHECK_USED=$scratch/spares_used.txt CHECK_SHARE_MIN=1
+expect spares_used_idle FAIL 'used spare spare_0_0_inv0 drives no load' openroad_run \
+  CHECK_DEF=$cases/spares_placed.def CHECK_LIST=$scratch/spares_used_idle.tsv CHECK_USED=$scratch/spares_used.txt \
+  CHECK_SHARE_MIN=1
+echo spare_9_9_inv0 > $scratch/spares_used_absent.txt
+expect spares_used_absent FAIL 'used spare spare_9_9_inv0 is not in the layout' openroad_run \
+  CHECK_DEF=$cases/spares_placed.def CHECK_LIST=$scratch/spares_used_absent.tsv \
+  CHECK_USED=$scratch/spares_used_absent.txt
+
+# Base DEFs against a sums file
+base=$scratch/base
+rm -rf "$base"
+mkdir -p "$base/build/level"
+cp $cases/small_placed.def "$base/build/level/final.def"
+(cd "$base" && sha256sum build/level/final.def > sums)
+expect base_same PASS 'base_defs' $scripts/check_base.sh $base/sums $base
+sed -i '0,/PLACED/s/PLACED ( \([0-9]*\)/PLACED ( 1\1/' "$base/build/level/final.def"
+expect base_moved FAIL 'base_defs: a routed DEF differs' $scripts/check_base.sh $base/sums $base
+expect base_no_sums FAIL 'base_defs: no file' $scripts/check_base.sh $base/no_such $base
+
+# Band register block: the PERF clear proved on the patched RTL, and the
+# proof refused on release 1.2's
+expect formal_patched PASS 'band_regs proof' $root/tests/formal/run.sh $root/build/eco/src/rtl/band_regs.sv
+expect formal_release_1_2 PASS 'band_regs proof: fails as expected' $root/tests/formal/run.sh --expect-fail \
+  $root/rtl/band_regs.sv
 
 # Clocks
 script=$scripts/check_clocks.tcl
