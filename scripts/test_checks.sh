@@ -84,6 +84,21 @@ expect spares_used_absent FAIL 'used spare spare_9_9_inv0 is not in the layout' 
   CHECK_DEF=$cases/spares_placed.def CHECK_LIST=$scratch/spares_used_absent.tsv \
   CHECK_USED=$scratch/spares_used_absent.txt
 
+# Paths through an ECO's changed nets, on the small partition's outputs
+printf 'n1\nn2\nnet3\n' > $scratch/eco_nets.txt
+printf 'no_such\n' > $scratch/eco_no_net.txt
+sed 's/-period 500 -waveform {0 250}/-period 60 -waveform {0 30}/' $cases/handoff_sdc/tiny.sdc > $scratch/tiny_short.sdc
+eco_paths_run() {
+  env CHECK_OUT=$cases/flat_timing/band CHECK_LEVEL=tiny CHECK_NETS=$scratch/eco_nets.txt \
+    CHECK_SDC=$cases/handoff_sdc/tiny.sdc "$@" sta -no_init -no_splash -threads 1 -exit $scripts/eco_paths.tcl
+}
+expect eco_paths_setup PASS 'eco_paths' eco_paths_run CHECK_ROLE=slow
+expect eco_paths_hold PASS 'eco_paths' eco_paths_run CHECK_ROLE=fast
+expect eco_paths_short FAIL 'setup path through .*: -[0-9.]+ ps at SS in func' eco_paths_run CHECK_ROLE=slow \
+  CHECK_SDC=$scratch/tiny_short.sdc
+expect eco_paths_no_net FAIL 'cannot run: the netlist has no net no_such' eco_paths_run CHECK_ROLE=slow \
+  CHECK_NETS=$scratch/eco_no_net.txt
+
 # Base DEFs against a sums file
 base=$scratch/base
 rm -rf "$base"

@@ -1,0 +1,2 @@
+u_axi.s_axi_rdata[0]$_DFFE_PP_/D
+u_axi.s_axi_rdata[1]$_DFFE_PP_/D
