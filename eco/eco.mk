@@ -61,8 +61,18 @@ define eco_layout
 	$(call flow_make,$(1)) $(ECO_FLOW_ARGS_$(1)) FLOW_VARIANT=eco do-6_report do-gds \
 	  > $(ECO_DIR)/$(1)/eco_4_finish.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/eco_4_finish.log; exit 1; }
 	cp $(call eco_results,$(1))/6_final.gds $(ECO_DIR)/$(1)/final.gds
+	PICTURE_DEF=$(call eco_results,$(1))/6_final.def PICTURE_PNG=$(ECO_DIR)/$(1)/eco.png \
+	PICTURE_NETS=$(ECO_DIR)/$(1)/changed_nets.txt PICTURE_FOCUS='$(ECO_PICTURE_FOCUS_$(1))' \
+	PICTURE_LEFS="$(PICTURE_LEFS_$(1):$(BAND_DIR)/views/%=$(ECO_DIR)/corr_band/views/%)" \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit $(FLOW_DIR)/scripts/eco_picture.tcl \
+	  > $(ECO_DIR)/$(1)/eco_picture.log 2>&1 || { tail -5 $(ECO_DIR)/$(1)/eco_picture.log; exit 1; }
 	cp $(call eco_results,$(1))/6_final.def $(ECO_DIR)/$(1)/final.def
 endef
+
+# The picture frames the new nets in the partition, since the reset nets that
+# the edits touch span most of it.
+ECO_PICTURE_FOCUS_corr_band := eco_*
+ECO_PICTURE_FOCUS_naryn_corr := *
 
 .PHONY: eco-corr_band eco-naryn_corr eco-views-corr_band
 
