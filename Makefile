@@ -26,6 +26,6 @@ HANDOFF_RUN ?= unrecorded
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include flow/handoff.mk
 -include tools/sim.mk
--include eco/eco.mk

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--sources", required=True)
     parser.add_argument("--run", default="unrecorded")
     parser.add_argument("--levels", default="corr_band naryn_corr")
+    parser.add_argument("--release", required=True)
     args = parser.parse_args()
 
     commit = git(args.root, "rev-parse", "--short", "HEAD")
@@ -106,10 +107,10 @@ def main():
             misses.append(f"read-back {check} of {level}: {state}")
 
     text = [
-        "Naryn-CORR hand-off",
-        "===================",
+        f"Naryn-CORR hand-off, release {args.release}",
+        "=" * len(f"Naryn-CORR hand-off, release {args.release}"),
         "",
-        f"Built by ``make handoff`` from commit {commit}, run {args.run}.",
+        f"Release {args.release}, built by ``make handoff`` from commit {commit}, run {args.run}.",
         "Each file lists the level and the mode or corner it serves, where it was",
         "taken from, and the read-backs that read it.",
         "",
