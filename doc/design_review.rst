@@ -6,8 +6,10 @@ area and pins against the floorplan, timing budgets across the boundaries and
 corners, the clock and power plans, and the design's own hazards. Each row is
 a case that failed on the plan as first written, the fix now in the
 specification, and the test or run that must show the fix. A second round of
-cases (S1 to S6) came later from the specification alone, and a third (G1 to
-G9) from the specification of release 1.2's memory clock gating alone.
+cases (S1 to S6) came later from the specification alone, a third (G1 to
+G9) from the specification of release 1.2's memory clock gating alone, and a
+fourth (E1 to E9) from the plan of release 1.3's metal-only ECO, its
+specification, the sign-off configurations and release 1.2's record.
 
 Rows whose test column names a bench run are covered by that run once it
 passes; the bench's status is in the README.
@@ -135,4 +137,55 @@ G8      Low   The power section still said that no memory  The power section and
 G9      Low   If a memory model set its output unknown on  The project's memory models act only when   Equivalence of release 1.2's netlists with
               an idle edge, gating that edge would change  enabled, and the proof of equal enabled     release 1.1's RTL (tools/README.rst).
               the read data seen between accesses.         edges says it rests on them.
+E1      High  Incremental routing of the changed nets      The changed nets are routed in a scratch    Sign-off goal nets_rerouted (26 and 4) and
+              also moves neighbouring nets and clock       session in which every other net is         frozen; the patched DEFs differ from the
+              trunks, which FIXED and dont_touch do not    special, with its wires as fixed shapes.    base in those nets alone; sign-off hold at
+              stop. A moved clock wire shifts the skew     Only the changed nets' wiring is spliced    FF and flat check_clocks (runs eco-
+              groups and hold, with +3.3 ps of FF hold in  into the patched DEF. A goal bounds the     metal-1, release-1.3).
+              the partition and 74 spare buffers to mend   nets re-routed by the count that the edits
+              it with. [frozen] clock_tree compares cells  change.
+              and sinks, not wires.
+E2      High  The top's configuration named the base       design, [files] and the corr_band macro     Top ECO sign-off with levels passing; flat
+              partition's RTL as its model and the base    entry moved into one file per variant. The  timing, flat check_clocks and memory gates
+              partition's report, and included files       top's ECO variant names the patched band    on the patched layouts (runs eco-metal-1,
+              cannot override each other. The top would    RTL, views and GDS and the partition ECO's  release-1.3).
+              run the patched bench on release 1.2's band  report. The flat checks read the patched
+              RTL, or judge levels on another GDS's        partition, which is signed off first.
+              report. The flat checks also read the base
+              partition.
+E3      Med   The patched bench that signs off 1.3 lies    The bench patch is written from the         Patched bench on release 1.2's RTL fails
+              outside the lock, and one team writes both   specification's change by someone who did   exactly the new checks; eco/README.rst
+              patches. A cause of the mutant 109           not write the RTL patch. It adds only       records the patch's size.
+              difference inside the locked bench could     checks and the new ID value, and its size
+              not be fixed.                                is recorded.
+E4      Med   The bench has twelve runs, the most          The checks go into run host_writes. PERF    Patched bench on the patched RTL (passes)
+              allowed, so the new checks must enter an     is written in the idle part, and the        and on release 1.2's RTL (fails the new
+              existing run. In the workload run a PERF     figures are checked after the next block.   checks); workload FIGURE lines unchanged.
+              clear would move the power window and the
+              FIGURE lines. In the busy part a switch
+              figure arrives every 136 cycles, so a 0
+              read after the write fails there.
+E5      Med   A new synthesis shares only register names   The patch is written at the register        Sign-off equiv against the synthesis of
+              with the routed base, which also holds       level: the 17 registers' data, the enable   the patched RTL; sign-off setup and hold
+              about 4,100 repair, tree and spare cells.    of the four gates in front of them, the     at SS and FF on the gate enables.
+              busy_max and switch_max load only on a       error term and the ID bits. busy_max[0]'s
+              larger figure, so they sit behind inferred   reset gate also feeds busy_count, so that
+              clock gates, and a clear on their D pins     bit gets a spare of its own.
+              alone would act only when a figure arrives.
+E6      Med   A figure that arrives in the same cycle as   The clear wins over a figure in the same    Formal proof tests/formal (perf_clear and
+              the clear: if the figure won, a read after   cycle, in the RTL and in the enable and     figure loading on band_regs, failing on
+              the write could give a value older than the  data of the gates.                          release 1.2's RTL); sign-off equiv.
+              write.
+E7      Med   The PERF write's new OKAY response on the    Only word 1 leaves the error decode; word   Formal proof of err for every word; bench
+              command port: the error term also gates the  5 (BLOCKS) keeps SLVERR. The offset         run host_writes (OKAY response); sign-off
+              offset writes, so a changed err could let a  registers decode their own words.           equiv.
+              PERF write reach the offset registers.
+E8      Low   A write to PERF while a host command waits   The PERF write waits behind the command     Bench run host_writes: a channel read in
+              for the idle part: the command port holds    and completes after it, with OKAY.          the busy part of block 4, then a PERF
+              one command, so the write could be lost or                                               write, answered after the read.
+              answered before the waiting command.
+E9      Med   Spare cells are x1 drive, and the new paths  The decode sits in the cluster beside the   Sign-off setup and hold at SS and FF, in
+              run to the figures' gate enables and 17      command port and the keep inverter in the   both modes, at both levels and in flat
+              data pins across about 25 um. They could     cluster beside the registers.               timing (runs eco-metal-1, release-1.3).
+              miss setup at SS or hold at FF.
 ======  ====  ===========================================  ==========================================  ==========================================

@@ -65,7 +65,7 @@ Global registers
 =======  ===========  ====  ==============================================
 Offset   Name         Type  Fields
 =======  ===========  ====  ==============================================
-0x000    ID           RO    32'h4E43_0001
+0x000    ID           RO    32'h4E43_0002 (release 1.2: 32'h4E43_0001)
 0x004    CONFIG       RO    [3:0] LANES, [11:4] CHANNELS
 0x008    EPOCH        RO    [7:0] current epoch number
 0x00C    EPOCH_DROPS  RO    [15:0] strobes dropped within two blocks
@@ -93,7 +93,8 @@ Word address     Name           When   Content
 0x600 + 4t + i   SIGNAL[t][i]   any    signal type t, word i (below)
 0x700            FLAGS          any    sticky flags, write 1 to clear
 0x701            PERF           any    [12:0] largest block_busy_cycles,
-                                       [19:16] largest switch_cycles
+                                       [19:16] largest switch_cycles,
+                                       write: both fields to 0
 0x702            OFFSET_CTRL    any    [5:0] channel, [31] pending (read only)
 0x703            CODE_OFFSET    any    signed code-rate offset
 0x704            CARRIER_OFFS   any    signed carrier-rate offset
@@ -118,10 +119,31 @@ programs the channels.
 
 FLAGS: ``[0]`` overrun, ``[1]`` stall (no bank-ready within 2,048 cycles of
 the nearly-full mark), ``[2]`` epoch_skip. PERF keeps the largest values
-since reset of the two bench figures of the specification. Writing OFFSET_CTRL sets pending; the offsets are
+of the two bench figures of the specification since reset or since the last
+write to PERF. Writing OFFSET_CTRL sets pending; the offsets are
 added at the channel's next switch-in and pending clears. A write to
 OFFSET_CTRL, CODE_OFFSET or CARRIER_OFFS while pending is 1 completes with
 SLVERR and changes nothing.
+
+A write to PERF of any value completes with OKAY and sets both fields to 0.
+Where a new figure arrives in the same cycle as the write, the write wins
+and that figure is lost. Software that wants the figures of a stretch of blocks reads
+PERF, writes it, and later reads the largest figures since that write. During
+the busy part of a block a switch figure arrives every 136 cycles, so a 0
+read back after a write holds only in the idle part, until the next block.
+Like every band register, PERF answers within a few cycles, but the
+partition's command port holds one command at a time: a PERF write issued
+while a channel command waits for the idle part completes after it.
+
+Releases
+~~~~~~~~
+
+Release 1.3 changes two things at the ports: PERF can be written, as above,
+and ID reads 32'h4E43_0002, so that software can tell it from release 1.2. In
+release 1.2 a write to PERF completes with SLVERR and changes nothing. The
+RTL in ``rtl/`` gives release 1.2's behaviour, and the patch in
+``eco/rtl.patch`` gives release 1.3's. Release 1.3 is built as a metal-only
+change of release 1.2's layouts, as the integration notes describe.
 
 Code tables
 ~~~~~~~~~~~

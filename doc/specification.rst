@@ -476,6 +476,14 @@ only in the idle part, one command at a time. A write is a read-modify-write
 of the 256-bit entry, so the other words are kept. Band registers (signal
 types, offsets, flags and counters) are flip-flops and are served at any time.
 
+From release 1.3 a write to ``PERF`` sets both of its figures to 0 and
+completes with OKAY, where release 1.2 refused it with SLVERR. The figures'
+registers load only a larger figure, so the clear acts on both their data and
+the enable of the clock gates that synthesis put in front of them. A figure
+that arrives in the clear's cycle is lost, because the clear wins. ``ID``
+reads 32'h4E43_0002 in release 1.3. The RTL in ``rtl/`` is release 1.2's, and
+``eco/rtl.patch`` turns a copy of it into release 1.3's.
+
 Top units
 ---------
 
@@ -1030,6 +1038,22 @@ same check fails where the spares take under 1.5% or over 3% of the
 standard-cell area, where a register lies more than 22 um from the centre of
 its nearest cluster, where a spare input is driven by anything but a tie
 cell, or where a spare output has a load.
+
+Release 1.3 uses eight spares of each partition and none of the top. In the
+partition, four gates of cluster 6_3 beside the command port decode a write
+to PERF from the command port's registers, and its OAI21 joins the decode
+with the core reset into ``eco_perf_load``. That net replaces the reset term
+in the enable of the figures' four clock gates. The inverter of cluster 5_4
+beside the figures gives ``eco_perf_keep``, which replaces the reset release
+in the AND2 in front of 16 of the 17 registers' D. busy_max[0]'s AND2 also
+feeds busy_count[0]'s next state, so that register takes a NOR2 of cluster
+5_4 instead. The AOI22 of cluster 6_3, with its B inputs left tied, drops
+word 1 from the error decode. At the top, the two gates in front of
+``s_axi_rdata[0]`` and ``[1]`` swap their data inputs and their registers.
+Each spare and net is listed in the integration notes, section "Release
+1.3". From then on ``list_spares.tcl`` takes the used spares' names
+(``CHECK_USED``), lists them with their nets, and holds the rest to the
+rules above.
 
 Power
 -----

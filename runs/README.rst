@@ -30,6 +30,8 @@ route-6  1bf25f9  corr_band   SIGNOFF PASS      +20.3      0.0          +3.3    
 top-7    1bf25f9  naryn_corr  SIGNOFF PASS      +44.3      0.0          +5.5    0         0      38,925 cells, 6,531 um2
 merge-1  a835775  corr_band   sign-off (FAIL)   +38.7†     0.0          +6.1†   0         n/a    26,307 cells
 merge-2  f90317d  corr_band   sign-off (FAIL)‡  +45.2      0.0          +4.2    0         0      26,189 cells, 52.5%
+eco-m-1  3090622  corr_band   SIGNOFF PASS§     +20.2      0.0          +3.4    0         0      27,591 cells, 54.0%
+eco-m-1  3090622  naryn_corr  SIGNOFF PASS§     +44.3      0.0          +5.5    0         0      38,925 cells, 6,531 um2
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 \* One track over the adjusted capacity each, with free tracks; detailed
@@ -37,6 +39,9 @@ routing closed with no violation. top-3's sign-off run was stopped in its DRC
 step, and its hold figure is the flow's.
 † The flow's report; the sign-off run failed ``clocks`` and was stopped.
 ‡ Every check passed but ``record``, which compares with release 1.2's figures.
+§ eco-m-1 is eco-metal-1: release 1.3's metal-only ECO on release 1.2's
+routed layouts, signed off with ``-D variant=eco --record``; 8 spares used
+and 26 nets routed again in the partition, 4 nets at the top.
 
 Records:
 
@@ -68,3 +73,4 @@ Records:
 - top-7.rst: the top with its memory clocks gated, on route-6, with flat timing and clocks.
 - release-1.2.rst: the clean build of release 1.2 with ``--release`` at each level, the equivalence with release 1.1 and the hand-off.
 - power-4.rst: release 1.2's power by line against release 1.1, the whole-run figures of three releases, and register gates merged by enable (merge-1, merge-2).
+- eco-metal-1.rst: release 1.3's patches and metal-only ECO on release 1.2's layouts, trial build and record, and the trace of release 1.2's mutant 109.

@@ -45,7 +45,14 @@ record (below), and the own checks give the trial's figures to the last
 digit. Both levels were later laid out again in CI's clean clone at commit
 617d13e, which adds the opt-in ``BAND_MERGE_GATES`` of run power-4 and
 changes records and documents, with the option off and the pinned thread
-counts: both routed DEFs are byte-identical to this run's.
+counts: both routed DEFs are byte-identical to this run's. The full digests
+of this run's routed DEFs, against which release 1.3's build checks its
+base (``eco/release-1.2.sha256``), are:
+
+.. code-block:: text
+
+   b97dd01c9f2d2efd438f004510b9558e890d2eeb41224253ae277a40587197e3  build/corr_band/final.def
+   c9ae1df6e32e098cbc679ebaafa9454eb1bef7f8623893bf758b673ff9a1e143  build/naryn_corr/final.def
 
 Sign-off
 --------
@@ -118,12 +125,19 @@ Own checks
   four-state reset check       no control output unknown after reset        PASS
 
 The partition's mutant draw caught 15 of 20 in control logic in this run,
-where the trial build's run caught 16: survivor 109 (``rtl/chan_datapath.sv``
-line 404, the condition ``valid_pipe[1] & last_pipe[1]`` inverted) is new
-beside 90, 94, 98 and 105, on the same netlist and bench. Both are above the
-bar of 70%, and the record check passed within its tolerance. Why the two
-runs differ was not traced; it is listed as open in the README. The top's
-survivors are 9, 16 and 29, and 93, 106 and 109 in control logic, as in the
+where the trial build's run caught 16. Traced later (run eco-metal-1's
+work): the two runs did not draw the same control mutants, although the
+RTL, the synthesized netlist, the bench and the configuration hash the same.
+This run's control mutants are numbered 90 to 110, and its survivor 109
+(``rtl/chan_datapath.sv`` line 404, the capture condition
+``valid_pipe[1] & last_pipe[1]`` of the ``final_*`` registers inverted) is a
+real survivor: its proof reaches an output and its last bench run passed.
+The trial's draw, like that of run merge-2, placed that mutant at number
+116, outside the 20 counted, and its number 109 is ``rtl/tap_accum.sv`` line
+135, which both draws catch. Seven later draws at ``-j`` 1 to 4, under
+load and in other folders, gave this run's draw byte for byte; what gave the
+trial's draw was not found in the project's files. Both counts are above
+the bar of 70%. The top's survivors are 9, 16 and 29, and 93, 106 and 109 in control logic, as in the
 trial's run.
 
 Equivalence with release 1.1
