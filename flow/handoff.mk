@@ -114,6 +114,8 @@ handoff: $(ECO_DIR)/naryn_corr/views/naryn_corr.lef
 	    CHECK_USED=$(ECO_DIR)/$$level/used_spares.txt openroad -no_init -no_splash -threads 1 -exit $(NARYN_ROOT)/scripts/list_spares.tcl \
 	    > $(HANDOFF_SCRATCH)/spares_$$level.log 2>&1 || { tail -3 $(HANDOFF_SCRATCH)/spares_$$level.log; exit 1; }; \
 	  printf '%s\t%s\t%s\t%s\n' $$level/spares.tsv $$level - $(ECO_DIR)/$$level/final.def >> $(HANDOFF_SCRATCH)/sources.tsv; \
+	  printf '%s\t%s\t%s\t%s\n' $$level/spares_used.tsv $$level - $(ECO_DIR)/$$level/used_spares.txt \
+	    >> $(HANDOFF_SCRATCH)/sources.tsv; \
 	done
 	@echo "change list"
 	$(PYTHON) $(NARYN_ROOT)/scripts/eco_change_list.py -o $(HANDOFF_DIR)/change_list.rst \
