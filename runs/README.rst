@@ -74,3 +74,4 @@ Records:
 - release-1.2.rst: the clean build of release 1.2 with ``--release`` at each level, the equivalence with release 1.1 and the hand-off.
 - power-4.rst: release 1.2's power by line against release 1.1, the whole-run figures of three releases, and register gates merged by enable (merge-1, merge-2).
 - eco-metal-1.rst: release 1.3's patches and metal-only ECO on release 1.2's layouts, trial build and record, and the trace of release 1.2's mutant 109.
+- release-1.3.rst: the clean build of release 1.3: release 1.2's base rebuilt and checked, the ECO, both patched levels signed off with ``--release``, and the hand-off.

@@ -16,78 +16,88 @@ chip integration must provide and may rely on in doc/integration.rst.
 the west edge, the two sample banks on the south edge, the lanes in the
 middle. The routed top is in runs/top-7.rst.*
 
-## Release 1.2
+## Release 1.3
 
-**Release 1.2 is commit 1bf25f9. Both levels give SIGNOFF PASS with
-`--release` within one `SIGNOFF_RELEASE=1 make signoff` from a clean clone
-with an empty HOME (runs/release-1.2.rst).** That run, on a fresh
-machine, passed all 18 steps of `make signoff` in 6,961 s; both `record`
-checks compared 17 figures with the trial build's record and passed, and
-`make handoff` then read every view back with a pass.
+**Release 1.3 is commit 3a866fe, a metal-only functional ECO of release
+1.2. Both patched levels give SIGNOFF PASS with `--release` within one
+`SIGNOFF_RELEASE=1 make signoff` from a clean clone with an empty HOME,
+which first rebuilt release 1.2's base from the tree, byte-identical to
+release 1.2's routed DEFs (runs/release-1.3.rst).** That run passed all 27
+steps in 7,090 s, both `record` checks compared 17 figures with the trial
+build's record and passed, and `make handoff` then read every view back.
 
-Release 1.2 gates the clock of every memory with that memory's own enable.
-The 24 memories have 32 clock pins, and each is now behind a kit clock gate
-of its own (14 gates in the RTL, `rtl/clock_gate.sv`), which the tree stage
-sizes, places beside the memory and lands with the skew schedule. On the
-workload's steady state the whole block draws 79.86 mW against release
-1.1's 138.25 mW (-42.2%, the goal is -30%), and a partition 16.66 mW against
-25.84 mW. Sign-off now counts power over that window, from the first
-block's start to the last block's end, because half of the whole workload
-run is host setup (runs power-3 and power-4). The bench is unchanged and
-passes. The synthesized netlists of both levels are proved equivalent to
-release 1.1's RTL with each memory recording its enabled edges, so every
-memory reads and writes on exactly the cycles it did before
-(tools/README.rst, "Equivalence"). The stand-alone hand-off SDC is now one
-file per mode and corner and agrees with sign-off's setup and hold at every
-corner to 0.01 ps.
+Release 1.3 changes what the host sees in two places. A write to a band's
+PERF register now completes with OKAY and clears both figures (release 1.2
+refused it with SLVERR), and ID reads 32'h4E43_0002. Release 1.2's RTL,
+bench, constraints and flow are unchanged, so `make` still rebuilds release
+1.2's layouts, byte for byte, and the change stands in eco/: a patch of the
+RTL and one of the bench, applied to a copy in build/eco, and a scripted ECO
+on each level's routed database (eco/README.rst). The partition takes eight
+spare cells and reroutes 26 nets; the top swaps the data inputs of two gates
+and reroutes 4 nets. No cell is added, removed, moved or resized: sign-off's
+`frozen` check holds base layers, pins, outline, ports and clock tree, and
+a GDS XOR against release 1.2 finds only M2 to M7 and V1 to V6 changed
+(runs/eco-metal-1.rst). The change list for the mask shop is in
+doc/integration.rst, section "Release 1.3".
 
-Releases 1.0 (commit c71d125) and 1.1 (commit 5c91f0e) are rebuilt from
-their commits the same way: clone, `git checkout` the commit, make `build/`
-a folder or a link to one, and run `SIGNOFF_RELEASE=1 make signoff`, then
-`make handoff`. runs/release-1.0.rst and runs/release-1.1.rst describe
-those releases' runs. Each commit's configuration carries the limits locked
-at that release, so `signoff lock` there compares with today's lock and is
-expected to differ; inside a clean clone the lock check is not applicable.
+In the trial build (run eco-metal-1, code of commit 3090622 on release
+1.2's routed databases) and again in the release run, both patched levels
+gave SIGNOFF PASS with every check of release 1.2 and the frozen goals:
+cells changed 0 at both levels, nets re-routed 26 and 4. `equiv` proved the patched netlists equal to the
+synthesis of the patched RTL. The patched bench passes on the patched RTL and
+fails exactly its new checks on release 1.2's RTL; the bench as locked still
+passes on rtl/. Setup, hold, clocks, power and the bench figures are within
+0.2 ps, 0.01 mW and 0 cycles of release 1.2's (table below).
+
+Releases 1.0 (commit c71d125), 1.1 (commit 5c91f0e) and 1.2 (commit
+1bf25f9) are rebuilt from their commits: clone, `git checkout` the commit,
+make `build/` a folder or a link to one, and run `SIGNOFF_RELEASE=1 make
+signoff`, then `make handoff`. runs/release-1.0.rst to runs/release-1.2.rst
+describe those releases' runs. Each commit's configuration carries the
+limits locked at that release, so `signoff lock` there compares with today's
+lock and is expected to differ; inside a clean clone the lock check is not
+applicable. At this commit, `make signoff` builds release 1.2's base and
+checks its routed DEFs against release 1.2's SHA-256 before the ECO.
 
 ## Targets and results
 
 "Sign-off" marks the sign-off command's figure, "flat" the project's flat
 timing or clock script on both levels' sign-off netlists and parasitics, and
-"own" one of the project's checks on a level's layout. Release 1.2 is runs
-route-6 and top-7 (the trial build of commit 1bf25f9, whose figures the
-release run reproduced), release 1.1 runs route-5 and top-6 (commit
-5c91f0e).
+"own" one of the project's checks on a level's layout. Release 1.3 is run
+eco-metal-1 (the trial build of the code of commit 3090622 on release 1.2's
+routed databases, recorded at commit 3a866fe); release 1.2 is runs route-6
+and top-7 (commit 1bf25f9).
 
-| Target | Limit | Release 1.2 | Release 1.1 |
+| Target | Limit | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| Setup at SS, corr_band, both modes | slack >= 0 | +20.3 ps func, +351.4 ps shift (sign-off) | +31.1, +361.3 ps |
-| Hold at FF, corr_band, both modes | slack >= 0 | +3.3 ps (sign-off) | +5.2 ps |
-| Setup at SS, naryn_corr, both modes | slack >= 0 | +44.3 ps func, +504.7 ps shift (sign-off) | +68.4, +701.2 ps |
-| Hold at FF, naryn_corr, both modes | slack >= 0 | +5.5 ps (sign-off) | +4.3 ps |
-| Flat timing across the levels | slack >= 0 | setup +20.2 ps func SS; hold +3.2 ps func FF, +5.6 ps shift FF (flat) | +31.1; +4.3, +5.2 ps |
-| Power, whole block, steady-state window, TT | at least 30% below release 1.1 (96.77 mW) | 79.86 mW, -42.2% (sign-off goal) | 138.25 mW (run power-3) |
-| Power, corr_band, same window | none | 16.66 mW (sign-off); whole run 13.85 mW (run power-4) | 25.84 mW; whole run 24.40 mW |
-| Power, whole block, whole workload run | none | 68.67 mW (run power-4) | 132.52 mW (run power-2) |
-| Memory clock pins behind a gate of their own | all 32 | 32 of 32; worst enable +188.7 ps setup, +63.0 ps hold (own, flat) | none |
+| Setup at SS, corr_band, both modes | slack >= 0 | +20.2 ps func, +351.4 ps shift (sign-off) | +20.3, +351.4 ps |
+| Hold at FF, corr_band, both modes | slack >= 0 | +3.4 ps (sign-off) | +3.3 ps |
+| Setup at SS, naryn_corr, both modes | slack >= 0 | +44.3 ps func, +504.7 ps shift (sign-off) | +44.3, +504.7 ps |
+| Hold at FF, naryn_corr, both modes | slack >= 0 | +5.5 ps (sign-off) | +5.5 ps |
+| Flat timing across the levels | slack >= 0 | setup +20.1 ps func SS; hold +3.4 ps func FF, +5.6 ps shift FF (flat) | +20.2; +3.2, +5.6 ps |
+| New paths of the ECO | slack >= 0 | gate enables +307.6 ps setup, +88.9 ps hold; worst through a changed net +144.3 / +28.1 ps partition, +1,176.5 / +16.3 ps top (own, sign-off netlists) | none |
+| Cells added, removed, moved, resized | 0 (ECO goal) | 0 at both levels (sign-off `frozen`) | n/a |
+| Nets re-routed | at most the nets the edits change | 26 corr_band, 4 naryn_corr (sign-off `frozen`) | n/a |
+| GDS layers changed | metal and via only | M2 to M6, V1 to V5 partition; M2 to M7, V1 to V6 top (own XOR) | n/a |
+| Equivalence with the RTL | proved | patched netlists against the patched RTL's synthesis (sign-off `equiv`) | release 1.2's |
+| Power, whole block, steady-state window, TT | at most 96.77 mW (30% below release 1.1) | 79.87 mW (sign-off goal) | 79.86 mW |
+| Memory clock pins behind a gate of their own | all 32 | 32 of 32; worst enable +186.6 ps setup, +63.0 ps hold (own, flat) | 32 of 32 |
 | Block busy cycles | at most 6,528 | 6,528 (sign-off bench) | 6,528 |
 | Switch cycles | at most 8 | 8 (sign-off bench) | 8 |
-| Die area, corr_band | at most 15,510 um2 | 15,500 um2, 117.9 x 131.5 um (sign-off) | 15,500 um2 |
-| Die area, naryn_corr | at most 117,130 um2 | 117,122 um2, 781.6 x 149.9 um (sign-off) | 117,122 um2 |
-| Cells, corr_band | 48,000 planned (72,000 synthesized) | 23,426 synthesized, 27,591 routed | 23,467, 27,383 |
-| Cells, naryn_corr own logic | 28,000 planned (42,000 synthesized) | 29,453 synthesized, 38,925 routed | 29,431, 39,085 |
-| Partition utilization | 54%, within half a point | 53.97% (own) | 53.76% |
-| SLVT share | at most 35% of cells | 5.1% corr_band, 5.2% naryn_corr (own) | 6.2%, 5.2% |
-| Hold-buffer area | under 10% of cell area | 0.75% corr_band (32.7 um2), 1.12% naryn_corr (73.3 um2) (own) | 0.72%, 1.54% |
-| Spare cells | own check 1.5% to 3% of cell area, every register within 22 um | 2.00% corr_band, 13.4 um; 2.14% naryn_corr, 18.3 um (own) | 2.01%, 13.5 um; 2.13%, 18.6 um |
-| clk_core insertion / skew | 600 ps / 100 ps outside groups | 483.4 ps / 49.7 ps (flat) | 468.4 / 56.2 ps |
-| clk_smp insertion / skew | 600 ps / 100 ps | 168.2 ps / 16.6 ps (flat) | 192.9 / 22.3 ps |
-| clk_cfg insertion / skew | 350 ps / 80 ps | 309.2 ps / 6.7 ps (flat) | 300.1 / 3.9 ps |
-| Scheduled offsets, partition | within 150 ps, landing within 20 ps | bank_read +53.7 (+60), state_macro -79.8 (-80), code_window -43.8 (-50) in each of the four (flat) | +52.3, -75.7, -50.9 |
-| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -69.5 (-80), cfg_boundary -94.2 (-100) (flat) | -77.3, -98.9 |
-| Static IR drop | 0.5% partition, 1.5% top | 0.30% partition, 0.33% top (sign-off) | 0.25%, 0.48% |
+| Die area, corr_band / naryn_corr | at most 15,510 / 117,130 um2 | 15,500 / 117,122 um2 (sign-off) | the same |
+| Partition utilization | 54%, within half a point | 53.97% (own) | 53.97% |
+| SLVT share | at most 35% of cells | 5.1% corr_band, 5.2% naryn_corr (own) | the same |
+| Hold-buffer area | under 10% of cell area | 0.75% corr_band, 1.12% naryn_corr (own) | the same |
+| Spare cells | own check 1.5% to 3% of cell area, every register within 22 um | 8 used in corr_band; remaining 1.98%, 13.4 um; naryn_corr 2.14%, 18.3 um (own) | 2.00%, 13.4 um; 2.14%, 18.3 um |
+| clk_core insertion / skew | 600 ps / 100 ps outside groups | 483.4 ps / 49.7 ps (flat) | the same |
+| clk_smp insertion / skew | 600 ps / 100 ps | 168.2 ps / 16.6 ps (flat) | the same |
+| clk_cfg insertion / skew | 350 ps / 80 ps | 309.3 ps / 6.7 ps (flat) | 309.2 / 6.7 ps |
+| Scheduled offsets, partition | within 150 ps, landing within 20 ps | bank_read +53.7 (+60), state_macro -79.9 (-80), code_window -43.9 (-50) in each of the four (flat) | +53.7, -79.8, -43.8 |
+| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -69.5 (-80), cfg_boundary -94.2 (-100) (flat) | the same |
+| Static IR drop | 0.5% partition, 1.5% top | 0.30% partition, 0.33% top (sign-off) | the same |
 | DRC, LVS | no error beyond a stock block's | clean at both levels (sign-off) | clean |
-| Coverage | 90% of lines and branches | 98.4% and 97.5% (top bench, sign-off) | the same |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; partition 27 of 30, 16 of 20 in route-6's recording run and 15 of 20 in the release run (sign-off) | top the same; partition 27, 15 |
+| Coverage | 90% of lines and branches | 98.4% and 97.5% top, 99.2% and 98.5% partition, patched bench (sign-off) | 98.4% and 97.5% (top) |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; partition 27 of 30, 16 of 20 in the trial's draw and 15 of 20 in the release run's, on the patched RTL (sign-off) | top 27, 17; partition 27, 15 or 16 |
 
 ## What is closed and what is open
 
@@ -95,7 +105,7 @@ Closed: the specification with its block timing, field layouts, strobe
 definition and reset rules; the design review (doc/design_review.rst); the
 reference model and its generated cases; the RTL of both levels at
 LANES = 8, frozen since release 1.0 apart from release 1.2's memory clock
-gates; the top-level bench, whose twelve runs pass with coverage
+gates and release 1.3's patch in eco/; the top-level bench, whose twelve runs pass with coverage
 and mutants above their bars and check every history entry that a run
 writes; constraints for the `func` and `shift` modes and the skew schedule
 with its reasons; both levels through clock tree, routing, an ECO on the
@@ -103,6 +113,42 @@ routed layout and GDS with SIGNOFF PASS; the chip-integration notes; the
 project's own checks on the routed layouts (flat timing, clocks on flat
 timing, scan shift through every chain, utilization, SLVT share,
 hold-buffer area, spare cells, memory clock gates, four-state reset check).
+
+Closed in release 1.3 (runs eco-metal-1, release-1.3):
+
+- The specification, the interface specification and the integration notes
+  state both changes and the release that has them; release 1.2's behaviour
+  is what the RTL in rtl/ gives, and eco/rtl.patch gives 1.3's. The design
+  review gained rows E1 to E9, each with the test or run that answers it.
+- The bench patch (eco/tb.patch, 57 lines added and 2 removed, written from
+  the specification's change by someone other than the RTL patch's author)
+  adds the PERF checks to run `host_writes` and the new ID value. On the
+  simulator: the patched bench passes every run on the patched RTL; on
+  release 1.2's RTL it fails exactly the ID checks and the four PERF checks;
+  the bench as locked passes on rtl/. The workload run's FIGURE lines are
+  unchanged. A formal proof (tests/formal) holds the clear, its win over a
+  figure in the same cycle, the error term of every word and the figures'
+  loading on the patched band registers, and fails on release 1.2's.
+- The ECO at both levels, from committed files in eco/, in flow variant
+  `eco`: the edits with one comment each, routing of the changed nets alone
+  with every other net held, and the flow's final report and GDS merge.
+- Both patched levels signed off with their own configurations
+  (`-D variant=eco`), which include the locked limits, prove the patched
+  netlists against the patched RTL's synthesis, freeze base layers, pins,
+  outline, ports and clock tree, and bound cells changed at 0 and nets
+  re-routed at the count that the edits change.
+- Own checks: the base's routed DEFs against release 1.2's SHA-256
+  (`scripts/check_base.sh`), the GDS XOR layer by layer
+  (`scripts/gds_xor.py`, which fails on any front-end layer and was seen to
+  fail on a moved cell), sign-off's slack through every changed net
+  (`scripts/eco_paths.tcl`), and the spare check with used spares listed
+  and the share and reach of what remains. Flat timing, flat clocks, memory
+  gates and scan shift run on the patched layouts.
+- The partition's control mutant 109 of release 1.2's release run was
+  traced: the release run and the trial drew different control mutants
+  from the same RTL, netlist and bench, so "109" was not the same mutant in
+  both (runs/release-1.2.rst). The survivor at rtl/chan_datapath.sv line
+  404 is real and is listed below.
 
 Closed in release 1.2 (runs power-3, route-6, top-7, eco-2, power-4,
 release-1.2):
@@ -139,7 +185,9 @@ release-1.2):
 - The locked die-area goals are release 1.1's outlines, and `signoff lock`
   passes.
 
-Open, with nothing listed in tb/pending:
+Open, with nothing listed in tb/pending or signoff/pending. The items
+below change the base layers, so a metal-only release cannot close them;
+they stay as release 1.2 left them:
 
 - Run eco-2 finds two ECO margins short of their rule: the partition's
   memory inputs are repaired to 6 ps against a gap of 6.4 ps (the rule asks
@@ -167,30 +215,44 @@ Open, with nothing listed in tb/pending:
   falls to 52.5% against the 54% the outline is sized for, `state_macro`
   lands 17.1 ps from plan (own clock check), and no top was built on it.
 - Hold at FF is +3.3 ps in the partition and +5.5 ps at the top, by design:
-  the repair keeps only the measured gap to sign-off.
+  the repair keeps only the measured gap to sign-off. The ECO's new paths
+  hold at least +28.1 ps at FF in the partition and +16.3 ps at the top
+  (`scripts/eco_paths.tcl`, run eco-metal-1).
 - The saving rests on the memories' views, which charge clock-pin power on
   every edge. A compiled memory that gates its clock inside saves less.
   Figures on paths into the memories and their power rest on typical-only
   views and are estimates. The proof of equal enabled edges rests on the
   memory models, which act only when enabled.
 - Mutants 9, 16 and 29 of the top's draw survive; runs/bench-3.rst gives
-  for each why no test at the ports can see it. The partition's own draw
-  leaves 6, 15 and 19 of 30 (27 caught) and four of 20 in control logic
-  (16 caught), above both bars. In the release run control mutant 109 of
-  the partition's draw also survived (15 of 20), on the same netlist and
-  bench; why the two runs differ was not traced.
+  for each why no test at the ports can see it. On the patched RTL the
+  partition's draw leaves 6, 15 and 19 of 30 (27 caught) and 90, 94, 98 and
+  105 in control logic (16 of 20 caught, 2 proved equivalent) in the trial,
+  and also 109 in the release run (15 of 20, 1 proved equivalent), above
+  both bars.
+- The partition's mutant at rtl/chan_datapath.sv line 404 (the `final_*`
+  capture condition inverted) survives every run that draws it: the
+  release runs of releases 1.2 and 1.3 drew it as number 109, while the
+  trials of both releases and run merge-2 drew another mutant under that
+  number. The
+  draws differ on identical RTL, netlist, bench and configuration, and seven
+  own re-draws at `-j` 1 to 4 gave the release run's draw each time; what
+  moved the draw lies outside the project's files and was not found. The
+  survivor is a gap of the locked bench, which is left unchanged
+  (runs/eco-metal-1.rst, section "Mutant 109 of release 1.2", gives the
+  case that would catch it).
 - Inside the clean clone there is no lock to compare, so the lock check is
   not applicable there; `signoff lock` passes in the working copy.
 - Test patterns are not delivered; scan is checked by shifting through every
   chain.
 
-CI (`.ci/run`) passed 14 of 14 steps in 981 s on a clean clone of commit
-617d13e with an empty HOME; the later commits change documents and records
-only. Commit 617d13e differs from the release commit 1bf25f9 in records,
-documents, the power breakdown scripts and the partition's opt-in
-`BAND_MERGE_GATES` (off unless set on the command line). Built at 617d13e
-with the option off, both levels' routed DEFs are byte-identical to the
-release run's (runs/release-1.2.rst).
+CI (`.ci/run`) passed 18 of 18 steps in 1,056 s on a clean clone of commit
+784330b with an empty HOME: the patched bench with coverage and mutants at
+both levels, the bench as locked on rtl/, the patched bench failing exactly
+its new checks on rtl/, the partition through placement with its early
+sign-off, and the own checks' tests. Commit 784330b differs from the release
+commit 3a866fe in CI, documents, the hand-off's manifest and the check of
+the patched bench on rtl/; the later commits change documents and records
+only.
 
 ## Building
 
@@ -204,17 +266,21 @@ release run's (runs/release-1.2.rst).
 | `make equiv-corr_band` | equivalence of the placed partition with the RTL |
 | `make equiv-release-LEVEL` | equivalence of a level's synthesized netlist with an earlier release's RTL (`EQUIV_RELEASE_COMMIT`, 5c91f0e by default), each memory compared at its enabled edges |
 | `make scan-corr_band`, `make scan-naryn_corr`, `make xcheck` | scan shift through every chain of the partition or of the top; four-state reset check |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks (`SIGNOFF_RELEASE=1` adds `--release`, `SIGNOFF_RECORD=1` writes runs/signoff.csv instead) |
-| `make handoff` | the hand-off in build/handoff, each view read back (see below) |
+| `make eco-sources`, `make eco-synth-LEVEL` | release 1.3's patched RTL and bench in build/eco/src, and the synthesis of the patched RTL |
+| `make eco-corr_band eco-views-corr_band eco-naryn_corr` | release 1.3's metal-only ECO on each routed base, in flow variant `eco`, results in build/eco/LEVEL |
+| `make eco-bench-release-1.2-doctored` | the patched bench on release 1.2's RTL fails exactly its new checks, and the check fails on the patched RTL |
+| `make signoff` | release 1.2's base of both levels rebuilt to GDS and checked against release 1.2's routed DEFs, release 1.3's patches and ECO, the sign-off command on both patched levels, and the project's own checks (`SIGNOFF_RELEASE=1` adds `--release`, `SIGNOFF_RECORD=1` writes runs/signoff.csv instead) |
+| `make handoff` | release 1.3's hand-off in build/handoff, each view read back, with the change list (see below) |
 | `bash .ci/run` | the CI checks |
 
 `build/` may be a link to a cache folder; the flow creates what it needs.
 
 ## Hand-off
 
-`make handoff` (after `make signoff`) writes build/handoff with a manifest
-(`MANIFEST.rst`) that names each file's level, mode or corner, source, run
-and commit, and the verdict of its read-back:
+`make handoff` (after `make signoff`) writes release 1.3's hand-off, taken
+from the patched layouts and their sign-off runs, in build/handoff with a
+manifest (`MANIFEST.rst`) that names the release and each file's level,
+mode or corner, source, run and commit, and the verdict of its read-back:
 
 | View | corr_band | naryn_corr |
 |---|---|---|
@@ -225,13 +291,15 @@ and commit, and the verdict of its read-back:
 | LEF | yes | yes |
 | Liberty at SS, TT and FF, without input drivers | yes | yes, `func` mode |
 | Skew schedule (constraints/skew_schedule.tcl) and hold-buffer area | yes | yes |
-| Spare-cell listing (`spares.tsv`) | yes | yes |
+| Spare-cell listing (`spares.tsv`), with the used spares and their nets (`spares_used.tsv`) | yes | yes |
+| Change list of the ECO (`change_list.rst`): spares used, nets routed again, GDS layers changed | both levels, one file | |
 
 The read-backs compare the LEF's outline and pins with the GDS, the
 Liberty's port timing with the routed netlist and SPEF (10 ps), and each
 SDC's worst setup and hold slack with sign-off's at its corner (0.01 ps, and
 never of the other sign). The skew schedule, the hold-buffer
-figures and the spare listing have no reader and are listed as such.
+figures, the spare listings and the change list have no reader and are
+listed as such.
 
 Required tools: `signoff` (the project's sign-off command; only its
 SIGNOFF PASS counts as signed off), the team's tools for synthesis, place and
