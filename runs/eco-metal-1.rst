@@ -18,6 +18,12 @@ pixels and 64 colours for the record). Cluster 6_3 (top left) holds the decode a
 load term beside the command port, cluster 5_4 (bottom right) the keep
 inverter and busy_max[0]'s gate beside the figures.*
 
+.. image:: img/eco-metal-1_naryn_corr.png
+   :alt: The top's ECO area with the four changed nets' wires alone
+
+*The top's ECO area, widened to 3:5 around the two ``s_axi_rdata``
+registers and their gates, with only the four changed nets' wires drawn.*
+
 The patch
 ---------
 

@@ -60,8 +60,15 @@ release 1.2's::
   build/naryn_corr/final.def: OK
   PASS base_defs: 2 routed DEFs byte-identical to release 1.2's
 
-The patched partition's DEF is also byte-identical to the trial build's
-(SHA-256 b2383d12...).
+The patched DEFs of both levels are also byte-identical to the trial
+build's (SHA-256 b2383d12... for the partition, 3606bd30... for the top),
+so the picture of the partition's ECO area is the trial's:
+
+.. image:: img/eco-metal-1_corr_band.png
+   :alt: The partition's ECO area with the changed nets' wires alone
+
+*The partition's ECO area with only the 26 changed nets' wires drawn (run
+eco-metal-1; the release run's patched DEF is the same file).*
 
 Sign-off
 --------
