@@ -245,14 +245,14 @@ they stay as release 1.2 left them:
 - Test patterns are not delivered; scan is checked by shifting through every
   chain.
 
-CI (`.ci/run`) passed 18 of 18 steps in 1,056 s on a clean clone of commit
-784330b with an empty HOME: the patched bench with coverage and mutants at
-both levels, the bench as locked on rtl/, the patched bench failing exactly
-its new checks on rtl/, the partition through placement with its early
-sign-off, and the own checks' tests. Commit 784330b differs from the release
-commit 3a866fe in CI, documents, the hand-off's manifest and the check of
-the patched bench on rtl/; the later commits change documents and records
-only.
+CI (`.ci/run`) passed 18 of 18 steps in 865 s on a clean clone of commit
+5a27fbb with an empty HOME (and in 1,056 s at 784330b): the patched bench
+with coverage and mutants at both levels, the bench as locked on rtl/, the
+patched bench failing exactly its new checks on rtl/, the partition through
+placement with its early sign-off, and the own checks' tests. Commit
+5a27fbb differs from the release commit 3a866fe in CI, documents, records,
+the hand-off's manifest and the check of the patched bench on rtl/; the
+commit after it changes this paragraph only.
 
 ## Building
 
