@@ -39,7 +39,7 @@ module axi_regfile (
   input  logic        bridge_empty
 );
 
-  localparam logic [31:0] ID = 32'h4E43_0001;
+  localparam logic [31:0] ID = 32'h4E43_0002;
   localparam logic [31:0] CONFIG = {20'd0, 8'd48, 4'd8};
 
   localparam logic [1:0] OKAY = 2'b00;
