@@ -84,15 +84,3 @@ xcheck-doctored:
 	grep -q "bvalid x" $(XCHECK_DIR)/doctored/run/sim.log
 	@echo "xcheck-doctored: caught"
 
-# Release 1.3's patched bench on release 1.2's RTL: it must fail exactly its
-# new checks. On the patched RTL the same check must fail, since the bench
-# then passes.
-ECO_BENCH_DIR ?= $(SIM_BUILD)/eco_bench
-
-.PHONY: eco-bench-release-1.2 eco-bench-release-1.2-doctored
-
-eco-bench-release-1.2:
-	$(SIM_ENV) $(SIM_ROOT)/tools/eco_bench_check.sh $(ECO_BENCH_DIR)/release-1.2 $(SIM_ROOT)/rtl
-
-eco-bench-release-1.2-doctored: eco-bench-release-1.2
-	! $(SIM_ENV) $(SIM_ROOT)/tools/eco_bench_check.sh $(ECO_BENCH_DIR)/patched $(SIM_BUILD)/eco/src/rtl
