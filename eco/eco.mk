@@ -1,29 +1,12 @@
-# Release 1.3: the patched RTL and bench, and their synthesis
+# Metal-only ECO on a routed release
 
+# A metal-only release keeps its base's routed databases and changes only
+# wiring and the use of spare cells. ECO_EDITS names a folder that holds one
+# edit script a level (corr_band_edits.tcl, naryn_corr_edits.tcl), written
+# with the procedures of eco_edit.tcl. Sign-off then needs a configuration of
+# its own with a [frozen] table, as doc/integration.rst describes.
 ECO_DIR := $(BUILD_DIR)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(NARYN_ROOT)/eco/rtl.patch $(NARYN_ROOT)/eco/tb.patch
-
-.PHONY: eco-sources eco-synth-corr_band eco-synth-naryn_corr
-
-# A copy of rtl/ and tb/ with the patches applied; rtl/ and tb/ stay as
-# release 1.2 has them.
-eco-sources: $(ECO_SRC)/patched
-
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard $(NARYN_ROOT)/rtl/*.sv) $(wildcard $(NARYN_ROOT)/tb/*.sv)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(NARYN_ROOT)/rtl $(NARYN_ROOT)/tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-# Synthesis of the patched RTL, which sign-off's equivalence takes as the
-# reference of the patched layouts
-ECO_SYNTH_SOURCES = $(wildcard $(ECO_SRC)/rtl/*.sv) $(wildcard $(NARYN_ROOT)/macros/*.sv)
-
-eco-synth-corr_band eco-synth-naryn_corr: eco-synth-%: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory -f $(NARYN_ROOT)/Makefile synth-$* BUILD_DIR=$(ECO_DIR) \
-	  SYNTH_SOURCES="$(ECO_SYNTH_SOURCES)"
+ECO_EDITS ?=
 
 # Metal-only ECO on each level's routed base, in the flow variant "eco"
 # eco_layout LEVEL: edits, routing of the changed nets alone, the spliced
@@ -36,11 +19,13 @@ ECO_FLOW_ARGS_naryn_corr = $(TOP_KEEP) BAND_VIEWS_DIR=$(ECO_DIR)/corr_band/views
   BAND_GDS=$(ECO_DIR)/corr_band/final.gds
 
 define eco_layout
+	@[ -n "$(ECO_EDITS)" ] && [ -f $(ECO_EDITS)/$(1)_edits.tcl ] \
+	  || { echo "ECO_EDITS must name a folder with $(1)_edits.tcl"; exit 1; }
 	rm -rf $(call eco_results,$(1)) $(ECO_DIR)/$(1)/final.*
 	mkdir -p $(call eco_results,$(1)) $(ECO_DIR)/$(1)
 	$(call flow_make,$(1)) $(ECO_FLOW_ARGS_$(1)) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(NARYN_ROOT)/eco/eco_edit.tcl RUN_LOG_NAME_STEM=eco_1_edit \
-	  ECO_BASE_ODB=$(call results,$(1))/6_final.odb ECO_EDITS=$(NARYN_ROOT)/eco/$(1)_edits.tcl \
+	  ECO_BASE_ODB=$(call results,$(1))/6_final.odb ECO_EDITS=$(abspath $(ECO_EDITS))/$(1)_edits.tcl \
 	  ECO_CHANGED_NETS=$(ECO_DIR)/$(1)/changed_nets.txt ECO_EDITED_DEF=$(ECO_DIR)/$(1)/edited.def \
 	  ECO_USED_SPARES=$(ECO_DIR)/$(1)/used_spares.txt \
 	  > $(ECO_DIR)/$(1)/eco_1_edit.log 2>&1 || { tail -20 $(ECO_DIR)/$(1)/eco_1_edit.log; exit 1; }
@@ -74,21 +59,21 @@ endef
 ECO_PICTURE_FOCUS_corr_band := eco_*
 ECO_PICTURE_FOCUS_naryn_corr := *
 
-.PHONY: eco-corr_band eco-naryn_corr eco-views-corr_band
+.PHONY: metal-eco-corr_band metal-eco-naryn_corr metal-eco-views-corr_band
 
-eco-corr_band: $(ECO_DIR)/corr_band/final.def
-eco-naryn_corr: $(ECO_DIR)/naryn_corr/final.def
+metal-eco-corr_band: $(ECO_DIR)/corr_band/final.def
+metal-eco-naryn_corr: $(ECO_DIR)/naryn_corr/final.def
 
-$(ECO_DIR)/corr_band/final.def: $(BAND_DIR)/final.def $(NARYN_ROOT)/eco/corr_band_edits.tcl $(ECO_SCRIPTS)
+$(ECO_DIR)/corr_band/final.def: $(BAND_DIR)/final.def $(wildcard $(ECO_EDITS)/corr_band_edits.tcl) $(ECO_SCRIPTS)
 	$(call eco_layout,corr_band)
 
 $(ECO_DIR)/naryn_corr/final.def: $(TOP_DIR)/final.def $(ECO_DIR)/corr_band/views/corr_band.lef \
-    $(NARYN_ROOT)/eco/naryn_corr_edits.tcl $(ECO_SCRIPTS)
+    $(wildcard $(ECO_EDITS)/naryn_corr_edits.tcl) $(ECO_SCRIPTS)
 	$(call eco_layout,naryn_corr)
 
 # Views of the patched partition for the top's ECO, one corner a session as
 # for the base
-eco-views-corr_band: $(ECO_DIR)/corr_band/views/corr_band.lef
+metal-eco-views-corr_band: $(ECO_DIR)/corr_band/views/corr_band.lef
 
 $(ECO_DIR)/corr_band/views/corr_band.lef: $(ECO_DIR)/corr_band/final.def $(FLOW_DIR)/scripts/band_views.tcl
 	mkdir -p $(ECO_DIR)/corr_band/views

@@ -1,7 +1,7 @@
 # Views of the routed top and the hand-off of both levels
 
 # Views of the routed top, one corner a session, as for the partition
-.PHONY: views-naryn_corr eco-views-naryn_corr handoff
+.PHONY: views-naryn_corr handoff
 
 views-naryn_corr: $(TOP_DIR)/views/naryn_corr.lef
 
@@ -17,23 +17,7 @@ $(TOP_DIR)/views/naryn_corr.lef: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fin
 	    || { echo "no $$corner view, see $(TOP_DIR)/logs/asap7/naryn_corr/base/views_$$corner.log"; exit 1; }; \
 	done
 
-# Views of release 1.3's patched top
-eco-views-naryn_corr: $(ECO_DIR)/naryn_corr/views/naryn_corr.lef
-
-$(ECO_DIR)/naryn_corr/views/naryn_corr.lef: $(ECO_DIR)/naryn_corr/final.def \
-    $(FLOW_DIR)/scripts/top_views.tcl $(SDC_naryn_corr)
-	mkdir -p $(ECO_DIR)/naryn_corr/views
-	rm -f $(ECO_DIR)/naryn_corr/views/naryn_corr*
-	for corner in slow typical fast; do \
-	  $(call flow_make,naryn_corr) $(ECO_FLOW_ARGS_naryn_corr) FLOW_VARIANT=eco NUM_CORES=1 run \
-	    RUN_SCRIPT=$(FLOW_DIR)/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
-	    VIEWS_DIR=$(ECO_DIR)/naryn_corr/views > /dev/null || exit 1; \
-	  [ -s $(ECO_DIR)/naryn_corr/views/naryn_corr_$$corner.lib ] \
-	    || { echo "no $$corner view, see $(TOP_DIR)/logs/asap7/naryn_corr/eco/views_$$corner.log"; exit 1; }; \
-	done
-
-# Hand-off of both levels of release 1.3 in build/handoff: the patched
-# layouts in build/eco and their sign-off runs. Each view is read back once.
+# Hand-off of both routed levels in build/handoff, each view read back once.
 # A read-back that fails is listed in the manifest and fails the target
 # after the manifest is written. Each mode gets one SDC for every corner,
 # resolved in openroad, because sign-off picks the reference register of
@@ -44,18 +28,18 @@ HANDOFF_STA := sta -no_init -no_splash -threads 1 -exit
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_LEVELS := corr_band naryn_corr
-HANDOFF_RELEASE := 1.3
-signoff_out = $(BUILD_DIR)/signoff_run/$(1)-eco
+HANDOFF_RELEASE := 1.4
+signoff_out = $(BUILD_DIR)/signoff_run/$(1)
 
 # handoff_copy SOURCE TARGET LEVEL MODE-OR-CORNER: a copy, noted for the manifest
 handoff_copy = cp $(1) $(HANDOFF_DIR)/$(2) && printf '%s\t%s\t%s\t%s\n' $(2) $(3) $(4) $(1) >> $(HANDOFF_SCRATCH)/sources.tsv
 
-handoff: $(ECO_DIR)/naryn_corr/views/naryn_corr.lef
+handoff: $(TOP_DIR)/views/naryn_corr.lef
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_SCRATCH)
 	mkdir -p $(HANDOFF_DIR)/corr_band $(HANDOFF_DIR)/naryn_corr $(HANDOFF_DIR)/checks $(HANDOFF_SCRATCH)
 	: > $(HANDOFF_SCRATCH)/sources.tsv
 	@echo "views"
-	$(call handoff_copy,$(ECO_DIR)/corr_band/final.gds,corr_band/corr_band.gds,corr_band,-)
+	$(call handoff_copy,$(BAND_DIR)/final.gds,corr_band/corr_band.gds,corr_band,-)
 	for level in $(HANDOFF_LEVELS); do \
 	  $(call handoff_copy,$(call signoff_out,$$level)/layout/final.v,$$level/$$level.v,$$level,-) || exit 1; \
 	  for corner in SS FF; do \
@@ -66,18 +50,16 @@ handoff: $(ECO_DIR)/naryn_corr/views/naryn_corr.lef
 	for level in $(HANDOFF_LEVELS); do \
 	  for view in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
 	    corner=$${view#$${level}_}; corner=$${corner%.lib}; [ $$view = $$level.lef ] && corner=-; \
-	    $(call handoff_copy,$(ECO_DIR)/$$level/views/$$view,$$level/$$view,$$level,$$corner) || exit 1; \
+	    $(call handoff_copy,$(BUILD_DIR)/$$level/views/$$view,$$level/$$view,$$level,$$corner) || exit 1; \
 	  done; \
 	done
 	$(call handoff_copy,$(NARYN_ROOT)/constraints/skew_schedule.tcl,skew_schedule.tcl,both,-)
 	@echo "top GDS with the partitions"
-	$(HANDOFF_PYTHON) $(NARYN_ROOT)/scripts/handoff_gds.py --top $(ECO_DIR)/naryn_corr/final.gds \
-	  --partition $(ECO_DIR)/corr_band/final.gds \
+	$(HANDOFF_PYTHON) $(NARYN_ROOT)/scripts/handoff_gds.py --top $(TOP_DIR)/final.gds --partition $(BAND_DIR)/final.gds \
 	  --out $(HANDOFF_DIR)/naryn_corr/naryn_corr.gds > $(HANDOFF_SCRATCH)/gds_naryn_corr.log 2>&1 \
 	  || { cat $(HANDOFF_SCRATCH)/gds_naryn_corr.log; exit 1; }
 	grep "^GDS " $(HANDOFF_SCRATCH)/gds_naryn_corr.log
-	printf '%s\t%s\t%s\t%s\n' naryn_corr/naryn_corr.gds naryn_corr - \
-	  "$(ECO_DIR)/naryn_corr/final.gds with $(ECO_DIR)/corr_band/final.gds" \
+	printf '%s\t%s\t%s\t%s\n' naryn_corr/naryn_corr.gds naryn_corr - "$(TOP_DIR)/final.gds with $(BAND_DIR)/final.gds" \
 	  >> $(HANDOFF_SCRATCH)/sources.tsv
 	@echo "SDC by mode and corner"
 	for level in $(HANDOFF_LEVELS); do \
@@ -99,29 +81,22 @@ handoff: $(ECO_DIR)/naryn_corr/views/naryn_corr.lef
 	done
 	@echo "hold-buffer area"
 	for level in $(HANDOFF_LEVELS); do \
-	  lefs=""; [ $$level = naryn_corr ] && lefs=$(ECO_DIR)/corr_band/views/corr_band.lef; \
-	  CHECK_DEF=$(ECO_DIR)/$$level/final.def CHECK_LEFS="$$lefs" \
+	  lefs=""; [ $$level = naryn_corr ] && lefs=$(BAND_DIR)/views/corr_band.lef; \
+	  CHECK_DEF=$(BUILD_DIR)/$$level/final.def CHECK_LEFS="$$lefs" \
 	    openroad -no_init -no_splash -threads 1 -exit $(NARYN_ROOT)/scripts/check_hold_area.tcl \
 	    > $(HANDOFF_SCRATCH)/hold_area_$$level.log 2>&1; \
 	  grep -E "^(FIGURE|PASS|FAIL)" $(HANDOFF_SCRATCH)/hold_area_$$level.log > $(HANDOFF_DIR)/$$level/hold_area.txt; \
 	  grep -q "^FIGURE" $(HANDOFF_DIR)/$$level/hold_area.txt || { cat $(HANDOFF_DIR)/$$level/hold_area.txt; exit 1; }; \
-	  printf '%s\t%s\t%s\t%s\n' $$level/hold_area.txt $$level - $(ECO_DIR)/$$level/final.def >> $(HANDOFF_SCRATCH)/sources.tsv; \
+	  printf '%s\t%s\t%s\t%s\n' $$level/hold_area.txt $$level - $(BUILD_DIR)/$$level/final.def >> $(HANDOFF_SCRATCH)/sources.tsv; \
 	done
 	@echo "spare cells"
 	for level in $(HANDOFF_LEVELS); do \
-	  lefs=""; [ $$level = naryn_corr ] && lefs=$(ECO_DIR)/corr_band/views/corr_band.lef; \
-	  CHECK_DEF=$(ECO_DIR)/$$level/final.def CHECK_LEFS="$$lefs" CHECK_LIST=$(HANDOFF_DIR)/$$level/spares.tsv \
-	    CHECK_USED=$(ECO_DIR)/$$level/used_spares.txt openroad -no_init -no_splash -threads 1 -exit $(NARYN_ROOT)/scripts/list_spares.tcl \
+	  lefs=""; [ $$level = naryn_corr ] && lefs=$(BAND_DIR)/views/corr_band.lef; \
+	  CHECK_DEF=$(BUILD_DIR)/$$level/final.def CHECK_LEFS="$$lefs" CHECK_LIST=$(HANDOFF_DIR)/$$level/spares.tsv \
+	    openroad -no_init -no_splash -threads 1 -exit $(NARYN_ROOT)/scripts/list_spares.tcl \
 	    > $(HANDOFF_SCRATCH)/spares_$$level.log 2>&1 || { tail -3 $(HANDOFF_SCRATCH)/spares_$$level.log; exit 1; }; \
-	  printf '%s\t%s\t%s\t%s\n' $$level/spares.tsv $$level - $(ECO_DIR)/$$level/final.def >> $(HANDOFF_SCRATCH)/sources.tsv; \
-	  printf '%s\t%s\t%s\t%s\n' $$level/spares_used.tsv $$level - $(ECO_DIR)/$$level/used_spares.txt \
-	    >> $(HANDOFF_SCRATCH)/sources.tsv; \
+	  printf '%s\t%s\t%s\t%s\n' $$level/spares.tsv $$level - $(BUILD_DIR)/$$level/final.def >> $(HANDOFF_SCRATCH)/sources.tsv; \
 	done
-	@echo "change list"
-	$(PYTHON) $(NARYN_ROOT)/scripts/eco_change_list.py -o $(HANDOFF_DIR)/change_list.rst \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level):$(HANDOFF_DIR)/$(level)/spares_used.tsv:$(ECO_DIR)/$(level)/changed_nets.txt:$(ECO_DIR)/$(level)/gds_xor.txt)
-	printf '%s\t%s\t%s\t%s\n' change_list.rst both - "$(ECO_DIR)/*/changed_nets.txt, spares and GDS XOR" \
-	  >> $(HANDOFF_SCRATCH)/sources.tsv
 	@echo "read-backs"
 	for level in $(HANDOFF_LEVELS); do \
 	  $(HANDOFF_PYTHON) $(NARYN_ROOT)/scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/$$level/$$level.lef \

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Release 1.3: rebuild release 1.2's base of both levels, check it, apply the
-# metal-only ECO, and sign off both patched levels with the own checks
+# Rebuild both levels to GDS, sign each off, and run the project's own checks
 set -uo pipefail
 
 cd "$(dirname "$(dirname "$(readlink -f "$0")")")"
@@ -43,84 +42,47 @@ step() {
     fi
 }
 
-# own_check LEVEL SCRIPT: one of the project's layout checks on a patched
-# level. The top's DEF needs the patched partition's abstract.
+# own_check LEVEL SCRIPT: one of the project's layout checks on a routed level.
+# The top's DEF needs the partition's abstract.
 own_check() {
     local lefs=""
-    [ "$1" = naryn_corr ] && lefs=build/eco/corr_band/views/corr_band.lef
+    [ "$1" = naryn_corr ] && lefs=build/corr_band/views/corr_band.lef
     mkdir -p build/spares
-    CHECK_DEF=build/eco/$1/final.def CHECK_LEVEL=$1 CHECK_LEFS="$lefs" \
-        CHECK_SPEF=build/signoff_run/$1-eco/parasitics/SS.spef \
-        CHECK_LIST=build/spares/$1-eco.tsv CHECK_USED=build/eco/$1/used_spares.txt \
+    CHECK_DEF=build/$1/final.def CHECK_LEVEL=$1 CHECK_LEFS="$lefs" \
+        CHECK_SPEF=build/signoff_run/$1/parasitics/SS.spef \
+        CHECK_LIST=build/spares/$1.tsv \
         openroad -no_init -exit "scripts/$2.tcl"
 }
 
-# eco_paths LEVEL: sign-off's slack through every changed net and at the
-# ECO's endpoints, setup at SS and hold at FF, in both modes
-eco_paths() {
-    local role mode libs status=0
-    for role in slow fast; do
-        libs=""
-        [ "$1" = naryn_corr ] && libs=build/eco/corr_band/views/corr_band_$role.lib
-        for mode in func shift; do
-            CHECK_OUT=build/signoff_run/$1-eco CHECK_LEVEL=$1 CHECK_ROLE=$role CHECK_MODE=$mode \
-                CHECK_NETS=build/eco/$1/changed_nets.txt CHECK_PINS=eco/$1_endpoints.txt CHECK_LIBS="$libs" \
-                sta -no_init -no_splash -threads 1 -exit scripts/eco_paths.tcl || status=1
-        done
-    done
-    return $status
-}
+# PERF clear of the band registers, proved on the RTL
+step "band_regs proof" tests/formal/run.sh rtl/band_regs.sv
 
-# gds_xor LEVEL: the patched GDS against the base's, whose DEF is release 1.2's
-gds_xor() {
-    local python=${PYTHON_EXE:-/opt/eda/bin/python}
-    "$python" scripts/gds_xor.py --reference build/$1/final.gds --layout build/eco/$1/final.gds \
-        --top "$1" --threads 4 --report build/eco/$1/gds_xor.txt
-}
-
-# Base of both levels from the tree, then its routed DEFs against release 1.2's
+# Partition
 step "layout corr_band" make --no-print-directory synth-corr_band place-corr_band \
     cts-corr_band grt-corr_band route-corr_band views-corr_band
+step "signoff corr_band" signoff run signoff/corr_band.toml "${release[@]}" -j "$JOBS" --out build/signoff_run/corr_band
+for check in check_utilization check_vt_share check_hold_area check_clocks list_spares; do
+    step "${check} corr_band" own_check corr_band "$check"
+done
+step "scan shift corr_band" make --no-print-directory scan-corr_band
+
+# Top
 step "layout naryn_corr" make --no-print-directory synth-naryn_corr place-naryn_corr \
     cts-naryn_corr grt-naryn_corr route-naryn_corr
-step "base DEFs" scripts/check_base.sh eco/release-1.2.sha256
-
-# Patched RTL and bench, and the synthesis that equivalence compares with
-step "patched sources" make --no-print-directory eco-sources eco-synth-corr_band eco-synth-naryn_corr
-step "band_regs proof" tests/formal/run.sh build/eco/src/rtl/band_regs.sv
-
-# Partition ECO, signed off before the top, which reads its report
-step "ECO corr_band" make --no-print-directory eco-corr_band eco-views-corr_band
-step "signoff corr_band-eco" signoff run signoff/corr_band.toml -D variant=eco "${release[@]}" -j "$JOBS" \
-    --out build/signoff_run/corr_band-eco
-for check in check_utilization check_vt_share check_hold_area check_clocks list_spares; do
-    step "${check} corr_band-eco" own_check corr_band "$check"
-done
-step "ECO paths corr_band" eco_paths corr_band
-step "GDS XOR corr_band" gds_xor corr_band
-step "scan shift corr_band-eco" make --no-print-directory scan-corr_band \
-    SCAN_NETLIST_corr_band=build/signoff_run/corr_band-eco/layout/final.v SCAN_DIR=build/scan/eco
-
-# Top ECO
-step "ECO naryn_corr" make --no-print-directory eco-naryn_corr
-step "signoff naryn_corr-eco" signoff run signoff/naryn_corr.toml -D variant=eco "${release[@]}" -j "$JOBS" \
-    --out build/signoff_run/naryn_corr-eco
+step "signoff naryn_corr" signoff run signoff/naryn_corr.toml "${release[@]}" -j "$JOBS" --out build/signoff_run/naryn_corr
 for check in check_vt_share check_hold_area list_spares; do
-    step "${check} naryn_corr-eco" own_check naryn_corr "$check"
+    step "${check} naryn_corr" own_check naryn_corr "$check"
 done
-step "ECO paths naryn_corr" eco_paths naryn_corr
-step "GDS XOR naryn_corr" gds_xor naryn_corr
-flat="FLAT_TOP_OUT=build/signoff_run/naryn_corr-eco FLAT_BAND_OUT=build/signoff_run/corr_band-eco"
-check_flat="CHECK_FLAT_TOP_OUT=build/signoff_run/naryn_corr-eco CHECK_FLAT_BAND_OUT=build/signoff_run/corr_band-eco"
-step "flat timing" env $flat sta -no_init -exit scripts/flat_timing.tcl
-step "check_clocks flat" env $check_flat CHECK_LEVEL="corr_band naryn_corr" \
+step "flat timing" env FLAT_TOP_OUT=build/signoff_run/naryn_corr FLAT_BAND_OUT=build/signoff_run/corr_band \
+    sta -no_init -exit scripts/flat_timing.tcl
+step "check_clocks flat" env CHECK_FLAT_TOP_OUT=build/signoff_run/naryn_corr \
+    CHECK_FLAT_BAND_OUT=build/signoff_run/corr_band CHECK_LEVEL="corr_band naryn_corr" \
     sta -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl
-step "memory gates flat" env $check_flat CHECK_LEVEL="corr_band naryn_corr" \
+step "memory gates flat" env CHECK_FLAT_TOP_OUT=build/signoff_run/naryn_corr \
+    CHECK_FLAT_BAND_OUT=build/signoff_run/corr_band CHECK_LEVEL="corr_band naryn_corr" \
     sta -no_init -no_splash -threads 1 -exit scripts/check_memory_gates.tcl
-step "scan shift naryn_corr-eco" make --no-print-directory scan-naryn_corr \
-    SCAN_NETLIST_naryn_corr=build/signoff_run/naryn_corr-eco/layout/final.v \
-    SCAN_NETLIST_corr_band=build/signoff_run/corr_band-eco/layout/final.v SCAN_DIR=build/scan/eco
-step "four-state reset check" make --no-print-directory xcheck XCHECK_DESIGN=designs/naryn_corr-eco.json
+step "scan shift naryn_corr" make --no-print-directory scan-naryn_corr
+step "four-state reset check" make --no-print-directory xcheck
 
 if ((failed)); then
     printf 'failed: %s\n' "${failures[@]}"

@@ -1,9 +1,10 @@
-# Release 1.2's base (variant "base") and release 1.3's metal-only ECO on it
-# (-D variant=eco). What differs between them stands in signoff/variant/.
-include = ["signoff/corr_band.limits.toml", "signoff/variant/corr_band-$variant.toml"]
+include = "signoff/corr_band.limits.toml"
+design = "designs/corr_band.json"
 
-[vars]
-variant = "base"
+[files]
+synth = "build/synth/corr_band/corr_band.v"
+def = "build/corr_band/final.def"
+gds = "build/corr_band/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,15 +1,18 @@
-# Release 1.2's base (variant "base") and release 1.3's metal-only ECO on it
-# (-D variant=eco). What differs between them stands in signoff/variant/.
-include = ["signoff/naryn_corr.limits.toml", "signoff/variant/naryn_corr-$variant.toml"]
+include = "signoff/naryn_corr.limits.toml"
+design = "designs/naryn_corr.json"
 
 # clk_cfg is clk_core divided by two at the PLL, rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # Views of the routed partition; an early run may take the placed one's
-# (-D band_views=build/corr_band/abstract). The ECO variant names its own.
+# (-D band_views=build/corr_band/abstract)
 [vars]
-variant = "base"
 band_views = "build/corr_band/views"
+
+[files]
+synth = "build/synth/naryn_corr/naryn_corr.v"
+def = "build/naryn_corr/final.def"
+gds = "build/naryn_corr/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +34,42 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Band partition, hardened once and placed four times
+[[macro]]
+name = "corr_band"
+lef = "$band_views/corr_band.lef"
+gds = "build/corr_band/final.gds"
+report = "build/signoff_run/corr_band/report.json"
+lib = { slow = "$band_views/corr_band_slow.lib", typical = "$band_views/corr_band_typical.lib", fast = "$band_views/corr_band_fast.lib" }
+model = [
+  "macros/fakeregfile_128x64.sv",
+  "macros/fakeram7_64x256.sv",
+  "rtl/cdc_sync.sv",
+  "rtl/reset_sync.sv",
+  "rtl/clock_gate.sv",
+  "rtl/lane_offsets.sv",
+  "rtl/carrier_nco.sv",
+  "rtl/carrier_wipe.sv",
+  "rtl/code_nco.sv",
+  "rtl/code_gen.sv",
+  "rtl/replica_gen.sv",
+  "rtl/tap_accum.sv",
+  "rtl/epoch_latch.sv",
+  "rtl/chan_datapath.sv",
+  "rtl/smp_ingress.sv",
+  "rtl/smp_bank.sv",
+  "rtl/bank_tracker.sv",
+  "rtl/band_regs.sv",
+  "rtl/chan_state.sv",
+  "rtl/chan_accum.sv",
+  "rtl/chan_prefetch.sv",
+  "rtl/chan_sequencer.sv",
+  "rtl/cmd_port.sv",
+  "rtl/fetch_port.sv",
+  "rtl/result_port.sv",
+  "rtl/corr_band.sv",
+]
 
 # Memories of the top and of the partitions
 [[macro]]

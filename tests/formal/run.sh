@@ -7,15 +7,15 @@ root=$(cd "$here/../.." && pwd)
 start=$SECONDS
 
 # --expect-fail passes only when the proof fails on both the PERF clear and
-# the PERF error, which is how release 1.2 must behave.
+# the PERF error, as it must on a copy without the clear (release 1.2's
+# behaviour).
 expect_fail=0
 if [ "${1:-}" = --expect-fail ]; then
   expect_fail=1
   shift
 fi
 
-rtl=${1:-$root/build/eco/src/rtl/band_regs.sv}
-[ "$expect_fail" = 1 ] && rtl=${1:-$root/rtl/band_regs.sv}
+rtl=${1:-$root/rtl/band_regs.sv}
 
 finish() {
   echo "$1 band_regs proof: $2 ($((SECONDS - start)) s)"
