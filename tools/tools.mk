@@ -19,6 +19,10 @@ PICTURE_EXE ?= /usr/local/bin/openroad
 # measured against sign-off.
 export ECO_HOLD_REPAIR_ARGS := -hold_missed_only
 
+# Estimates from the extraction rules in the tree stage, where the skew groups
+# and memories are landed on trial routes (tools/hooks/estimate_rules.tcl)
+export ESTIMATE_RULES_TCL := $(NARYN_ROOT)/tools/hooks/estimate_rules.tcl
+
 # Thread budget: synthesis runs may go side by side. The layout's threads
 # are set by level in flow/flow.mk.
 SYNTH_THREADS ?= 4
