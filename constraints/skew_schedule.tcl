@@ -239,35 +239,117 @@ proc skew_lift_group {pins} {
 # A memory behind a clock gate of its own sees the clock a gate's delay after
 # the registers of its leaf, about 60 ps at SS, which would put the sample
 # banks' read clocks as late as the bank_read group that takes their data.
-# Each such memory is lifted with its gate and buffer while it is more than
-# half a tree level late of its clock's balanced registers.
-proc skew_balance_memories {level {tolerance 20}} {
+# Each such memory is landed on its own clock's balanced registers as a group
+# of one: lifted with its gate and buffer while late, then delayed by the
+# buffer ahead of its branch that lands it nearest while early. The write
+# clocks of the sample banks count against clk_smp. A trial route moves
+# each memory's aim by its drift (aims, in ps from balanced).
+proc skew_group_members {level} {
     set members {}
     dict for {group plan} [dict get $::skew_schedule $level] {
         lappend members {*}[[dict get $plan members]]
     }
-    foreach clock [all_clocks] {
-        set registers {}
-        set memories {}
-        foreach pin [all_registers -clock $clock -clock_pins] {
+    return $members
+}
+
+proc skew_memory_pins {level} {
+    set members [skew_group_members $level]
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name {clk rclk wclk} {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![skew_own_gate $iterm]} continue
+            set pin [sta::db_to_sta_pin $iterm]
             if {$pin in $members} continue
-            set iterm [sta::sta_to_db_pin $pin]
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                lappend registers $pin
-            } elseif {[skew_own_gate $iterm]} {
-                lappend memories $pin
-            }
-        }
-        if {![llength $registers] || ![llength $memories]} continue
-        set balanced [skew_mean_latency $registers]
-        foreach pin $memories {
-            while {[skew_pin_latency $pin] > $balanced + $tolerance} {
-                if {![skew_lift_group [list $pin]]} break
-            }
-            puts [format "memory %s: %+.1f ps from balanced %s" [get_full_name $pin] \
-                [expr {[skew_pin_latency $pin] - $balanced}] [get_name $clock]]
+            lappend pins $pin
         }
     }
+    return $pins
+}
+
+proc skew_memory_clock {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        error "skew schedule: [get_full_name $pin] has [llength $clocks] clocks"
+    }
+    lindex $clocks 0
+}
+
+# Mean latency of a clock's registers outside the groups
+proc skew_clock_balanced {clock members} {
+    set registers {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {$pin in $members} continue
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        lappend registers $pin
+    }
+    if {![llength $registers]} {
+        error "skew schedule: [get_name $clock] has no balanced register"
+    }
+    skew_mean_latency $registers
+}
+
+# Landing of each memory outside the groups, ps from its clock's balanced
+# registers, by full pin name
+proc skew_memory_landed {level} {
+    set members [skew_group_members $level]
+    set balanced {}
+    set landed {}
+    foreach pin [skew_memory_pins $level] {
+        set clock [get_name [skew_memory_clock $pin]]
+        if {![dict exists $balanced $clock]} {
+            dict set balanced $clock [skew_clock_balanced [get_clocks $clock] $members]
+        }
+        dict set landed [get_full_name $pin] [expr {[skew_pin_latency $pin] - [dict get $balanced $clock]}]
+    }
+    return $landed
+}
+
+set ::skew_memory_round 0
+proc skew_balance_memories {level {aims {}} {tolerance 8}
+        {cells {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}}} {
+    set members [skew_group_members $level]
+    set pins [skew_memory_pins $level]
+    if {![llength $pins]} {
+        error "skew schedule: no memory behind a gate of its own outside the groups of $level"
+    }
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set balanced [skew_clock_balanced [skew_memory_clock $pin] $members]
+        set aim [expr {$balanced + ([dict exists $aims $name] ? [dict get $aims $name] : 0.0)}]
+        while {[skew_pin_latency $pin] > $aim + $tolerance} {
+            if {![skew_lift_group [list $pin]]} break
+        }
+        while {[skew_pin_latency $pin] < $aim - $tolerance} {
+            set head [sta::db_to_sta_pin [skew_branch_head [sta::sta_to_db_pin $pin]]]
+            set best ""
+            set best_miss [expr {abs([skew_pin_latency $pin] - $aim)}]
+            foreach cell $cells {
+                set added [skew_buffer_group memory [list $head] $cell [incr ::skew_memory_round]]
+                set miss [expr {abs([skew_pin_latency $pin] - $aim)}]
+                skew_remove_buffers $added
+                if {$miss < $best_miss} {
+                    set best $cell
+                    set best_miss $miss
+                }
+            }
+            if {$best eq ""} break
+            skew_buffer_group memory [list $head] $best [incr ::skew_memory_round]
+        }
+        puts [format "memory %s: %+.1f ps from balanced %s, aim %+.1f" $name \
+            [expr {[skew_pin_latency $pin] - $balanced}] [get_name [skew_memory_clock $pin]] \
+            [expr {$aim - $balanced}]]
+    }
+}
+
+# Aims that move each memory by its drift between two measurements
+proc skew_memory_aims {before after} {
+    set aims {}
+    dict for {name landed} $before {
+        dict set aims $name [expr {$landed - [dict get $after $name]}]
+    }
+    return $aims
 }
 
 # A tolerance is one figure for every group, or a dictionary of groups with

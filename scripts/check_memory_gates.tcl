@@ -228,21 +228,31 @@ check_run memory_gates {
             }
         }
     }
-    set core [get_clocks clk_core]
-    set scope_mids {}
-    foreach pin [all_registers -clock clk_core -clock_pins] {
-        if {[dict exists $members [get_full_name $pin]]} continue
-        lassign [clock_arrival $core $pin] early late
-        dict lappend scope_mids [pin_scope $pin] [expr {($early + $late) / 2.0}]
-    }
+    # Balanced sinks of every clock, by level: the registers outside the
+    # groups, memories left out
+    set memory_names {}
+    foreach pin $pins { dict set memory_names [get_full_name $pin] 1 }
     set balanced {}
-    dict for {scope mids} $scope_mids { dict set balanced $scope [mean $mids] }
+    foreach clock [all_clocks] {
+        set scope_mids {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[dict exists $members [get_full_name $pin]]} continue
+            if {[dict exists $memory_names [get_full_name $pin]]} continue
+            lassign [clock_arrival $clock $pin] early late
+            dict lappend scope_mids [pin_scope $pin] [expr {($early + $late) / 2.0}]
+        }
+        dict for {scope mids} $scope_mids { dict set balanced [get_name $clock] $scope [mean $mids] }
+    }
+    set landing_limit [check_env CHECK_LANDING_LIMIT 20]
+    # The small test cases have no clk_smp register, so they judge clk_core alone.
+    set landing_clocks [check_env CHECK_LANDING_CLOCKS [lmap clock [all_clocks] {get_name $clock}]]
 
     # Setup, arrivals and landing at the slow corner
     file mkdir [file dirname $report]
     set channel [open $report w]
     puts $channel "Worst enable path of each memory clock gate, func mode, slow corner (SS)\n"
     set rows {}
+    set worst_landing 0.0
     dict for {name found} $gates {
         lassign $found gate buffers
         set pin [get_pins $name]
@@ -258,14 +268,29 @@ check_run memory_gates {
         } elseif {$setup < 0} {
             lappend misses [format "the enable of %s has %.1f ps of setup slack at the slow corner" [get_full_name $gate] $setup]
         }
-        set landed ""
+        # Landing against the balanced sinks of the pin's clock and level.
+        # A member of a group counts from its plan, which check_clocks
+        # holds; any other memory must land within the limit of balanced.
         set group ""
         set plan ""
+        set scope [pin_scope $pin]
+        set landed ""
+        if {[get_name $clock] in $landing_clocks} {
+            if {![dict exists $balanced [get_name $clock] $scope]} {
+                error "$name is in $scope, which has no balanced [get_name $clock] sink"
+            }
+            set landed [expr {($pin_early + $pin_late) / 2.0 - [dict get $balanced [get_name $clock] $scope]}]
+        } else {
+            puts "landing of $name not judged: [get_name $clock] is not in CHECK_LANDING_CLOCKS"
+        }
         if {[dict exists $group_of $name]} {
             lassign [dict get $group_of $name] group plan
-            set scope [pin_scope $pin]
-            if {![dict exists $balanced $scope]} { error "$name is in $scope, which has no balanced clk_core sink" }
-            set landed [expr {($pin_early + $pin_late) / 2.0 - [dict get $balanced $scope]}]
+        } elseif {$landed ne ""} {
+            if {abs($landed) > $landing_limit} {
+                lappend misses [format "%s lands %+.1f ps from balanced %s, more than %s ps" \
+                    $name $landed [get_name $clock] $landing_limit]
+            }
+            set worst_landing [expr {max($worst_landing, abs($landed))}]
         }
         dict set rows $name [list $gate [get_name $clock] [llength $buffers] $gate_late $pin_late $setup $group $landed $plan]
 
@@ -311,6 +336,7 @@ check_run memory_gates {
             [expr {$group eq "" ? "-" : $group}] [expr {$landed eq "" ? "-" : [format %+.1f $landed]}] \
             [expr {$plan eq "" ? "-" : [format %+d $plan]}]]
     }
+    figure memory_landing_worst_ps [format %.1f $worst_landing]
     if {$worst_setup ne ""} { figure memory_gate_setup_wns_ps [format %.1f $worst_setup] }
     if {$worst_hold ne ""} { figure memory_gate_hold_wns_ps [format %.1f $worst_hold] }
     puts "Enable paths: $report"

@@ -37,6 +37,14 @@ proc cell_center { iterm } {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Estimates that foretell extraction
+# The landings below are judged on the estimates alone. With the platform's
+# wire values the top's global-route estimate put its hub registers 18 ps
+# later than extraction and table_read 11 ps further ahead (run base-1). The
+# tools' hook has the router take the extraction rules into its estimates;
+# a router without that gives an empty hook.
+source $::env(ESTIMATE_RULES_TCL)
+
 # Memory clock pins back on the tree
 # Each gets a tree buffer of its own beside the pin, fed from the net above
 # the nearest leaf buffer, so that it sits one level down like the registers.
@@ -217,34 +225,59 @@ estimate_parasitics -placement
 skew_balance_memories corr_band
 land_schedule {bank_read 8 code_window 8 default 15}
 
-# Groups on global-route parasitics
+# Groups and memories on global-route parasitics
 # The placement estimate missed the routed groups by up to 17 ps (state_macro
-# at -81 ps on placement and -96 ps routed, run route-3), so a trial global
-# route measures each group again. Where a group lies more than 8 ps from
-# plan there, the schedule is applied once more with each aim moved by the
-# difference, and the trial is repeated, three times at most. A new landing
+# at -81 ps on placement and -96 ps routed, run route-3), and the gated
+# memories by about 25 ps (the sample banks' read clocks within 18 ps of
+# balanced on placement and 42 to 57 ps late extracted, release 1.2). So a
+# trial global route measures each group and memory again. Where one lies
+# more than 8 ps from its aim there, the memories and the schedule are landed
+# once more with each aim moved by the difference, and the trial is repeated,
+# three times at most. A new landing
 # can change the branch that drives a group and with it the difference:
 # state_macro moved by -17 ps on the first trial of one tree and by +2 ps once
 # it had been landed again. The trials are dropped. Each runs on a legal
 # placement, since the memories' gates and buffers stand on the memory pins
 # until then.
+# The trial routes as the global-route stage does, with pin access first
+# and the stage's default arguments, which this stage's environment lacks.
+# A bare global_route put table_read 14 ps further ahead of the hub than the
+# stage's route and the extraction did.
+proc trial_global_route {} {
+  set access_args ""
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_trial.rpt
+}
+
 set planned $::skew_schedule
 for { set trial 1 } { 1 } { incr trial } {
   detailed_placement
   estimate_parasitics -placement
   set on_placement [skew_landed_offsets corr_band]
+  set memories_on_placement [skew_memory_landed corr_band]
   source $::env(BAND_GRT_SETTINGS)
-  global_route
+  trial_global_route
   estimate_parasitics -global_routing
   set on_routing [skew_landed_offsets corr_band]
+  set memories_on_routing [skew_memory_landed corr_band]
   set worst 0.0
   dict for {group landed} $on_routing {
     set worst [expr {max($worst, abs($landed - [skew_offset corr_band $group]))}]
   }
-  utl::report [format "Trial route %d: the farthest group is %.1f ps from plan" $trial $worst]
+  dict for {name landed} $memories_on_routing {
+    utl::report [format "Trial route %d: memory %s at %+.1f ps" $trial $name $landed]
+    set worst [expr {max($worst, abs($landed))}]
+  }
+  utl::report [format "Trial route %d: the farthest group or memory is %.1f ps from plan" $trial $worst]
   if { $worst <= 8 || $trial == 3 } {
     break
   }
+  estimate_parasitics -placement
+  skew_balance_memories corr_band [skew_memory_aims $memories_on_placement $memories_on_routing]
   skew_aim_for_drift corr_band $on_placement $on_routing
   land_schedule {bank_read 8 code_window 8 default 15}
   set ::skew_schedule $planned

@@ -65,6 +65,14 @@ proc update_clock_timing {} {
   estimate_parasitics -placement
 }
 
+# Estimates that foretell extraction
+# The landings below are judged on the estimates alone. With the platform's
+# wire values the top's global-route estimate put its hub registers 18 ps
+# later than extraction and table_read 11 ps further ahead (run base-1). The
+# tools' hook has the router take the extraction rules into its estimates;
+# a router without that gives an empty hook.
+source $::env(ESTIMATE_RULES_TCL)
+
 # Memory clock pins back on the tree
 # Each gets a tree buffer of its own beside the pin, fed from the net above
 # the nearest leaf buffer, so that it sits one level down like the registers.
@@ -509,24 +517,45 @@ proc landed_offsets {} {
 # still stand on the memory pins until then. With the gates in place, one
 # trial that aimed table_read at -66 ps left it 15 ps from plan after
 # detailed routing, so the trial is repeated, three times at most.
+# The trial routes as the global-route stage does, with pin access first
+# and the stage's default arguments, which this stage's environment lacks.
+# A bare global_route put table_read 14 ps further ahead of the hub than the
+# stage's route and the extraction did.
+proc trial_global_route {} {
+  set access_args ""
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_trial.rpt
+}
+
 set planned $::skew_schedule
 for { set trial 1 } { 1 } { incr trial } {
   detailed_placement
   update_clock_timing
   set on_placement [landed_offsets]
+  set memories_on_placement [skew_memory_landed naryn_corr]
   source $::env(TOP_GRT_SETTINGS)
-  global_route
+  trial_global_route
   estimate_parasitics -global_routing
   set on_routing [landed_offsets]
+  set memories_on_routing [skew_memory_landed naryn_corr]
   update_clock_timing
   set worst 0.0
   dict for {group landed} $on_routing {
     set worst [expr {max($worst, abs($landed - [skew_offset naryn_corr $group]))}]
   }
-  utl::report [format "Trial route %d: the farthest group is %.1f ps from plan" $trial $worst]
+  dict for {name landed} $memories_on_routing {
+    utl::report [format "Trial route %d: memory %s at %+.1f ps" $trial $name $landed]
+    set worst [expr {max($worst, abs($landed))}]
+  }
+  utl::report [format "Trial route %d: the farthest group or memory is %.1f ps from plan" $trial $worst]
   if { $worst <= 8 || $trial == 3 } {
     break
   }
+  skew_balance_memories naryn_corr [skew_memory_aims $memories_on_placement $memories_on_routing]
   dict for {group landed} $on_placement {
     set drift [expr {[dict get $on_routing $group] - $landed}]
     set aim [expr {round([skew_offset naryn_corr $group] - $drift)}]
