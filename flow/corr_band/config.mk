@@ -95,11 +95,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/band_fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ECO on the routed database
-# Repair on the extracted layout, one extraction read at each corner. The
-# margins (ps) are the largest gap to sign-off's timing measured on route-4
-# for each class of path, rounded up to the next picosecond and one more
-# (runs/eco-1.rst): scan hops 4.5, register and clock-gate paths 7.9,
-# memory inputs 4.6 (9 - 3), setup 3.9. A second round follows where hold
+# Repair on the extracted layout, one extraction read at each corner. Each
+# margin (ps) is the largest gap to sign-off's timing for its class of path,
+# over route-4 (runs/eco-1.rst) and route-6 (runs/eco-2.rst), rounded up to
+# the next picosecond and one more: scan hops 4.5, register and clock-gate
+# paths 7.9, memory inputs 6.4 (9 - 1), setup 3.9. A second round follows where hold
 # ends more than ECO_HOLD_SHORT under a margin. The platform's HB hold
 # buffers serve this repair alone: on route-3's layout, 21 ps took 1,493
 # BUFx2 or 1,217 of the smaller HB cells.
@@ -108,6 +108,6 @@ export HOLD_REPAIR_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_
 export ECO_SETUP_MARGIN = 5
 export ECO_SCAN_HOLD_MARGIN = 6
 export ECO_HOLD_MARGIN = 9
-export ECO_MEMORY_HOLD_EXTRA = -3
+export ECO_MEMORY_HOLD_EXTRA = -1
 export ECO_HOLD_SHORT = 2
 export ECO_ROUNDS = 2
