@@ -29,3 +29,4 @@ HANDOFF_RUN ?= unrecorded
 -include eco/eco.mk
 -include flow/handoff.mk
 -include tools/sim.mk
+-include tb/bench.mk

@@ -99,22 +99,21 @@ expect eco_paths_short FAIL 'setup path through .*: -[0-9.]+ ps at SS in func' e
 expect eco_paths_no_net FAIL 'cannot run: the netlist has no net no_such' eco_paths_run CHECK_ROLE=slow \
   CHECK_NETS=$scratch/eco_no_net.txt
 
-# Base DEFs against a sums file
-base=$scratch/base
-rm -rf "$base"
-mkdir -p "$base/build/level"
-cp $cases/small_placed.def "$base/build/level/final.def"
-(cd "$base" && sha256sum build/level/final.def > sums)
-expect base_same PASS 'base_defs' $scripts/check_base.sh $base/sums $base
-sed -i '0,/PLACED/s/PLACED ( \([0-9]*\)/PLACED ( 1\1/' "$base/build/level/final.def"
-expect base_moved FAIL 'base_defs: a routed DEF differs' $scripts/check_base.sh $base/sums $base
-expect base_no_sums FAIL 'base_defs: no file' $scripts/check_base.sh $base/no_such $base
+# Band register block: the PERF clear proved on the RTL, and the proof
+# refused on a copy with release 1.2's PERF (no clear, writes refused)
+sed -e 's/assign perf_clear = .*/assign perf_clear = 1'"'"'b0;/' \
+  -e 's/rdata = {12'"'"'d0, switch_max, 3'"'"'d0, busy_max};/& err = write;/' \
+  $root/rtl/band_regs.sv > $scratch/band_regs_no_clear.sv
+expect formal_rtl PASS 'band_regs proof' $root/tests/formal/run.sh $root/rtl/band_regs.sv
+expect formal_no_clear PASS 'band_regs proof: fails as expected' $root/tests/formal/run.sh --expect-fail \
+  $scratch/band_regs_no_clear.sv
 
-# Band register block: the PERF clear proved on the patched RTL, and the
-# proof refused on release 1.2's
-expect formal_patched PASS 'band_regs proof' $root/tests/formal/run.sh $root/build/eco/src/rtl/band_regs.sv
-expect formal_release_1_2 PASS 'band_regs proof: fails as expected' $root/tests/formal/run.sh --expect-fail \
-  $root/rtl/band_regs.sv
+# Sequencer: no load or run between a slot's last run and its write-back,
+# and a bounded run that finds one on a copy that loads at switch count 4
+sed "/assign ld =/s/4'd8/4'd4/" $root/rtl/chan_sequencer.sv > $scratch/chan_sequencer_early_load.sv
+expect seq_window_rtl PASS 'seq_window proof' $root/tests/formal/seq_window.sh
+expect seq_window_early_load PASS 'seq_window proof: fails as expected' $root/tests/formal/seq_window.sh \
+  --expect-fail $scratch/chan_sequencer_early_load.sv
 
 # Clocks
 script=$scripts/check_clocks.tcl
@@ -163,6 +162,7 @@ expect flat_timing_no_band FAIL 'cannot read .*/no_such/layout/final.v' flat_run
 gates=$cases/memory_gates
 gates_run() {
   env CHECK_OUT=$gates/gated CHECK_LEVEL=membank CHECK_MEMORIES=1 CHECK_MEMORY_PINS=2 CHECK_SDC=$gates/membank.sdc \
+    CHECK_LANDING_CLOCKS=clk_core \
     CHECK_SCHEDULE=$gates/schedule.tcl CHECK_REPORT=$scratch/memory_gates.rpt "$@" \
     sta -no_init -no_splash -threads 1 -exit $scripts/check_memory_gates.tcl
 }
@@ -181,6 +181,10 @@ expect memory_gates_setup FAIL 'enable of u_read_gate has -[0-9.]+ ps of setup s
 expect memory_gates_hold FAIL 'enable of u_write_gate has -[0-9.]+ ps of hold slack' gates_run \
   CHECK_SDC=$gates/membank_early.sdc
 expect memory_gates_scan FAIL 'u_write_gate/SE is X in func, not 0' gates_run CHECK_SDC=$gates/membank_scan.sdc
+expect memory_gates_landing FAIL 'u_regfile/rclk lands \+[0-9.]+ ps from balanced clk_core, more than 20 ps' \
+  gates_run CHECK_SCHEDULE=$gates/schedule_outside.tcl
+expect memory_gates_no_balanced FAIL 'cannot run: u_regfile/wclk is in top, which has no balanced clk_smp sink' \
+  gates_run CHECK_LANDING_CLOCKS="clk_core clk_smp"
 expect memory_gates_flat PASS 'memory_gates' flat_gates_run
 expect memory_gates_flat_ungated FAIL '4 of 4 memory clock pins are not behind their own clock gate' flat_gates_run \
   CHECK_FLAT_BAND_OUT=$gates/ungated

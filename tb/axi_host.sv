@@ -27,7 +27,8 @@ module axi_host (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int TIMEOUT_CYCLES = 60000;
+  // clk_cfg cycles, 120 us at 1 ns and 8 ns samples
+  int timeout_cycles;
 
   // Returned for a transfer that a reset cut short. The slave never gives
   // DECERR, and a two-state simulator would read an unknown as OKAY.
@@ -140,9 +141,12 @@ module axi_host (
   real quarter_ns;
 
   initial begin
-    real core_ns;
+    real core_ns, smp_ns, scale;
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 1.0;
+    if (!$value$plusargs("smp_ns=%f", smp_ns)) smp_ns = 8.0;
     quarter_ns = core_ns / 4.0;
+    scale = core_ns > smp_ns / 8.0 ? core_ns : smp_ns / 8.0;
+    timeout_cycles = int'($ceil(60000.0 * scale / core_ns));
   end
 
   task automatic start_edge();
@@ -185,8 +189,8 @@ module axi_host (
       if (w_take) begin w_done = 1'b1; wvalid = 1'b0; end
       if (!aw_done && !awvalid && wait_cycles >= gap) begin awaddr = addr; awprot = 3'b000; awvalid = 1'b1; end
       if (!w_done && !wvalid && wait_cycles >= gap) begin wdata = data; wstrb = strb; wvalid = 1'b1; end
-      if (++wait_cycles > TIMEOUT_CYCLES) begin
-        protocol_error($sformatf("write to %h not accepted in %0d cycles", addr, TIMEOUT_CYCLES));
+      if (++wait_cycles > timeout_cycles) begin
+        protocol_error($sformatf("write to %h not accepted in %0d cycles", addr, timeout_cycles));
         drop_all();
         return;
       end
@@ -203,8 +207,8 @@ module axi_host (
         bready = 1'b0;
         break;
       end
-      if (++wait_cycles > TIMEOUT_CYCLES) begin
-        protocol_error($sformatf("no write response for %h in %0d cycles", addr, TIMEOUT_CYCLES));
+      if (++wait_cycles > timeout_cycles) begin
+        protocol_error($sformatf("no write response for %h in %0d cycles", addr, timeout_cycles));
         drop_all();
         return;
       end
@@ -229,8 +233,8 @@ module axi_host (
       #(quarter_ns);
       if (!rst_cfg_n) begin drop_all(); return; end
       if (ar_take) begin arvalid = 1'b0; break; end
-      if (++wait_cycles > TIMEOUT_CYCLES) begin
-        protocol_error($sformatf("read of %h not accepted in %0d cycles", addr, TIMEOUT_CYCLES));
+      if (++wait_cycles > timeout_cycles) begin
+        protocol_error($sformatf("read of %h not accepted in %0d cycles", addr, timeout_cycles));
         drop_all();
         return;
       end
@@ -248,8 +252,8 @@ module axi_host (
         rready = 1'b0;
         break;
       end
-      if (++wait_cycles > TIMEOUT_CYCLES) begin
-        protocol_error($sformatf("no read response for %h in %0d cycles", addr, TIMEOUT_CYCLES));
+      if (++wait_cycles > timeout_cycles) begin
+        protocol_error($sformatf("no read response for %h in %0d cycles", addr, timeout_cycles));
         drop_all();
         return;
       end

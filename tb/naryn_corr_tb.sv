@@ -30,6 +30,8 @@ module naryn_corr_tb;
 
   // Clocks and resets
   real  core_ns;
+  real  smp_ns;
+  real  time_scale;
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
   logic rst_core_n = 1'b0;
@@ -37,6 +39,9 @@ module naryn_corr_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 1.0;
+    if (!$value$plusargs("smp_ns=%f", smp_ns)) smp_ns = 8.0;
+    // Time limits were set at 1 ns and 8 ns and follow the slower of the two
+    time_scale = core_ns > smp_ns / 8.0 ? core_ns : smp_ns / 8.0;
     forever begin
       #(core_ns / 2.0);
       clk_core = ~clk_core;
@@ -111,8 +116,8 @@ module naryn_corr_tb;
     #1;
     forever begin
       #(1000.0);
-      if ($realtime > watchdog_us * 1000.0) begin
-        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+      if ($realtime > watchdog_us * 1000.0 * time_scale) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us * time_scale));
         finish_test();
       end
     end
@@ -193,6 +198,20 @@ module naryn_corr_tb;
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
+
+  // Whole sample periods in a number of clk_core cycles
+  function automatic int samples_in(input int cycles);
+    return int'($floor(cycles * core_ns / smp_ns));
+  endfunction
+
+  // Gap before a strobe that must be taken. The hold-off is 16,384 clk_core
+  // cycles, which the specification also calls two blocks; the two agree
+  // only at 8 cycles a sample, so the gap covers both.
+  function automatic int holdoff_gap(input int cycles, input int samples);
+    int by_samples;
+    by_samples = int'($ceil(samples * smp_ns / core_ns));
+    return by_samples > cycles ? by_samples : cycles;
+  endfunction
 
   // Inputs change a quarter period after a clk_core edge, never on it
   task automatic after_edge();
@@ -507,7 +526,7 @@ module naryn_corr_tb;
     forever begin
       read_blocks(band, blocks);
       if (blocks >= target) break;
-      if ($realtime - start > 20000.0 * (target + 2)) begin
+      if ($realtime - start > 20000.0 * time_scale * (target + 2)) begin
         fail($sformatf("band %0d: BLOCKS is %0d, waiting for %0d", band, blocks, target));
         break;
       end
@@ -561,7 +580,7 @@ module naryn_corr_tb;
       rd(LAST_EPOCH_ADDR, last);
       rd(EPOCH_VALID_ADDR, valid);
       if (valid[band] && last[8 * band +: 8] == 8'(number)) break;
-      if ($realtime - start > 40000.0) begin
+      if ($realtime - start > 40000.0 * time_scale) begin
         fail($sformatf("band %0d: LAST_EPOCH %0d valid %b, waiting for epoch %0d", band, last[8 * band +: 8], valid[band], number));
         break;
       end
@@ -1303,7 +1322,7 @@ module naryn_corr_tb;
     fork
       apply_setup();
       for (int number = 1; number <= 6; number++) begin
-        if (number > 1) wait_core(16400);
+        if (number > 1) wait_core(holdoff_gap(16400, 2050));
         pulse_epoch(number % 2);
         last_pulse = $realtime;
       end
@@ -1317,7 +1336,7 @@ module naryn_corr_tb;
 
     // Epoch 7 in block 2, at least two blocks after epoch 6
     wait_sample(0, 2 * 1024 + 100);
-    while ($realtime < last_pulse + 16400.0 * core_ns) @(posedge clk_core);
+    while ($realtime < last_pulse + holdoff_gap(16400, 2050) * core_ns) @(posedge clk_core);
     pulse_epoch();
     for (int band = 0; band < 4; band++) marks[0][band] = epoch_mark_index[band];
 
@@ -1642,6 +1661,7 @@ module naryn_corr_tb;
     lfsr_signal(0, 2, 511);
     lfsr_channel(0, 0, 0, 1023 - 150, 32'h1F80_0000, 3);
     lfsr_channel(0, 47, 2, 511 - 380, 32'h1E00_0000, 5);
+    lfsr_channel(0, 30, 0, 1023 - 260, 32'h1A00_0000, 13);
     lfsr_channel(0, 31, 0, 200, 32'h0800_0000, 9);
     src_random(0, 21, 65536);
     src_stop_at(0, 6 * 1024 + 16);
@@ -1668,11 +1688,11 @@ module naryn_corr_tb;
     // after block 2 and are first used by block 3
     wait_sample(0, 2 * 1024 + 908);
     rate_write(0, 0, 32'h0070_0000, 3, 4 * 1024, "after the mark of bank 2");
-    if (src_index(0) < 3 * 1024 + 790)
+    if (src_index(0) < 3 * 1024 + samples_in(6320))
       fail($sformatf("write after the mark of bank 2 answered at sample %0d, before block 2 ended", src_index(0)));
     wait_sample(0, 3 * 1024 + 908);
     rate_write(0, 47, 32'h0003_0000, 4, 5 * 1024, "after the mark of bank 3");
-    if (src_index(0) < 4 * 1024 + 790)
+    if (src_index(0) < 4 * 1024 + samples_in(6320))
       fail($sformatf("write after the mark of bank 3 answered at sample %0d, before block 3 ended", src_index(0)));
 
     // PERF write behind a channel read that waits for the idle part after
@@ -1727,6 +1747,11 @@ module naryn_corr_tb;
     rd_expect(band_addr(0, BLOCKS_WORD), 32'd6, "BLOCKS at the end");
     expect_perf_figures(0, "after block 5, the first block since the second write");
     rd_expect(band_addr(0, OFFSET_WORD), 32'h0000_001F, "OFFSET_CTRL after the switch-in");
+
+    // Channel 30 is written back in the switch that adds channel 31's
+    // offsets and loads it, the window between its final state capture and
+    // its write-back
+    check_channel_state(0, 30, "channel 30, written back as channel 31 takes its offsets");
     check_channel_state(0, 0, "channel 0 after the host writes");
     check_channel_state(0, 47, "channel 47 after the host writes");
     check_channel_state(0, 31, "channel 31, not written");
@@ -2035,7 +2060,7 @@ module naryn_corr_tb;
     // channel entries are worked out now and read back at the end.
     pulse_epoch();
     for (int band = 0; band < 4; band++) marks[1][band] = epoch_mark_index[band];
-    wait_core(17000);
+    wait_core(holdoff_gap(17000, 2125));
     pulse_epoch();
     for (int band = 0; band < 4; band++) marks[2][band] = epoch_mark_index[band];
     for (int band = 0; band < 4; band++) begin
@@ -2203,7 +2228,7 @@ module naryn_corr_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    $display("test %s, clk_core %0.3f ns", test_name, core_ns);
+    $display("test %s, clk_core %0.3f ns, clk_smp %0.3f ns", test_name, core_ns, smp_ns);
     reset_all();
     case (test_name)
       "workload":    test_workload();

@@ -23,7 +23,7 @@ module smp_source #(
   int    reset_events;
   int    reset_seen;
   real   half_ns;
-  real   core_ns;
+  real   period_ns;
 
   initial begin
     clk_smp = 1'b0;
@@ -37,8 +37,8 @@ module smp_source #(
     next_index = -3;
     reset_events = 0;
     reset_seen = 0;
-    if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 1.0;
-    half_ns = 4.0 * core_ns * (1.0 + PERIOD_PPM * 1.0e-6);
+    if (!$value$plusargs("smp_ns=%f", period_ns)) period_ns = 8.0;
+    half_ns = period_ns / 2.0 * (1.0 + PERIOD_PPM * 1.0e-6);
 
     #(2.0 * half_ns * PHASE_PERMILLE / 1000.0);
     forever begin
