@@ -307,8 +307,8 @@ proc skew_memory_landed {level} {
 }
 
 set ::skew_memory_round 0
-proc skew_balance_memories {level {aims {}} {tolerance 8}
-        {cells {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}}} {
+proc skew_balance_memories {level {aims {}} {tolerance 8} {cells ""}} {
+    if {$cells eq ""} { set cells $::skew_trim_cells }
     set members [skew_group_members $level]
     set pins [skew_memory_pins $level]
     if {![llength $pins]} {
@@ -352,6 +352,24 @@ proc skew_memory_aims {before after} {
     return $aims
 }
 
+# Takes out the group's own trimming buffers in front of its pins, one
+# level. Returns 0 when no pin has one.
+proc skew_unbuffer_group {group pins} {
+    set outputs {}
+    foreach pin $pins {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[string match skew_${group}_* [$inst getName]]
+            && [string match BUF* [[$inst getMaster] getName]]} {
+            dict set outputs [$inst getName] $driver
+        }
+    }
+    if {![dict size $outputs]} { return 0 }
+    skew_remove_buffers [dict values $outputs]
+    return 1
+}
+
 # A tolerance is one figure for every group, or a dictionary of groups with
 # a "default" entry.
 proc skew_tolerance {tolerance group} {
@@ -365,7 +383,21 @@ proc skew_offset {level group} {
     expr {[dict get $plan direction] eq "early" ? -[dict get $plan offset] : [dict get $plan offset]}
 }
 
-proc apply_skew_schedule {level {cell BUFx2_ASAP7_75t_R} {tolerance 15} {passes 3} {limit 20}} {
+# Trimming cells
+# Between a clock gate and a memory's clock pin a buffer can make the pin
+# earlier, since it drives the pin's load faster than the gate does. In front
+# of state_macro's pins (run base-1, ps against no buffer): BUFx12f -8,
+# BUFx6f -3, BUFx4f +6, BUFx3 +14, BUFx3 LVT +24, BUFx2 +32, BUFx4 RVT +38,
+# BUFx3 RVT +39, BUFx2 LVT +45, BUFx2 RVT +67. With the SLVT cells alone the
+# group could land 10 ps from plan at best.
+set ::skew_trim_cells {
+    BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+    BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R
+    BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+}
+
+proc apply_skew_schedule {level {cells ""} {tolerance 15} {passes 3} {limit 20}} {
+    if {$cells eq ""} { set cells $::skew_trim_cells }
     if {![dict exists $::skew_schedule $level]} {
         error "skew schedule: no groups for $level"
     }
@@ -389,15 +421,27 @@ proc apply_skew_schedule {level {cell BUFx2_ASAP7_75t_R} {tolerance 15} {passes 
         dict for {group pins} $grouped {
             set target [expr {$balanced + [skew_offset $level $group]}]
             set margin [skew_tolerance $tolerance $group]
+            # A late group loses its own trimming buffers before it is moved
+            # up the tree.
             while {[skew_mean_latency $pins] > $target + $margin} {
-                if {![skew_lift_group $pins]} break
+                if {![skew_unbuffer_group $group $pins] && ![skew_lift_group $pins]} break
             }
+            # Each step takes the buffer cell that lands the group nearest
+            # its target, and none where every cell would leave it farther.
             while {[skew_mean_latency $pins] < $target - $margin} {
-                set added [skew_buffer_group $group $pins $cell [incr round]]
-                if {[skew_mean_latency $pins] > $target + $margin} {
+                set best ""
+                set best_miss [expr {abs([skew_mean_latency $pins] - $target)}]
+                foreach try $cells {
+                    set added [skew_buffer_group $group $pins $try [incr round]]
+                    set miss [expr {abs([skew_mean_latency $pins] - $target)}]
                     skew_remove_buffers $added
-                    break
+                    if {$miss < $best_miss} {
+                        set best $try
+                        set best_miss $miss
+                    }
                 }
+                if {$best eq ""} break
+                skew_buffer_group $group $pins $best [incr round]
             }
         }
     }

@@ -202,28 +202,27 @@ dict for {group plan} [dict get $::skew_schedule corr_band] {
 }
 
 # Skew schedule
-# The schedule trims each group with one buffer cell. The tree's levels are
-# about 40 ps apart and a BUFx2 adds as much before a macro's clock pin, so a
-# lifted group can land outside the tolerance from either side. Stronger
-# cells take smaller steps and are tried first. Each try starts from where
-# the last one left the groups. bank_read and code_window are trimmed to
-# 8 ps, since one BUFx12f on their leaves moves them about 20 ps (bank_read
-# from +43.9 to +63.9 ps). state_macro moves by 25 to 50 ps a step at its two
-# macros and keeps the 15 ps tolerance, which a tighter one only made it
-# oscillate around.
+# The tree's levels are about 40 ps apart and a BUFx2 adds as much before a
+# macro's clock pin, so a lifted group can land outside the tolerance from
+# either side. Each trimming step takes the buffer cell that lands the group
+# nearest its aim, and a try that leaves a group more than 20 ps from plan
+# is repeated from where it stopped. Every group is trimmed to 8 ps here and
+# to 6 ps on the trial routes. state_macro moves by 25 to 50 ps a lift at its
+# two macros; with only one buffer cell it once oscillated around a tighter
+# tolerance than 15 ps, and kept at 15 ps it stayed 11 ps from plan.
 proc land_schedule { tolerance } {
   estimate_parasitics -placement
-  foreach cell {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
-    if { ![catch { apply_skew_schedule corr_band $cell $tolerance } message] } {
+  for { set try 1 } { $try <= 4 } { incr try } {
+    if { ![catch { apply_skew_schedule corr_band $::skew_trim_cells $tolerance } message] } {
       return
     }
-    utl::warn FLW 1 "Skew schedule with $cell: $message"
+    utl::warn FLW 1 "Skew schedule, try $try: $message"
   }
-  error "skew schedule: no buffer cell lands every group"
+  error "skew schedule: a group stays more than 20 ps from plan"
 }
 estimate_parasitics -placement
 skew_balance_memories corr_band
-land_schedule {bank_read 8 code_window 8 default 15}
+land_schedule 8
 
 # Groups and memories on global-route parasitics
 # The placement estimate missed the routed groups by up to 17 ps (state_macro
@@ -231,7 +230,7 @@ land_schedule {bank_read 8 code_window 8 default 15}
 # memories by about 25 ps (the sample banks' read clocks within 18 ps of
 # balanced on placement and 42 to 57 ps late extracted, release 1.2). So a
 # trial global route measures each group and memory again. Where one lies
-# more than 8 ps from its aim there, the memories and the schedule are landed
+# more than 6 ps from its aim there, the memories and the schedule are landed
 # once more with each aim moved by the difference, and the trial is repeated,
 # three times at most. A new landing
 # can change the branch that drives a group and with it the difference:
@@ -273,13 +272,13 @@ for { set trial 1 } { 1 } { incr trial } {
     set worst [expr {max($worst, abs($landed))}]
   }
   utl::report [format "Trial route %d: the farthest group or memory is %.1f ps from plan" $trial $worst]
-  if { $worst <= 8 || $trial == 3 } {
+  if { $worst <= 6 || $trial == 3 } {
     break
   }
   estimate_parasitics -placement
   skew_balance_memories corr_band [skew_memory_aims $memories_on_placement $memories_on_routing]
   skew_aim_for_drift corr_band $on_placement $on_routing
-  land_schedule {bank_read 8 code_window 8 default 15}
+  land_schedule 6
   set ::skew_schedule $planned
 }
 detailed_placement

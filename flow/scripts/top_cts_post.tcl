@@ -466,17 +466,18 @@ dict for {group branches} $::early_branches {
 }
 
 # Skew schedule
-# Stronger cells take smaller steps and are tried first, each try starting
-# from where the last one left the groups.
+# Each trimming step takes the buffer cell that lands the group nearest its
+# aim, and a try that leaves a group more than 20 ps from plan is repeated
+# from where it stopped.
 proc land_schedule { tolerance } {
   update_clock_timing
-  foreach cell {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
-    if { ![catch { apply_skew_schedule naryn_corr $cell $tolerance } message] } {
+  for { set try 1 } { $try <= 4 } { incr try } {
+    if { ![catch { apply_skew_schedule naryn_corr $::skew_trim_cells $tolerance } message] } {
       return
     }
-    utl::warn FLW 1 "Skew schedule with $cell: $message"
+    utl::warn FLW 1 "Skew schedule, try $try: $message"
   }
-  error "skew schedule: no buffer cell lands every group"
+  error "skew schedule: a group stays more than 20 ps from plan"
 }
 skew_balance_memories naryn_corr
 land_schedule 15
@@ -489,9 +490,10 @@ set hub_delays [balance_hub]
 # The placement estimate prices every clock wire as M5. On global-route
 # parasitics table_read then came out 20 ps further ahead of the hub's
 # registers than on that estimate, and 27 ps after detailed routing. So a
-# trial global route measures each group, and where one lies more than 8 ps
-# from plan the schedule is applied again with each offset moved by the
-# difference and a tolerance of 8 ps. The trials are dropped.
+# trial global route measures each group and memory, and where one lies more
+# than 6 ps from plan the memories and the schedule are landed again, each
+# aim moved by the difference, with a tolerance of 5 ps, and the hub is
+# balanced again. The trials are dropped.
 proc landed_offsets {} {
   set grouped {}
   dict for {group plan} [dict get $::skew_schedule naryn_corr] {
@@ -552,7 +554,7 @@ for { set trial 1 } { 1 } { incr trial } {
     set worst [expr {max($worst, abs($landed))}]
   }
   utl::report [format "Trial route %d: the farthest group or memory is %.1f ps from plan" $trial $worst]
-  if { $worst <= 8 || $trial == 3 } {
+  if { $worst <= 6 || $trial == 3 } {
     break
   }
   skew_balance_memories naryn_corr [skew_memory_aims $memories_on_placement $memories_on_routing]
@@ -564,7 +566,7 @@ for { set trial 1 } { 1 } { incr trial } {
     utl::report [format "Group %s: %+.1f ps on placement, %+.1f on global routing, aimed at %+d ps" \
       $group $landed [dict get $on_routing $group] $aim]
   }
-  land_schedule 8
+  land_schedule 5
   set ::skew_schedule $planned
   incr hub_delays [balance_hub]
 }
