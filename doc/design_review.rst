@@ -9,7 +9,12 @@ specification, and the test or run that must show the fix. A second round of
 cases (S1 to S6) came later from the specification alone, a third (G1 to
 G9) from the specification of release 1.2's memory clock gating alone, and a
 fourth (E1 to E9) from the plan of release 1.3's metal-only ECO, its
-specification, the sign-off configurations and release 1.2's record.
+specification, the sign-off configurations and release 1.2's record. A fifth
+(P1 to P3) came from the plan of a faster speed grade (clk_core at 0.909 ns,
+clk_smp unchanged) with the bench, the constraints and the records of
+releases 1.2 and 1.3. Its power, cell, IR-drop, insertion and port-skew
+figures were recomputed for that clock and hold; release 1.4 answers the
+rows that concern the bench.
 
 Rows whose test column names a bench run are covered by that run once it
 passes; the bench's status is in the README.
@@ -105,13 +110,15 @@ G1      High  The gating table put the accumulator         The table now gives s
               state_macro. Built from the table, the       buffers.                                    group.
               accumulator would land near balanced and
               lose 80 ps of setup on the context read.
-G2      Med   A memory outside the groups sees the clock   Each gated memory outside the groups is     Tree-stage log of each memory's landing;
-              a gate's delay after its leaf's registers.   lifted with its gate and buffer while it    ``check_memory_gates`` gives each pin's
-              In a trial layout the sample banks' read     is more than 20 ps late on the placement    arrival (runs route-6 and top-7).
-              clocks landed +58 and +63 ps late, as late   estimate. On extracted parasitics the read
-              as the bank_read group that takes their      clocks still land 42 to 57 ps late and the
-              data.                                        history banks 31 to 33 ps, so the case
-                                                           stays open.
+G2      Med   A memory outside the groups sees the clock   Each gated memory outside the groups is     check_memory_gates holds every such memory
+              a gate's delay after its leaf's registers.   landed on its own clock's balanced          within 20 ps of balanced on sign-off's
+              In a trial layout the sample banks' read     registers as a group of one: lifted while   extraction, flat (runs base-1, base-2 and
+              clocks landed +58 and +63 ps late, as late   late, delayed by a buffer while early, and  release-1.4).
+              as the bank_read group that takes their      aimed again from trial routes whose
+              data.                                        estimates follow the extraction rules.
+                                                           Lifted on the placement estimate alone
+                                                           (release 1.2), the read clocks landed 42
+                                                           to 57 ps late extracted.
 G3      Med   state_macro moves by 25 to 50 ps a step, so  The gate's buffer moves up the tree with    Routed landing and flat ``check_clocks``
               with the gate in the path it could stop up   the gate, and the trial routes re-aim the   (20 ps limit).
               to 25 ps from plan.                          group up to three times.
@@ -188,4 +195,21 @@ E9      Med   Spare cells are x1 drive, and the new paths  The decode sits in th
               run to the figures' gate enables and 17      command port and the keep inverter in the   both modes, at both levels and in flat
               data pins across about 25 um. They could     cluster beside the registers.               timing (runs eco-metal-1, release-1.3).
               miss setup at SS or hold at FF.
+P1      High  The bench's ADC model set its half period    Each ADC model has a sample clock of its    Sign-off's bench at 1.0 ns; make
+              to four core periods, so a run at            own (8.0 ns with its offset and phase).     bench-probe at 0.909 ns with 8.0 ns
+              +period_ns=0.909 moved every clk_smp to      Every bound that assumed eight core cycles  samples, 12 of 12 runs (run bench-4).
+              7.272 ns. The 9,011-cycle block of a 1.1     a sample is derived from both periods and
+              GHz part, its idle part and its power were   is exactly as strict as before at 1.0 ns.
+              never simulated, and sign-off's design
+              check fails with clk_smp declared at 8.0
+              ns.
+P2      Med   The epoch hold-off is 16,384 clk_core        Release 1.4 keeps 16,384 cycles and states  The probe at 0.909 ns does not reach it:
+              cycles, which the specification calls two    the hold-off in cycles, two blocks at 1.0   no run puts a strobe 1.82 to 2 blocks
+              blocks. At 1.1 GHz that is 14.9 us, 1.82     GHz. The speed grade must state it in time  after an epoch (run bench-4). A case for
+              blocks, so two strobes 15.5 us apart would   or set the count for its clock.             the speed grade's bench.
+              both be taken.
+P3      Med   Port delays written in nanoseconds in every  Nanosecond budgets in func only; shift      Top sign-off sdc and timing in shift
+              mode would give shift budgets of 0.45 to     keeps its fractions of the 10 ns period,    (release 1.4).
+              3.2 ns, under the 40% of 10 ns that          as constraints/naryn_corr.sdc already has
+              sign-off's port entry asks for in shift.     them.
 ======  ====  ===========================================  ==========================================  ==========================================

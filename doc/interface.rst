@@ -68,7 +68,7 @@ Offset   Name         Type  Fields
 0x000    ID           RO    32'h4E43_0002 (release 1.2: 32'h4E43_0001)
 0x004    CONFIG       RO    [3:0] LANES, [11:4] CHANNELS
 0x008    EPOCH        RO    [7:0] current epoch number
-0x00C    EPOCH_DROPS  RO    [15:0] strobes dropped within two blocks
+0x00C    EPOCH_DROPS  RO    [15:0] strobes dropped in the hold-off
 0x010    DUMP_DROPS   RO    [31:0] dump records dropped, wraps
 0x014    LAST_EPOCH   RO    [8*k+7 : 8*k] band k's last complete epoch
 0x018    EPOCH_VALID  RO    [k] band k has completed an epoch since reset
@@ -138,12 +138,12 @@ while a channel command waits for the idle part completes after it.
 Releases
 ~~~~~~~~
 
-Release 1.3 changes two things at the ports: PERF can be written, as above,
+Release 1.3 changed two things at the ports: PERF can be written, as above,
 and ID reads 32'h4E43_0002, so that software can tell it from release 1.2. In
-release 1.2 a write to PERF completes with SLVERR and changes nothing. The
-RTL in ``rtl/`` gives release 1.2's behaviour, and the patch in
-``eco/rtl.patch`` gives release 1.3's. Release 1.3 is built as a metal-only
-change of release 1.2's layouts, as the integration notes describe.
+releases 1.0 to 1.2 a write to PERF completes with SLVERR and changes
+nothing. Release 1.3 was built as a metal-only change of release 1.2's
+layouts. Release 1.4 behaves exactly as release 1.3 at every port and
+register, ID included; it is the same function in ``rtl/``, laid out anew.
 
 Code tables
 ~~~~~~~~~~~
@@ -187,8 +187,9 @@ stalled                             places when its first beat is assembled, and
 Epoch during a switch               The epoch sample belongs to a sample of the
                                     block, not to a cycle, so every channel
                                     latches at that sample in its own slot.
-Epoch within two blocks of the      Dropped and counted in EPOCH_DROPS; the
-last                                number does not step.
+Epoch within 16,384 clk_core        Dropped and counted in EPOCH_DROPS; the
+cycles of the last (the hold-off,   number does not step.
+two blocks at 1.0 GHz)
 Rate offset and a second write      SLVERR while pending.
 ==================================  ==============================================
 

@@ -317,8 +317,10 @@ Measurement epochs
 ------------------
 
 The ``epoch`` input is registered in clk_core. ``epoch_dist`` takes a rising
-edge as a measurement epoch unless it comes within 16,384 cycles (two blocks)
-of the last one it took; such a strobe is dropped and counted. The epoch
+edge as a measurement epoch unless it comes within 16,384 clk_core cycles of
+the last one it took (two blocks at 1.0 GHz with 8.0 ns samples); such a
+strobe is dropped and counted. At another core clock the hold-off stays
+16,384 cycles, which is no longer two blocks. The epoch
 number is 8 bits, starts at 0 after reset and increments at each epoch taken,
 so the first epoch is number 1. The number goes to all four partitions.
 
@@ -476,13 +478,13 @@ only in the idle part, one command at a time. A write is a read-modify-write
 of the 256-bit entry, so the other words are kept. Band registers (signal
 types, offsets, flags and counters) are flip-flops and are served at any time.
 
-From release 1.3 a write to ``PERF`` sets both of its figures to 0 and
-completes with OKAY, where release 1.2 refused it with SLVERR. The figures'
-registers load only a larger figure, so the clear acts on both their data and
-the enable of the clock gates that synthesis put in front of them. A figure
-that arrives in the clear's cycle is lost, because the clear wins. ``ID``
-reads 32'h4E43_0002 in release 1.3. The RTL in ``rtl/`` is release 1.2's, and
-``eco/rtl.patch`` turns a copy of it into release 1.3's.
+A write to ``PERF`` sets both of its figures to 0 and completes with OKAY.
+The figures' registers load only a larger figure, so the clear acts on both
+their data and the enable of the clock gates that synthesis put in front of
+them. A figure that arrives in the clear's cycle is lost, because the clear
+wins. ``ID`` reads 32'h4E43_0002. Releases 1.0 to 1.2 refused a ``PERF``
+write with SLVERR and read ID 32'h4E43_0001. Release 1.3 brought the change
+as a metal-only ECO of release 1.2, and release 1.4 has it in ``rtl/``.
 
 Top units
 ---------
@@ -1039,7 +1041,7 @@ standard-cell area, where a register lies more than 22 um from the centre of
 its nearest cluster, where a spare input is driven by anything but a tie
 cell, or where a spare output has a load.
 
-Release 1.3 uses eight spares of each partition and none of the top. In the
+Release 1.3 used eight spares of each partition and none of the top. In the
 partition, four gates of cluster 6_3 beside the command port decode a write
 to PERF from the command port's registers, and its OAI21 joins the decode
 with the core reset into ``eco_perf_load``. That net replaces the reset term
@@ -1051,9 +1053,10 @@ feeds busy_count[0]'s next state, so that register takes a NOR2 of cluster
 word 1 from the error decode. At the top, the two gates in front of
 ``s_axi_rdata[0]`` and ``[1]`` swap their data inputs and their registers.
 Each spare and net is listed in the integration notes, section "Release
-1.3". From then on ``list_spares.tcl`` takes the used spares' names
-(``CHECK_USED``), lists them with their nets, and holds the rest to the
-rules above.
+1.3". Release 1.4 is laid out anew with the change in its RTL, so its spares
+are all unused again. After a later metal-only change ``list_spares.tcl``
+takes the used spares' names (``CHECK_USED``), lists them with their nets,
+and holds the rest to the rules above.
 
 Power
 -----
@@ -1114,8 +1117,14 @@ pin with the gate in the path. The enable must then meet the gate's setup
 with the gate's clock even earlier than the memory's. A memory outside the
 groups would see the clock about 60 ps after the registers of its leaf, and
 the sample banks' read clocks would then be as late as the ``bank_read``
-group that takes their data. So each such memory is lifted with its gate and
-buffer while it is more than 20 ps late of its clock's balanced registers.
+group that takes their data. So each such memory is landed on the balanced
+registers of its own clock (clk_smp for the write clocks) as a group of one.
+It is lifted with its gate and buffer while it is late and delayed by a
+buffer ahead of its branch while it is early, and the tree stage's trial
+routes aim it again, as they aim the groups, until it lies within 8 ps of
+balanced there. The trial routes' estimates follow the extraction rules. The
+memory gate check then holds every such memory within 20 ps of balanced on
+sign-off's extraction.
 
 In release 1.2 (runs route-6 and top-7) every enable meets the gate's setup
 and hold with room to spare. The figures are the memory gate check's, flat
