@@ -770,29 +770,36 @@ The tree stage prices clock wires as M5, and the top routes its clock nets on
 M4 to M7 to match. Even so, global routing moved the groups by up to 21 ps
 against the placement estimate (``table_read`` from -79.5 to -101.0 ps in
 run top-4, ``state_macro`` from -81.1 to -98.0 ps in run route-3). The tree
-stage of each level therefore routes once on trial, measures each group on
-global-route parasitics, lands it again with its aim moved by the
-difference, and drops the trial. A new landing can change the branch that
-drives a group, and with it the difference, so the partition repeats the
-trial until every group lies within 8 ps of plan on it, three times at most.
-In route-4 the first trial aimed ``state_macro`` at -63 ps, where it then
-drifted by +2 ps, and the second aimed it at -79 ps. In top-5 the trial aimed
-``table_read`` at -59 ps and ``cfg_boundary`` at -95 ps. ``table_read`` then
-routed at -65.8 ps: the drift that its trial predicted (-20.8 ps) did not
-come back once it was landed again, as with ``state_macro`` before the
-partition repeated its trial. The top still runs one trial.
+stage of each level therefore routes on trial, measures each group and each
+gated memory outside the groups on global-route parasitics, lands it again
+with its aim moved by the difference, and drops the trial. A new landing can
+change the branch that drives a group, and with it the difference, so the
+trial is repeated until every group and memory lies within 6 ps of its aim
+on it, three times at most. The trial routes as the global-route stage does,
+with pin access first.
 
-The schedule trims a group with one buffer cell on each of its leaf nets,
-which moves ``bank_read`` and ``code_window`` by about 20 ps a step, and
-lands those two within 8 ps of their aim. ``state_macro`` moves by 25 to
-50 ps a step at its two macros and keeps a tolerance of 15 ps, since a
-tighter one only made it oscillate. ``code_window`` sits behind 27 clock
-gates, and the schedule never moves a register past its gate. Each of the 24
-gates whose registers all belong to the group is moved up the tree instead,
-and moved up once more while the group stays more than 8 ps late of its aim.
-On route-4's tree one level brought it to -47.8 ps on the placement
-estimate. On a trial tree one level left it at -36 ps and the second brought
-it to -44.5 ps, at the cost of 20 ps more balanced latency.
+The estimates of the tree stage follow the extraction rules (the flow's
+tools hook). With the platform's wire values alone, the global-route
+estimate put the top's hub registers 18 ps later than extraction and
+``table_read`` 11 ps further ahead of them (run base-1), so a group that the
+trial had landed within 8 ps came out 13 to 15 ps from plan after routing,
+as ``table_read`` did at 10.5 ps in release 1.2. With the rules the trial's
+estimate came within 1.6 ps of extraction.
+
+The schedule lands a late group by moving it up the tree, one buffer level
+at a time, after taking out any trimming buffers of its own, and an early
+group by a trimming buffer on each of its leaf nets. Each trimming step takes
+the cell that lands the group nearest its aim from ten buffers of three
+threshold voltages, whose delays in front of a memory's clock pin range from
+-8 to +67 ps against no buffer (a strong buffer drives the pin faster than
+the clock gate does). With one cell a step, ``bank_read`` and
+``code_window`` moved by about 20 ps and ``state_macro`` by 25 to 50 ps, so
+the groups could not come nearer than about 10 ps. Every group is now
+trimmed to 8 ps of plan, and to 6 ps of its aim on the trial routes.
+``code_window`` sits behind 27 clock gates, and the schedule never moves a
+register past its gate. Each of the 24 gates whose registers all belong to
+the group is moved up the tree instead, and moved up once more while the
+group stays more than 8 ps late of its aim.
 
 The hub's registers must see ``clk_core`` when the partitions' registers do.
 The top's tree stage balances the hub against the trunk's latency to each
