@@ -389,7 +389,10 @@ proc skew_offset {level group} {
 # of state_macro's pins (run base-1, ps against no buffer): BUFx12f -8,
 # BUFx6f -3, BUFx4f +6, BUFx3 +14, BUFx3 LVT +24, BUFx2 +32, BUFx4 RVT +38,
 # BUFx3 RVT +39, BUFx2 LVT +45, BUFx2 RVT +67. With the SLVT cells alone the
-# group could land 10 ps from plan at best.
+# group could land 10 ps from plan at best. A group with register pins takes
+# the SLVT cells alone, because the weaker cells on a leaf net of registers
+# gave 66 ps of clock slew at TT, over sign-off's 60 ps (run base-2's first
+# sign-off).
 set ::skew_trim_cells {
     BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R
@@ -415,6 +418,18 @@ proc apply_skew_schedule {level {cells ""} {tolerance 15} {passes 3} {limit 20}}
         if {$pin ni $all_members} { lappend others $pin }
     }
 
+    set group_cells {}
+    dict for {group pins} $grouped {
+        set registers 0
+        foreach pin $pins {
+            if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { incr registers }
+        }
+        dict set group_cells $group [expr {$registers ? [lsearch -all -inline $cells *_SL] : $cells}]
+        if {![llength [dict get $group_cells $group]]} {
+            error "skew schedule: no trimming cell for group $group"
+        }
+    }
+
     set round 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set balanced [skew_mean_latency $others]
@@ -431,7 +446,7 @@ proc apply_skew_schedule {level {cells ""} {tolerance 15} {passes 3} {limit 20}}
             while {[skew_mean_latency $pins] < $target - $margin} {
                 set best ""
                 set best_miss [expr {abs([skew_mean_latency $pins] - $target)}]
-                foreach try $cells {
+                foreach try [dict get $group_cells $group] {
                     set added [skew_buffer_group $group $pins $try [incr round]]
                     set miss [expr {abs([skew_mean_latency $pins] - $target)}]
                     skew_remove_buffers $added
