@@ -106,16 +106,17 @@ export ADDITIONAL_GDS = $(BAND_GDS)
 # ECO on the routed database
 # Repair on the extracted layout, one extraction read at each corner. Each
 # margin (ps) is the largest gap to sign-off's timing for its class of path,
-# over top-5 (runs/eco-1.rst) and top-7 (runs/eco-2.rst), rounded up to the
-# next picosecond and one more: scan hops 6.5, partition pins 10.6, which
-# set the margin of the register, clock-gate and port paths too (8.3, 7.9
-# and 10.1), memory inputs 6.2 (12 - 4), setup 17.7. A second round follows where hold ends more than
+# over top-5 (runs/eco-1.rst), top-7 (runs/eco-2.rst) and the first layout
+# of run base-2 (runs/eco-3.rst), rounded up to the next picosecond and one
+# more: scan hops 6.5, partition pins 13.2, which set the margin of the
+# register, clock-gate and port paths too (8.9, 8.3 and 10.1), memory inputs
+# 6.2 (15 - 7), setup 17.9. A second round follows where hold ends more than
 # ECO_HOLD_SHORT under a margin.
 export ECO_SDC = $(SDC_FILE)
 export HOLD_REPAIR_CELLS = HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 export ECO_SETUP_MARGIN = 19
 export ECO_SCAN_HOLD_MARGIN = 8
-export ECO_HOLD_MARGIN = 12
-export ECO_MEMORY_HOLD_EXTRA = -4
+export ECO_HOLD_MARGIN = 15
+export ECO_MEMORY_HOLD_EXTRA = -7
 export ECO_HOLD_SHORT = 2
 export ECO_ROUNDS = 2
