@@ -392,11 +392,24 @@ proc skew_offset {level group} {
 # group could land 10 ps from plan at best. A group with register pins takes
 # the SLVT cells alone, because the weaker cells on a leaf net of registers
 # gave 66 ps of clock slew at TT, over sign-off's 60 ps (run base-2's first
-# sign-off).
+# sign-off). Even an SLVT cell can be too weak for a large leaf: a BUFx4f on
+# 38 of cfg_boundary's registers gave 62 ps at TT and 86 ps at SS (run
+# base-3). Such a group therefore also refuses a cell that leaves its pins
+# above ::skew_trim_slew_limit at the session's slowest corner. At SS, 78 ps
+# is about 57 ps at TT.
 set ::skew_trim_cells {
     BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
     BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R
     BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+}
+set ::skew_trim_slew_limit 78.0
+
+proc skew_worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
 }
 
 proc apply_skew_schedule {level {cells ""} {tolerance 15} {passes 3} {limit 20}} {
@@ -419,12 +432,14 @@ proc apply_skew_schedule {level {cells ""} {tolerance 15} {passes 3} {limit 20}}
     }
 
     set group_cells {}
+    set group_slew_limit {}
     dict for {group pins} $grouped {
         set registers 0
         foreach pin $pins {
             if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { incr registers }
         }
         dict set group_cells $group [expr {$registers ? [lsearch -all -inline $cells *_SL] : $cells}]
+        dict set group_slew_limit $group [expr {$registers ? $::skew_trim_slew_limit : "Inf"}]
         if {![llength [dict get $group_cells $group]]} {
             error "skew schedule: no trimming cell for group $group"
         }
@@ -449,7 +464,9 @@ proc apply_skew_schedule {level {cells ""} {tolerance 15} {passes 3} {limit 20}}
                 foreach try [dict get $group_cells $group] {
                     set added [skew_buffer_group $group $pins $try [incr round]]
                     set miss [expr {abs([skew_mean_latency $pins] - $target)}]
+                    set slew [skew_worst_slew $pins]
                     skew_remove_buffers $added
+                    if {$slew > [dict get $group_slew_limit $group]} continue
                     if {$miss < $best_miss} {
                         set best $try
                         set best_miss $miss
