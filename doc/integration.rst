@@ -5,54 +5,108 @@ Naryn-CORR goes into the chip as one hard block, ``naryn_corr``. It is a
 781.6 x 149.85 um strip that holds the four band partitions (``u_band0`` to
 ``u_band3``, one hardened ``corr_band`` placed four times) and, between
 them, the hub with the host interface, the code tables, the dump stream and
-the measurement history. The block is signed off in ASAP7 at a 1.0 GHz core
-clock in two modes, ``func`` and ``shift``, at the slow (SS) and fast (FF)
-corners. These notes say what the chip must give the block and what it may
+the measurement history. Sign-off times the block in ASAP7 at a 1.0 GHz
+core clock in two modes, ``func`` and ``shift``, at the slow (SS) and fast
+(FF) corners. These notes say what the chip must give the block and what it may
 rely on.
 
-Every figure names its run. Release 1.3 (see Release 1.3 below) changes
-only metal and via on release 1.2's layouts, so the floorplan, power, clock
-and spare figures below are release 1.2's, route-6 for the partition and
-top-7 for the top, built from commit 1bf25f9, unless they are marked as
-another release's; release 1.3's own figures name runs eco-metal-1 and
-release-1.3. Release 1.2 keeps release 1.1's ports, SDC,
-outline, floorplan, spare grid and repair margins. Its RTL puts a clock gate
-in front of every memory clock pin (see Memory clock gates), and both levels
-were placed, clock-tree built and routed again around the gates. Figures of
-release 1.1 (route-5 and top-6, commit 5c91f0e) and release 1.0 (route-4 and
-top-5, commit c71d125) are kept where the comparison helps or where release
-1.2 has none yet, and are labelled as such. "Flat" names the project's flat
-timing and clock checks of both levels, run on the sign-off netlists and
-parasitics of route-6 and top-7, whose results are in the run record top-7.
+These notes describe release 1.4, and every figure names its run. The
+figures are those of run base-3, the trial build of release 1.4 from commit
+1e03d9f, which built both levels from the RTL and signed each off with
+``--record``. "Flat" names the project's flat timing and clock checks of
+that trial, run on both levels' sign-off netlists and parasitics. The
+partition gave SIGNOFF PASS. The top failed one check, ``clocks``, because
+37 of its 9,762 clock pins, all on one trimmed leaf of ``cfg_boundary``,
+reached 62.3 ps of clock slew at TT against at most 60 ps, so base-3's top
+is not signed off. Run record base-3 gives the cause and the change of the
+trim rule that it led to (see Release 1.4). Figures of release 1.2
+(route-6 and top-7, commit 1bf25f9), whose layouts release 1.3 kept but for
+its rerouted nets, and of releases 1.1 (route-5 and top-6, commit 5c91f0e)
+and 1.0 (route-4 and top-5, commit c71d125) are kept where a comparison
+helps or where base-3 has no measurement, and are labelled with their
+release and run.
+
+Release 1.4
+-----------
+
+Release 1.4 has exactly the function of release 1.3 (the interface
+specification, section "Releases"). A write to a band's PERF register
+completes with OKAY and clears both figures, and ID reads 32'h4E43_0002.
+The change now stands in the RTL, and both levels were synthesized, placed,
+given their clock trees and routed anew in release 1.2's outlines. Cells
+stand in new places, so every mask layer changes, the base layers included.
+A chip built on release 1.2's or release 1.3's masks takes a full new set,
+and release 1.3's change list does not apply to release 1.4.
+
+The block's ports, outline, SDC and skew schedule are release 1.3's.
+Against release 1.3's commit 3a866fe, the RTL differs only inside ``band_regs`` (the PERF clear)
+and ``axi_regfile`` (the ID value), with no port added, removed or renamed.
+The SDC of both levels is unchanged, and the skew schedule keeps its groups,
+members and offsets, since only the procedures that land the groups
+changed. The floorplan, power grid, pin and spare-cell scripts and the
+memory clock gates are unchanged too, so the outline, the partitions'
+places, the supply straps and the spare clusters are those of release 1.3
+(base-3, see Outline and placement, Power and Spare cells). The pins are
+placed against the new layout, though, and some of them moved (see Pins).
+
+The layout differs from release 1.3's in the clock tree and in the repair:
+
+- Each gated memory outside the skew groups is landed on the balanced
+  registers of its own clock as a group of one, with its clock gate's delay
+  as extraction gives it, and the tree stage's trial routes aim it again as
+  they aim the groups.
+- The tree stage's estimates follow the extraction rules, and each trimming
+  step takes the buffer cell that lands its group nearest its aim. A group
+  with register pins takes the SLVT buffers alone. From commit 1421963 it
+  also refuses a buffer that leaves its clock pins above 78 ps of slew at
+  SS, after base-3's top failed on a BUFx4f in front of 38 registers.
+- The ECO repairs the partition's memory inputs to 8 ps
+  (``ECO_HOLD_MARGIN`` 9 with ``ECO_MEMORY_HOLD_EXTRA`` -1). At the top the
+  setup margin is 19 ps and the hold margin 15 ps, with
+  ``ECO_MEMORY_HOLD_EXTRA`` -7, which keeps the top's memory inputs at 8 ps.
+
+On sign-off's extraction, flat, every gated memory outside the groups now
+lands within 6.9 ps of its clock's balanced registers, and every group
+within 4.8 ps of its plan (base-3). Release 1.3 kept release 1.2's clock
+tree, which had lifted these memories on the placement estimate alone:
+
+================================  ========  ==============  ==============
+Clock pins (ps)                   Aim       Release 1.3     base-3
+================================  ========  ==============  ==============
+Sample banks, read (clk_core)     balanced  +42 to +57      -0.6 to 0.0
+Sample banks, write (clk_smp)     balanced  about +60       -2.5 to +0.1
+History banks (clk_core)          balanced  +31 to +33      +0.4 to +6.9
+``bank_read``                     +60       +53.7           +55.2
+``state_macro``                   -80       -79.9           -75.3
+``code_window``                   -50       -43.9           -49.1
+``table_read``                    -80       -69.5           -77.5
+``cfg_boundary``                  -100      -94.2           -98.5
+================================  ========  ==============  ==============
+
+A memory counts from its own clock's balanced registers at its level, and
+a group from its level's balanced ``clk_core`` registers. Release 1.3's
+memory landings are release 1.2's (run record base-1), and its group
+landings those of run eco-metal-1.
+
+The netlists, the SPEF, the timing views, the LEF and the GDS of both
+levels are all new, and the chip must take every one of them again.
 
 Release 1.3
 -----------
 
-Release 1.3 is a metal-only change of release 1.2. Its base layers (every
-cell, its place and orientation, fill included) are release 1.2's, so a chip
-built on release 1.2's base layers takes release 1.3 by new metal and via
-masks alone. It changes what the host sees in two places (the interface
-specification, section "Releases"):
-
-- A write to a band's PERF register completes with OKAY and clears both
-  figures. In release 1.2 it completed with SLVERR and changed nothing.
-- ID reads 32'h4E43_0002 instead of 32'h4E43_0001.
-
-Ports, pins, outline, power grid, clock tree, SDC and skew schedule are
-release 1.2's. The timing views, netlists and SPEF change with the rerouted
-nets and are delivered again. Sign-off's ``frozen`` check held base layers,
-pins, outline, ports and clock tree to release 1.2's routed DEF at both
-levels, with no cell added, removed, moved or resized, and its goals bound
-the nets routed again at 26 in the partition and 4 at the top (run
-eco-metal-1).
+Release 1.3 (commit 3a866fe) brought the PERF write and the new ID as a
+metal-only ECO of release 1.2. It used eight spare cells and routed 26 nets
+again in the partition, routed four nets again at the top, and changed
+only M2 to M7 and V1 to V6 (run record eco-metal-1). Its change list below
+applies only to chips built on release 1.2's base layers.
 
 Change list
 ~~~~~~~~~~~
 
-This is what the mask shop and the chip team get. It was generated by
-``scripts/eco_change_list.py`` from run eco-metal-1's used-spare listings,
-changed nets and GDS XOR reports; ``make handoff`` writes the same list as
-``change_list.rst`` in the hand-off folder.
+This is what the mask shop and the chip team got for release 1.3. It was
+generated by ``scripts/eco_change_list.py`` from run eco-metal-1's
+used-spare listings, changed nets and GDS XOR reports, and release 1.3's
+hand-off held the same list as ``change_list.rst``.
 
 corr_band
 ^^^^^^^^^
@@ -132,42 +186,36 @@ pin (for example the core reset's buffered nets ``net2476``, ``net2478`` and
 ``net2485``) has new wires along its whole length. Every other net's wires
 are release 1.2's to the nanometre.
 
-The used spares keep their names and stay under dont_touch. The other
-spares stay as they were, with tied inputs and open outputs: 806 in each
+The used spares kept their names and stayed under dont_touch. The other
+spares stayed as they were, with tied inputs and open outputs: 806 in each
 partition (1.98% of its cell area, every register within 13.4 um of a
-cluster) and all 1,224 of the top.
+cluster) and all 1,224 of the top (run eco-metal-1). In release 1.4 every
+spare is unused again (see Spare cells).
 
 Hand-off
 --------
 
 ``make handoff`` collects the views of both routed levels in
 ``build/handoff``, reads each view back once with the program that will use
-it, and writes a manifest (``MANIFEST.rst``) with the source, run, commit and
-read-back verdict of every file. From release 1.3 on it takes the patched
-layouts and their sign-off runs and adds the change list
-(``change_list.rst``); the manifest names the release. Release 1.3's
-hand-off was built in its release run's clone at commit 3a866fe (run record
-release-1.3), and every read-back passed: the LEF against the GDS at both
-levels, the Liberty views within 9.64 ps of the netlist and SPEF in the
-partition and 8.66 ps at the top, and each mode's and corner's SDC within
-0.0005 ps of sign-off. The paragraphs below describe release 1.2's
-hand-off, which the same make target built from route-6 and top-7.
+it, and writes a manifest (``MANIFEST.rst``) that names the release and
+gives the source, run, commit and read-back verdict of every file. Release
+1.4's hand-off will be built by ``make handoff`` in the release run's clean
+clone, from that run's routed layouts and sign-off runs. It has no change
+list and no list of used spares, since release 1.4 uses no spare.
 
-=========================================  ==========  ==========================
-Item                                       corr_band   naryn_corr
-=========================================  ==========  ==========================
-GDS                                        yes         yes, partition merged in
-LEF                                        yes         yes
-Liberty, slow, typical and fast            yes         yes
-Netlist of the routed layout               yes         yes
-SPEF of the routed layout, SS and FF       yes         yes
-SDC for each mode and corner               yes         yes
-Hold-buffer area                           yes         yes
-Spare-cell listing                         yes         yes
-Used spares with their nets (release 1.3)  yes         yes, none used
-ECO change list (release 1.3)              yes         yes, the same file
-Skew schedule                              yes         yes, the same file
-=========================================  ==========  ==========================
+====================================  ==========  ========================
+Item                                  corr_band   naryn_corr
+====================================  ==========  ========================
+GDS                                   yes         yes, partition merged in
+LEF                                   yes         yes
+Liberty, slow, typical and fast       yes         yes
+Netlist of the routed layout          yes         yes
+SPEF of the routed layout, SS and FF  yes         yes
+SDC for each mode and corner          yes         yes
+Hold-buffer area                      yes         yes
+Spare-cell listing                    yes         yes
+Skew schedule                         yes         yes, the same file
+====================================  ==========  ========================
 
 The chip can place the block from the top's LEF and time it from the top's
 Liberty views. The views are written in ``func`` from the routed layout and
@@ -182,13 +230,14 @@ resolved, every object is named, and each exception keeps the comment that
 gives its reason. The port budgets count from the register nearest the mean
 arrival of their clock (see Insertion delay), and that register changes from
 corner to corner. Each file names the register that sign-off used at its
-corner, so the files of one mode differ only there: in 18 budget lines of
-``clk_core`` and ``clk_cfg`` at the top and 14 of ``clk_core`` and
-``clk_smp`` in the partition. The top's sample ports have no reference
-register, since no register of the top is on a sample clock. The chip must
-time each corner with its own file, as a multi-mode, multi-corner flow binds
-one constraint set to each analysis view. TT is timed with the SS SPEF,
-because sign-off extracts one set of RC for every corner.
+corner, so the files of one mode differ only there. In release 1.2's
+hand-off that was 18 budget lines of ``clk_core`` and ``clk_cfg`` at the top
+and 14 of ``clk_core`` and ``clk_smp`` in the partition. The top's sample
+ports have no reference register, since no register of the top is on a
+sample clock. The chip must time each corner with its own file, as a
+multi-mode, multi-corner flow binds one constraint set to each analysis
+view. TT is timed with the SS SPEF, because sign-off extracts one set of RC
+for every corner.
 
 The read-backs compare the LEF with the GDS (outline and pins), the Liberty
 views with the netlist and SPEF (setup and hold slack of every data port),
@@ -197,26 +246,21 @@ sign-off setup and hold slack of its mode and corner. Their tolerances are
 in the check scripts' notes ("Check scripts", section "Hand-off"). The skew
 schedule, the hold-buffer figures and the spare-cell listing have no reader.
 
-Every read-back passed on the hand-off of route-6 and top-7, which ``make
-handoff`` built in release 1.2's clone at commit 1bf25f9. Each of the twelve
-SDC files, read with the netlist and the SPEF of its corner, gave sign-off's
-worst setup and hold slack of its mode and corner to within 0.0005 ps, and
-none of the other sign. The Liberty views' port timing came within 9.63 ps
-of the netlist and SPEF at the partition and 8.66 ps at the top, inside the
-10 ps tolerance. Each corner's view is written in a session that loads that
-corner alone, so the fast view carries the fast corner's delays (for
-``res_valid`` of the partition, a clock-to-output of about 190 ps at the
-table's least load against about 340 ps in the slow view).
+@@HANDOFF@@
 
-Release 1.1's hand-off (route-5 and top-6, commit dc13bc1) had one SDC for
-each mode, with the reference registers that the slow corner gives, and its
-read-back compared setup at SS and hold at FF only, within 5 ps. Read with
-the netlist and the FF parasitics, the top's ``func`` file gave -0.5 ps of
-hold where sign-off found +4.3 ps, because sign-off picks the registers
-again at each corner. The files are now resolved for each mode and corner,
-the read-back's tolerance is 0.01 ps, it fails on any slack whose sign
-differs from sign-off's, and it fails at both levels on the files of
-dc13bc1.
+Each corner's view is written in a session that loads that corner alone, so
+the fast view carries the fast corner's delays. In release 1.2's hand-off
+(route-6 and top-7) ``res_valid`` of the partition had a clock-to-output of
+about 190 ps at the table's least load in the fast view against about
+340 ps in the slow one.
+
+The SDC files are resolved for each corner because sign-off picks the
+reference registers again at each corner. Release 1.1's hand-off (route-5
+and top-6, commit dc13bc1) had one SDC for each mode, with the slow
+corner's registers, and read with the netlist and the FF parasitics the
+top's ``func`` file gave -0.5 ps of hold where sign-off found +4.3 ps. The
+read-back now fails on any slack whose sign differs from sign-off's, and it
+fails at both levels on the files of dc13bc1.
 
 Outline and placement
 ---------------------
@@ -224,18 +268,18 @@ Outline and placement
 ============================  ======================================  ========
 Item                          Value                                   Run
 ============================  ======================================  ========
-Die of ``naryn_corr``         781.596 x 149.850 um (117,122 um2)      top-7
-Core                          779.436 x 147.690 um, 1.08 um margin    top-7
-Die of ``corr_band``          117.882 x 131.490 um (15,500.3 um2)     route-6
-Orientation                   as delivered (R0), pins on the north    top-7
+Die of ``naryn_corr``         781.596 x 149.850 um (117,122 um2)      base-3
+Core                          779.436 x 147.690 um, 1.08 um margin    base-3
+Die of ``corr_band``          117.882 x 131.490 um (15,500.3 um2)     base-3
+Orientation                   as delivered (R0), pins on the north    base-3
                               and south edges only
 ============================  ======================================  ========
 
-The outline and the partitions' places are release 1.1's. Release 1.0's
-block was 794.124 x 153.360 um (121,787 um2), with partitions of 121.014 x
-135.000 um. The partitions stand in one row above the 4 um south channel.
-The hub is the 259.9 um between ``u_band0`` and ``u_band3``, with 12 um
-gaps to its neighbours.
+The outline and the partitions' places are those of releases 1.1 to 1.3.
+Release 1.0's block was 794.124 x 153.360 um (121,787 um2), with partitions
+of 121.014 x 135.000 um. The partitions stand in one row above the 4 um
+south channel. The hub is the 259.9 um between ``u_band0`` and ``u_band3``,
+with 12 um gaps to its neighbours.
 
 =========  ======================================  ===========
 Instance   Place, west to east                     Orientation
@@ -270,32 +314,35 @@ Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge, so the
 chip reaches it with a vertical M5 wire from outside. Within a group the
 pins stand on every second M5 track (0.096 um), and the groups stand
 further apart. The pins are placed by query against the partitions and the
-hub, so a new layout of either moves them even where the outline stays.
-Release 1.2 moved 314 of the 351 signal pins from their release 1.1 places,
-by up to 40.4 um along the edge (6.0 um in the median), and a chip floorplan
-made against top-6's pins must be updated. The x column gives the pin centres
-from the block's lower left corner (top-7). The top's LEF in the hand-off
-holds every pin.
+hub, so a new layout of either moves them even where the outline stays. In
+base-3 the north pins span the same stretch as in top-7. Each band's south
+group ends 2.5 um shorter on its side toward the hub (``u_band1``'s at
+87.756 um, where top-7's ended at 90.252 um), and the test controller's
+group reaches 5.4 um further east. The pins were not compared with
+release 1.2's one by one, so a chip floorplan made against release 1.2's
+or 1.3's pins must be checked against release 1.4's LEF. The x column
+gives the pin centres from the block's lower left corner (base-3). The top's
+LEF in the hand-off holds every pin.
 
 ============  ===========================================================  ====  =====================
 Edge          Ports                                                        Pins  x (um)
 ============  ===========================================================  ====  =====================
 north         ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``,    263   261.036 to 520.716
               ``epoch``, ``dump_*``, ``s_axi_*``
-south         ``smp1_data``, ``clk_smp1``, ``rst_smp1_n``,                 20    55.500 to 90.252
+south         ``smp1_data``, ``clk_smp1``, ``rst_smp1_n``,                 20    55.500 to 87.756
               ``scan_in/out[5:9]``
-south         ``smp0_data``, ``clk_smp0``, ``rst_smp0_n``,                 20    185.388 to 220.140
+south         ``smp0_data``, ``clk_smp0``, ``rst_smp0_n``,                 20    185.388 to 217.644
               ``scan_in/out[0:4]``
-south         ``scan_en``, ``scan_mode``, ``scan_in/out[20:22]``           8     260.940 to 515.340
-south         ``smp3_data``, ``clk_smp3``, ``rst_smp3_n``,                 20    561.420 to 596.172
+south         ``scan_en``, ``scan_mode``, ``scan_in/out[20:22]``           8     260.940 to 520.716
+south         ``smp3_data``, ``clk_smp3``, ``rst_smp3_n``,                 20    563.916 to 596.172
               ``scan_in/out[15:19]``
-south         ``smp2_data``, ``clk_smp2``, ``rst_smp2_n``,                 20    691.308 to 726.060
+south         ``smp2_data``, ``clk_smp2``, ``rst_smp2_n``,                 20    693.804 to 726.060
               ``scan_in/out[10:14]``
 ============  ===========================================================  ====  =====================
 
 The north pins stand over the hub, as do the eight south pins of the test
 controller. Each band's sample and scan pins stand within 0.05 um of the
-partition pins they meet (top-7), so their wires cross only the south
+partition pins they meet (base-3), so their wires cross only the south
 channel.
 
 Layers and keep-outs
@@ -303,12 +350,13 @@ Layers and keep-outs
 
 The partitions route on M1 to M6, and their LEF blocks M1 to M6 over the
 whole partition. The top routes on M2 to M7 across the whole strip and has
-only M7 over the partitions. In top-7 no signal wire of the top lies over a
-partition at all. The top's LEF blocks M1 to M7 over the whole outline
-(top-6's view, as the top's views were not written again for top-7). The
-chip may therefore route on M8 and M9 over the block and on nothing below
-M8, over the partitions or over the hub. No chip cell goes inside the
-outline.
+only M7 over the partitions. In base-3 no signal wire of the top lies over
+a partition beyond the M5 wire ends on the partition pins at its edge,
+which reach 0.042 um inside. The top's LEF blocks M1 to M7 over the whole
+outline (top-6's view, as the top's views were not written again in top-7
+or base-3). The chip may therefore route on M8 and M9 over the block and on
+nothing below M8, over the partitions or over the hub. No chip cell goes
+inside the outline.
 
 The block's parasitics were extracted with nothing above M7. We expect M8
 over the block to carry the chip's supply straps. Signals that the chip
@@ -324,21 +372,21 @@ the top's M7 straps.
 Sign-off counts power over the steady state of the workload run
 (``test=workload``, ``func`` mode, TT), from the start of the first block of
 any band to the end of the last one, 62,694 to 110,265 ns of the run. Every
-power and current figure below is counted over that window. Release 1.2's
-goal is at most 96.77 mW there, 30% below release 1.1's 138.25 mW on the
-same window (run power-3), and top-7 draws 79.86 mW. The average over the
-whole run, which spends about half its time in host setup over AXI, was not
-measured on release 1.2.
+power and current figure below is counted over that window. The goal is at
+most 96.77 mW there, 30% below release 1.1's 138.25 mW on the same window
+(run power-3), and base-3's top draws 78.62 mW. The average over the whole
+run, which spends about half its time in host setup over AXI, was not
+measured in base-3 (run power-4 gives release 1.2's).
 
-==========================  ======================================  =====
+==========================  ======================================  ======
 Item                        Value                                   Run
-==========================  ======================================  =====
-M7 straps                   145 for each rail, 0.544 um wide,       top-7
+==========================  ======================================  ======
+M7 straps                   145 for each rail, 0.544 um wide,       base-3
                             5.4 um pitch, y from 1.071 to
                             148.779 um
-VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 144       top-7
-VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 144       top-7
-==========================  ======================================  =====
+VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 144       base-3
+VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 144       base-3
+==========================  ======================================  ======
 
 The chip must cross every M7 strap of a rail with its own M8 straps of that
 rail at a pitch of 20 um or less along the strap, with a V7 via array at
@@ -351,32 +399,32 @@ Currents
 
 The currents come from sign-off's static IR analysis on the workload's
 steady state. A feed point's current is the sum of the currents in the vias
-under it. A partition draws the current of its own sign-off run, 16.66 mW in
-route-6, and the top's analysis loads it at the centre of each of its 24 M6
-supply pins, so the straps over a partition's middle carry nearly all of
+under it. A partition draws the current of its own sign-off run, 16.35 mW
+in base-3, and the top's analysis loads it at the centre of each of its 24
+M6 supply pins, so the straps over a partition's middle carry nearly all of
 it. The totals by region hold, but the share among the straps over a
 partition is the model's.
 
 ==========================  =========  ===========  ============  ===============  =======
 Feed points of a rail       Count      Total (mA)   Mean (mA)     Largest (mA)     Run
 ==========================  =========  ===========  ============  ===============  =======
-Top, all M7 straps          145        114.1        0.79          16.8 VDD,        top-7
-                                                                  14.9 VSS
-Top, over each partition    21 or 22   23.8 to      1.08 to 1.14  12.0 to 16.8     top-7
-                                       23.9                       VDD, 13.8 to
-                                                                  14.9 VSS
-Top, over the hub           53         18.65        0.35          0.85 VDD,        top-7
-                                                                  0.85 VSS
-Top, over the 12 um gaps    2 or 3     0.01 or      0.00          0.01             top-7
+Top, all M7 straps          145        112.3        0.77          16.5 VDD,        base-3
+                                                                  14.7 VSS
+Top, over each partition    21 or 22   23.4 to      1.06 to 1.12  11.8 to 16.5     base-3
+                                       23.5                       VDD, 13.6 to
+                                                                  14.7 VSS
+Top, over the hub           53         18.60        0.35          0.86 VDD,        base-3
+                                                                  0.90 VSS
+Top, over the 12 um gaps    2 or 3     0.02 or      0.00          0.01             base-3
                                        less
-Partition, M6 supply pins   24         23.8         0.99          2.05 VDD,        route-6
-                                                                  2.04 VSS
+Partition, M6 supply pins   24         23.4         0.97          2.12 VDD,        base-3
+                                                                  2.11 VSS
 ==========================  =========  ===========  ============  ===============  =======
 
 The hub's straps include the 12 um gaps on either side of the hub, and the
 gaps in the table are the two between ``u_band1`` and ``u_band0`` and
-between ``u_band3`` and ``u_band2``. The 114.1 mA is the top's 79.86 mW at
-0.7 V (top-7), partitions included. Release 1.1 drew 197.5 mA on the same
+between ``u_band3`` and ``u_band2``. The 112.3 mA is the top's 78.62 mW at
+0.7 V (base-3), partitions included. Release 1.1 drew 197.5 mA on the same
 window (138.25 mW, run power-3), and about half of that went into the
 memories' clock pins, which the memories' typical-only views charge on every
 edge that reaches them (specification, section "Workload power"). With the
@@ -393,50 +441,50 @@ inside a partition and 1.5% in the top, since the two add.
 =======================  ============  ===============  ===============  ========
 Level                    Share         VDD              VSS              Run
 =======================  ============  ===============  ===============  ========
-corr_band                0.5%          0.269% 1.882 mV  0.304% 2.130 mV  route-6
-naryn_corr               1.5%          0.325% 2.278 mV  0.294% 2.057 mV  top-7
-Sum                      2.0%          0.594% 4.160 mV  0.598% 4.187 mV  both
+corr_band                0.5%          0.261% 1.829 mV  0.268% 1.874 mV  base-3
+naryn_corr               1.5%          0.329% 2.303 mV  0.329% 2.305 mV  base-3
+Sum                      2.0%          0.590% 4.132 mV  0.597% 4.179 mV  base-3
 =======================  ============  ===============  ===============  ========
 
-Release 1.1's sums were 0.71% (4.98 mV) on VDD and 0.68% (4.73 mV) on VSS
-over the whole workload run (route-5 and top-6), and release 1.0's 0.79%
-(5.54 mV) and 0.84% (5.86 mV). The partition's drop rose although its power
-fell. Its worst points now lie at its own clock buffers, the clk_core root
-buffer on VSS (x = 68.5 um, y = 97.2 um in the partition) and a
-``bank_read`` buffer on VDD, where in route-5 they lay at a sample bank.
+Release 1.2's sums were 0.594% (4.160 mV) on VDD and 0.598% (4.187 mV) on
+VSS (route-6 and top-7), and release 1.1's 0.71% (4.98 mV) and 0.68%
+(4.73 mV) over the whole workload run (route-5 and top-6). The partition's
+worst points lie at its own clock buffers, the clk_core root buffer on VSS
+(x = 66.7 um, y = 91.3 um in the partition) and a clk_core tree buffer on
+VDD (x = 35.7 um, y = 18.6 um).
 
 Both analyses hold their feed points ideal: the partition's over its 24 M6
 pins a rail, the top's over the whole length of its 145 M7 straps a rail.
 Any drop in the chip's own grid therefore comes on top of these figures, and
 so does the drop along the top's M7 straps between two of the chip's M8
-crossings, which the analysis did not model. In top-7 the worst points are
-the centres of the partitions, where the analysis applies their load. The
-centre of ``u_band1`` (x = 60.045 um) has 2.28 mV on VDD and 2.06 mV on VSS,
-and the other three have 1.39 to 2.20 mV on VDD and 1.85 to 2.01 mV on VSS.
-In the hub the worst VDD point, 1.80 mV, lies at x = 366.0 um and y = 109.9
-um, among the dump unit's registers north of the code table ``g_table[1]``,
-and the worst VSS point, 1.77 mV, at x = 434.5 um and y = 55.6 um, at a
-clk_core leaf buffer between ``g_table[2]`` and ``g_table[3]``. In top-6 the
-hub's worst point, 2.75 mV on VDD and 2.25 mV on VSS, was the buffer that
-drove the clock pins of those two memories.
+crossings, which the analysis did not model. In base-3 the top's worst
+points lie in the hub. On VDD it is 2.30 mV at x = 393.8 um and y =
+142.8 um, in the north corridor beside the clock trunk buffers that feed
+``u_band1`` and ``u_band2``, and on VSS 2.31 mV at x = 435.6 um and y =
+58.3 um, at a clk_core leaf buffer. The centres of the partitions, where
+the analysis applies their load, have 1.36 to 2.24 mV on VDD and 1.81 to
+2.02 mV on VSS, the most at ``u_band1`` (x = 60.045 um). In top-7 those
+centres were the worst points, with 2.28 mV on VDD and 2.06 mV on VSS at
+``u_band1``.
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
 
-Each clock pin of the block's 24 memories, 32 pins in all, now sits behind a
+Each clock pin of the block's 24 memories, 32 pins in all, sits behind a
 clock gate of its own, which passes an edge only when that memory's own
 enable asks for it (specification, section "Memory clock gating"). The gates
 and their enables lie wholly inside the block and need nothing from the
-chip. The memory gate check, run flat on the sign-off netlists and
-parasitics of route-6 and top-7, found every memory clock pin behind its own
-gate and at least 188.7 ps of setup at SS and 63.0 ps of hold at FF on the
-enables.
+chip. The memory gate check, run flat on base-3's sign-off netlists and
+parasitics, found every memory clock pin behind its own gate and at least
+209.9 ps of setup at SS and 108.8 ps of hold at FF on the enables. The
+memories outside the skew groups land within 6.9 ps of their clock's
+balanced registers (see Release 1.4).
 
-For the chip the gates change two things. The block draws 42% less on the
-workload than release 1.1, and the currents above are lower by as much.
-The gates take ``scan_en`` on their test enable, so in shift every memory is
-clocked on every edge, as before (see Scan). No power figure was measured in
-shift on either release.
+For the chip the gates change two things. The block draws 43% less on the
+workload than release 1.1 (78.62 mW in base-3 against 138.25 mW in run
+power-3), and the currents above are lower by as much. The gates take
+``scan_en`` on their test enable, so in shift every memory is clocked on
+every edge, as before (see Scan). No power figure was measured in shift.
 
 Clocks
 ------
@@ -468,10 +516,11 @@ amount. A late ``clk_cfg`` spends the setup slack of the paths from
 ``clk_cfg`` to ``clk_core`` and the hold slack of the paths back. An early
 one spends the other two.
 
-We timed top-7's sign-off netlist and parasitics, with route-6's Liberty
-views for the partitions and the top's constraints, in ``func`` at SS and
-FF, and took the worst slack of each of the four checks between the two
-clocks:
+This tolerance was last measured on release 1.2, and base-3 did not measure
+it again, although its clock tree is new. We timed top-7's sign-off netlist
+and parasitics, with route-6's Liberty views for the partitions and the
+top's constraints, in ``func`` at SS and FF, and took the worst slack of
+each of the four checks between the two clocks:
 
 ==============  ========================================  ============  =============
 ``clk_cfg``     Limiting check and path                   Slack SS      Slack FF
@@ -487,16 +536,16 @@ early           setup, core to cfg: ``core_state[1]``     +395.2 ps     +674.8 p
                 to ``host_state[0]``
 ==============  ========================================  ============  =============
 
-The block therefore tolerates ``clk_cfg`` up to 11 ps early or late of
+Release 1.2 therefore tolerated ``clk_cfg`` up to 11 ps early or late of
 ``clk_core`` at its pins, set by the fast-corner hold. Release 1.1 tolerated
 10 ps early and 20 ps late (top-6), and release 1.0 31 ps early and 39 ps
-late (top-5). On the late side the limiting path already loses 26.5 ps at
-FF inside the block, as its ``rsp_rdata`` register takes ``clk_cfg`` that
-much later than its ``core_rdata`` register takes ``clk_core``. The slacks
-already include the constraints' 10 ps hold uncertainty and 30 ps
-(``clk_core``) and 60 ps (``clk_cfg``) setup uncertainty, and any skew the
-chip leaves comes out of the fast-corner hold margin. No scan chain crosses
-between the two clocks, so the shift mode adds nothing.
+late (top-5). On the late side the limiting path lost 26.5 ps at FF inside
+the block in top-7, as its ``rsp_rdata`` register took ``clk_cfg`` that
+much later than its ``core_rdata`` register took ``clk_core``. The slacks
+include the constraints' 10 ps hold uncertainty and 30 ps (``clk_core``)
+and 60 ps (``clk_cfg``) setup uncertainty, and any skew the chip leaves
+comes out of the fast-corner hold margin. No scan chain crosses between the
+two clocks, so the shift mode adds nothing.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -511,67 +560,70 @@ balances its own registers at those ports against that arrival.
 =============  ===================================  ======================  ==============  ==============
 Clock          Mean arrival, SS/TT/FF               Balanced insertion      Latest sink     Skew
 =============  ===================================  ======================  ==============  ==============
-``clk_core``   377.5 / 279.5 / 226.2 ps (9,586      hub 378.3 ps,           483.4 ps        49.7 ps outside
-               registers, the 1,941 at ports        partitions 382.3 to     (flat)          groups (flat)
-               within 17.7 ps)                      386.4 ps (flat)
-``clk_cfg``    283.7 / 211.6 / 172.9 ps (176        hub only                309.2 ps        6.7 ps (flat)
+``clk_core``   364.8 / 264.9 / 211.4 ps (9,586      hub 365.7 ps,           488.1 ps        57.4 ps outside
+               registers, the 1,941 at ports        partitions 374.7 to     (flat)          groups (flat)
+               within 17.0 ps)                      387.9 ps (flat)
+``clk_cfg``    266.1 / 197.6 / 160.8 ps (176        hub only                288.9 ps        7.0 ps (flat)
                registers, the 118 at ports                                  (flat)
-               within 3.0 ps)
-``clk_smpk``   141.2 / 104.0 / 83.9 ps from the     n/a                     168.2 ps        16.6 ps (flat)
+               within 4.0 ps)
+``clk_smpk``   150.5 / 110.0 / 89.0 ps from the     n/a                     166.3 ps        9.1 ps (flat)
                partition's pin (248 registers,                              (flat)
-               the 64 at ports within 2.3 ps,
-               route-6)
+               the 64 at ports within 3.9 ps)
 =============  ===================================  ======================  ==============  ==============
 
-The mean arrivals of ``clk_core`` and ``clk_cfg`` are top-7's sign-off, and
+The mean arrivals are those of base-3's sign-off runs, the top's for
+``clk_core`` and ``clk_cfg`` and the partition's for the sample clocks, and
 the spread at the ports is the largest offset from the mean at any corner.
-Against release 1.1 (370.2 ps and 277.0 ps at SS, top-6), ``clk_core``
-arrives 7.3 ps later and ``clk_cfg`` 6.7 ps later, so a chip balanced to
-release 1.1 should move its port registers' clocks by as much. The sample
-clocks arrive 0.9 ps earlier at SS than in route-5. They reach only the
-partitions, and the top adds one clock buffer between its south pin and the
-partition pin right above it.
+Against release 1.2 (377.5 ps and 283.7 ps at SS, top-7), ``clk_core``
+arrives 12.7 ps earlier and ``clk_cfg`` 17.6 ps earlier, so a chip balanced
+to release 1.2 or 1.3 should move its port registers' clocks by as much.
+The sample clocks arrive 9.3 ps later at SS than in route-6. They reach only
+the partitions, and the top adds one clock buffer between its south pin and
+the partition pin right above it.
 
 Scheduled groups
 ~~~~~~~~~~~~~~~~
 
 The block clocks five groups of registers off the balanced tree (see the
 specification, section "Clock tree and skew schedule"). None of them reaches
-a port. At the top, the 1,941 ``clk_core`` port registers lie within 17.3 ps
-of the mean at SS (top-7), and in the partition its 317 ``clk_core`` port
-registers lie within 14.5 ps (route-6), while the nearest group sits 44 ps
-from balanced. The chip sees balanced clocks at every port and needs no
+a port. At the top, the 1,941 ``clk_core`` port registers lie within 13.3 ps
+of the mean at SS, and in the partition its 317 ``clk_core`` port registers
+lie within 18.3 ps (base-3), while the nearest group sits 49 ps from
+balanced. The chip sees balanced clocks at every port and needs no
 knowledge of the schedule. The schedule ships with the hand-off so that a
 rebuild of either tree lands the same groups.
 
 ==============  ==========  ======  =========  ==========================================
 Group           Level       Plan    Flat, SS   Crosses the block boundary
 ==============  ==========  ======  =========  ==========================================
-bank_read       corr_band   +60     +53.7      no
-state_macro     corr_band   -80     -79.8      no
-code_window     corr_band   -50     -43.8      no
-table_read      naryn_corr  -80     -69.5      no
-cfg_boundary    naryn_corr  -100    -94.2      no, it follows ``clk_cfg`` inside the hub
+bank_read       corr_band   +60     +55.2      no
+state_macro     corr_band   -80     -75.3      no
+code_window     corr_band   -50     -49.1      no
+table_read      naryn_corr  -80     -77.5      no
+cfg_boundary    naryn_corr  -100    -98.5      no, it follows ``clk_cfg`` inside the hub
 ==============  ==========  ======  =========  ==========================================
 
 Offsets are in ps from the balanced registers of the group's own level, on
-route-6 and top-7, and each partition's groups land on the same offsets in
+base-3's layouts, and each partition's groups land on the same offsets in
 all four instances. In ``state_macro`` and ``table_read`` the memories'
-clock pins are reached through their clock gates. Every group lands within
-10.5 ps of its plan, inside the specification's 20 ps. ``table_read`` lands
-farthest from it, 10.5 ps short.
+clock pins are reached through their clock gates, and ``state_macro``'s two
+memories land at -80.4 and -70.2 ps, which average -75.3 ps. Every group
+lands within 4.8 ps of its plan, inside the specification's 20 ps.
+``bank_read`` lands farthest from it, 4.8 ps short. In release 1.2
+``table_read`` had landed 10.5 ps short (top-7).
 
 Port budgets
 ------------
 
 These are the specification's port budgets, with half a period for the
 scan ports, as the block's constraints apply them. Each delay is counted
-from the mean clock arrival of its clock (see Insertion delay). An input delay is the time after the clock edge by which the chip
-must deliver the input, and the block uses the rest of the cycle. An output
-delay is the time the block leaves to the chip before the next edge, for
-its wire and its capture. Every minimum delay is zero. ``shift`` keeps each
-fraction of the period at its own 10 ns. The scan chains and their clocks
-are listed under Scan.
+from the mean clock arrival of its clock (see Insertion delay). An input
+delay is the time after the clock edge by which the chip must deliver the
+input, and the block uses the rest of the cycle. An output delay is the
+time the block leaves to the chip before the next edge, for its wire and
+its capture. Every minimum delay is zero. ``shift`` keeps each fraction of
+the period at its own 10 ns. The scan chains and their clocks are listed
+under Scan.
 
 =================================  ============  ============  ============  ===============
 Ports                              Clock         Fraction      ``func``      ``shift``
@@ -588,19 +640,20 @@ scan ports of chain 22             ``clk_cfg``   50%           1.0 ns        5.0
 ``rst_*`` in                       none          asynchronous  no budget     no budget
 =================================  ============  ============  ============  ===============
 
-The block meets these in top-7's sign-off. In ``func`` at SS its worst
-output is ``scan_out[2]`` with +200.5 ps of setup, and its worst input
-path, from ``dump_ready``, has +121.2 ps. Hold is least on the scan inputs
-of the partitions. At FF in both modes, ``scan_in[13]`` has +8.7 ps into
-``u_band2``'s chain 3 and ``scan_in[12]`` has +9.9 ps into its chain 2,
-where release 1.1's least hold on a port path was +4.4 ps (``scan_in[10]``,
-top-6). Every other input has at least +10.0 ps at FF (``scan_in[10]``),
-and every output at least +52.0 ps. Both already include the constraints'
-10 ps hold uncertainty, and any further early skew that the chip leaves on
-these inputs comes out of them. The hand-off's SDC files for each corner
-give sign-off's slack on route-6 and top-7 (see Hand-off). The raw resets are bounded inside the block to 1 ns
-from the pin to their synchronizers, so the chip needs to give them no
-timing.
+The block meets these in base-3's top sign-off run, whose only failed check
+was the clock slew. In ``func`` at SS its worst output is ``scan_out[8]``
+with +129.3 ps of setup, and its worst input path, from ``dump_ready``, has
++119.0 ps. Hold is least on the scan inputs of the partitions. At FF in both
+modes, ``scan_in[8]`` has +8.3 ps into ``u_band1``'s chain 3 and
+``scan_in[7]`` has +8.6 ps into its chain 2, where release 1.2's least hold
+on a port path was +8.7 ps (``scan_in[13]``, top-7). Every other input has
+at least +11.8 ps at FF (``scan_in[13]`` and ``scan_in[21]``), and every
+output at least +52.8 ps (``dump_data[126]``). Both already include the
+constraints' 10 ps hold uncertainty, and any further early skew that the
+chip leaves on these inputs comes out of them. The hand-off's SDC files for
+each corner are read back against sign-off's slack (see Hand-off). The raw
+resets are bounded inside the block to 1 ns from the pin to their
+synchronizers, so the chip needs to give them no timing.
 
 Resets
 ------
@@ -678,12 +731,10 @@ Scan
 The block has 23 scan chains, each within one clock domain, so no chain
 needs a lockup latch. Every ASAP7 scan flop has only an inverted output, so
 each stage inverts, and a chain of odd length inverts from ``scan_in`` to
-``scan_out``. The lengths are from the chain tracer on the sign-off
-netlists of route-6 and top-7 and are the same as release 1.1's. The scan
-shift bench passed on the partition's five chains with no mismatch on
-route-6's netlist. On all 23 chains it last passed on top-6's netlists. A
-run on top-7's netlists had not finished, so the full-block result is
-release 1.1's.
+``scan_out``. The lengths are from the chain tracer on base-3's sign-off
+netlists and are the same as in releases 1.1 and 1.2. The scan shift bench
+passed with no mismatch on the partition's five chains alone and on all 23
+chains of the block, on base-3's sign-off netlists.
 
 =================  ================================  =============  ======  =========
 Chains             Flops                             Clock          Stages  Inverts
@@ -709,8 +760,8 @@ Mode        ``scan_en``   ``scan_mode``   Clocks
 
 ``scan_en`` reaches every scan flop and every clock gate, which opens in
 shift. That includes the memories' clock gates, so in shift every memory is
-clocked on every edge, as in release 1.1. The chain tracer found 632 gates
-on ``scan_en`` in each partition (route-6) and 1,533 in the top (top-7).
+clocked on every edge, as it was before the gates. The chain tracer found
+632 gates on ``scan_en`` in each partition and 1,533 in the top (base-3).
 ``scan_mode`` drives no logic in this design, since there is no test-mode
 bypass to select. Both are constants in the signed-off modes, so
 no timing of their transitions was checked. The shift mode is signed off
@@ -732,9 +783,9 @@ cells in the top.
 ===================  ===========  ===========  ==============  =======
 Level                Spare cells  Area (um2)   Share of cells  Run
 ===================  ===========  ===========  ==============  =======
-``corr_band``, each  814          86.85        2.00%           route-6
-``naryn_corr``, own  1,224        139.79       2.14%           top-7
-Whole block          4,480        487.19                       both
+``corr_band``, each  814          86.85        2.01%           base-3
+``naryn_corr``, own  1,224        139.79       2.14%           base-3
+Whole block          4,480        487.19                       base-3
 ===================  ===========  ===========  ==============  =======
 
 The share is taken of the level's standard-cell area. Every spare input is

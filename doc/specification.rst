@@ -792,7 +792,12 @@ group by a trimming buffer on each of its leaf nets. Each trimming step takes
 the cell that lands the group nearest its aim from ten buffers of three
 threshold voltages, whose delays in front of a memory's clock pin range from
 -8 to +67 ps against no buffer (a strong buffer drives the pin faster than
-the clock gate does). With one cell a step, ``bank_read`` and
+the clock gate does). A group with register pins chooses among the five SLVT
+buffers alone, and refuses any that leaves its clock pins above 78 ps of
+slew at SS, because a weak buffer on a large leaf of registers breaks the
+clock slew limit of 60 ps at TT (78 ps at SS is about 57 ps at TT). In run
+base-3 a BUFx4f on 38 registers of ``cfg_boundary`` reached 62 ps at TT.
+With one cell a step, ``bank_read`` and
 ``code_window`` moved by about 20 ps and ``state_macro`` by 25 to 50 ps, so
 the groups could not come nearer than about 10 ps. Every group is now
 trimmed to 8 ps of plan, and to 6 ps of its aim on the trial routes.

@@ -32,7 +32,13 @@ merge-1  a835775  corr_band   sign-off (FAIL)   +38.7†     0.0          +6.1�
 merge-2  f90317d  corr_band   sign-off (FAIL)‡  +45.2      0.0          +4.2    0         0      26,189 cells, 52.5%
 eco-m-1  3090622  corr_band   SIGNOFF PASS§     +20.2      0.0          +3.4    0         0      27,591 cells, 54.0%
 eco-m-1  3090622  naryn_corr  SIGNOFF PASS§     +44.3      0.0          +5.5    0         0      38,925 cells, 6,531 um2
-=======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
+base-1   1c3686a  corr_band   sign-off (slack)  +44.5      n/a          +5.0    0         n/a    not kept
+base-1   1c3686a  naryn_corr  sign-off (slack)  +67.9      n/a          +4.8    0         n/a    not kept
+base-2   118c263  corr_band   sign-off (FAIL)   +37.8      0.0          +5.0    0         0      not kept
+base-2   118c263  naryn_corr  sign-off (slack)  +110.2     n/a          +5.9    0         n/a    not kept
+base-3   1e03d9f  corr_band   SIGNOFF PASS      +39.5      0.0          +4.9    0         0      27,368 cells, 53.8%
+base-3   1e03d9f  naryn_corr  sign-off (FAIL)   +106.7     0.0          +4.8    0         0      38,902 cells, 6,539 um2
+@@BASE4@@=======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 \* One track over the adjusted capacity each, with free tracks; detailed
 routing closed with no violation. top-3's sign-off run was stopped in its DRC
@@ -42,6 +48,9 @@ step, and its hold figure is the flow's.
 § eco-m-1 is eco-metal-1: release 1.3's metal-only ECO on release 1.2's
 routed layouts, signed off with ``-D variant=eco --record``; 8 spares used
 and 26 nets routed again in the partition, 4 nets at the top.
+"sign-off (slack)" is a sign-off run of ``--only slack``. The cell counts and
+areas of base-1 and base-2 were not written down before their layouts were
+replaced.
 
 Records:
 
@@ -75,3 +84,10 @@ Records:
 - power-4.rst: release 1.2's power by line against release 1.1, the whole-run figures of three releases, and register gates merged by enable (merge-1, merge-2).
 - eco-metal-1.rst: release 1.3's patches and metal-only ECO on release 1.2's layouts, trial build and record, and the trace of release 1.2's mutant 109.
 - release-1.3.rst: the clean build of release 1.3: release 1.2's base rebuilt and checked, the ECO, both patched levels signed off with ``--release``, and the hand-off.
+- bench-4.rst: the bench's own sample clock, its derived bounds, the line 404 mutant and the probe at 0.909 ns.
+- base-1.rst: release 1.3's function laid out anew, the memories landed, and why the top's groups came out late.
+- base-2.rst: estimates from the extraction rules and nearest trims; the partition's clock slew failure.
+- eco-3.rst: the ECO's gap to sign-off on base-2's and on the release layouts, and the margins by the rule.
+- base-3.rst: the first trial build of release 1.4; the partition signed off, the top's clock slew failure.
+- base-4.rst: the top built again with the slew rule for trim cells, and the record.
+- release-1.4.rst: one ``make signoff`` from a clean clone with ``--release`` at each level, and the hand-off.

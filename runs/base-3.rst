@@ -6,7 +6,9 @@ commit 1e03d9f, from an empty build folder, with the trims of 5d6c7c8 and the
 top's hold margin of 15 ps. The partition signed off; the top failed one
 sign-off check, the clock slew at TT, on a trim buffer that the fix of run
 base-2 still allowed. The run was stopped after the flat checks, since the
-top is built again (run base-4).
+top is built again (run base-4). The top's scan shift, already started, ran
+on to the end and passed (0 mismatches on 23 chains); the four-state reset
+check did not run.
 
 ======================================  ======  ========
 Step                                    Result  Time (s)
@@ -28,7 +30,7 @@ list_spares naryn_corr                  passed  7
 flat timing                             passed  279
 check_clocks flat                       passed  187
 memory gates flat                       passed  288
-scan shift naryn_corr                   stopped
+scan shift naryn_corr                   passed  about 1,440
 four-state reset check                  not run
 ======================================  ======  ========
 
@@ -53,7 +55,7 @@ that still drives a large leaf. In the partition the worst register clock
 pin is a BUFx2 in SLVT on 23 registers of ``bank_read``, 50.1 ps at TT and
 71.2 ps at SS.
 
-The fix (commit after 1e03d9f, ``constraints/skew_schedule.tcl``): a group
+The fix (commit 1421963, ``constraints/skew_schedule.tcl``): a group
 with register pins also refuses a trim cell that leaves its pins above
 78 ps of clock slew at the slowest corner that the tree stage loads. From
 the two nets above, 78 ps at SS is about 57 ps at TT. The memory groups keep
@@ -118,6 +120,5 @@ keeps (run base-4).
 .. image:: img/base-3_corr_band.png
    :width: 240
 
-Not run: the top's scan shift and the four-state reset check, which the
-stop cut off. The top's own checks and the flat checks ran on a top that is
-now replaced.
+Not run: the four-state reset check, which the stop cut off. The top's own
+checks and the flat checks ran on a top that is now replaced.
