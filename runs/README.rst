@@ -38,7 +38,8 @@ base-2   118c263  corr_band   sign-off (FAIL)   +37.8      0.0          +5.0    
 base-2   118c263  naryn_corr  sign-off (slack)  +110.2     n/a          +5.9    0         n/a    not kept
 base-3   1e03d9f  corr_band   SIGNOFF PASS      +39.5      0.0          +4.9    0         0      27,368 cells, 53.8%
 base-3   1e03d9f  naryn_corr  sign-off (FAIL)   +106.7     0.0          +4.8    0         0      38,902 cells, 6,539 um2
-@@BASE4@@=======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
+base-4   1421963  naryn_corr  SIGNOFF PASS      +112.8     0.0          +4.6    0         0      39,009 cells, 6,554 um2
+=======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 \* One track over the adjusted capacity each, with free tracks; detailed
 routing closed with no violation. top-3's sign-off run was stopped in its DRC

@@ -39,7 +39,7 @@ naryn_corr,exceptions,6
 naryn_corr,hold_slack_ns,0.004638
 naryn_corr,max_delays_ns,1
 naryn_corr,period_ns,1
-naryn_corr,power_mw,13.2293
+naryn_corr,power_mw,78.6338
 naryn_corr,setup_slack_ns,0.11284
 naryn_corr,synth_cells,29505
 naryn_corr,timed_endpoints,46728
