@@ -10,249 +10,181 @@ discriminators and the measurement-epoch history. The design is described in
 doc/specification.rst, its ports and registers in doc/interface.rst, and what
 chip integration must provide and may rely on in doc/integration.rst.
 
-<img src="runs/img/route-6_corr_band.png" width="240" alt="Routed corr_band">
+<img src="runs/img/base-3_corr_band.png" width="240" alt="Routed corr_band">
 
-*Routed `corr_band` (run route-6): the channel-state and accumulator macros on
-the west edge, the two sample banks on the south edge, the lanes in the
-middle. The routed top is in runs/top-7.rst.*
+*Routed `corr_band` of release 1.4 (run base-3): the channel-state and
+accumulator macros on the west edge, the two sample banks on the south edge,
+the lanes in the middle. The routed top is in runs/base-4.rst.*
 
-## Release 1.3
+## Release 1.4
 
-**Release 1.3 is commit 3a866fe, a metal-only functional ECO of release
-1.2. Both patched levels give SIGNOFF PASS with `--release` within one
-`SIGNOFF_RELEASE=1 make signoff` from a clean clone with an empty HOME,
-which first rebuilt release 1.2's base from the tree, byte-identical to
-release 1.2's routed DEFs (runs/release-1.3.rst).** That run passed all 27
-steps in 7,090 s, both `record` checks compared 17 figures with the trial
-build's record and passed, and `make handoff` then read every view back.
+**Release 1.4 is release 1.3's function laid out anew on both levels, in
+release 1.2's outlines, at commit d1e1ec7. Its trial builds (runs base-3
+and base-4) gave SIGNOFF PASS at both levels, and their record is
+committed. The release run, one `SIGNOFF_RELEASE=1 make signoff` from a
+clean clone with an empty HOME followed by `make handoff`, was started on
+that commit and had not finished when this README was written, so release
+1.4 is signed off by its trial builds alone.**
 
-Release 1.3 changes what the host sees in two places. A write to a band's
-PERF register now completes with OKAY and clears both figures (release 1.2
-refused it with SLVERR), and ID reads 32'h4E43_0002. Release 1.2's RTL,
-bench, constraints and flow are unchanged, so `make` still rebuilds release
-1.2's layouts, byte for byte, and the change stands in eco/: a patch of the
-RTL and one of the bench, applied to a copy in build/eco, and a scripted ECO
-on each level's routed database (eco/README.rst). The partition takes eight
-spare cells and reroutes 26 nets; the top swaps the data inputs of two gates
-and reroutes 4 nets. No cell is added, removed, moved or resized: sign-off's
-`frozen` check holds base layers, pins, outline, ports and clock tree, and
-a GDS XOR against release 1.2 finds only M2 to M7 and V1 to V6 changed
-(runs/eco-metal-1.rst). The change list for the mask shop is in
-doc/integration.rst, section "Release 1.3".
+Release 1.4 behaves as release 1.3 at every port and register: a write to a
+band's PERF register clears both figures, and ID reads 32'h4E43_0002. That
+function now stands in rtl/ and tb/, and every layer of both levels is new,
+so every mask changes (doc/integration.rst, section "Release 1.4"). What
+changed against release 1.3:
 
-In the trial build (run eco-metal-1, code of commit 3090622 on release
-1.2's routed databases) and again in the release run, both patched levels
-gave SIGNOFF PASS with every check of release 1.2 and the frozen goals:
-cells changed 0 at both levels, nets re-routed 26 and 4. `equiv` proved the patched netlists equal to the
-synthesis of the patched RTL. The patched bench passes on the patched RTL and
-fails exactly its new checks on release 1.2's RTL; the bench as locked still
-passes on rtl/. Setup, hold, clocks, power and the bench figures are within
-0.2 ps, 0.01 mW and 0 cycles of release 1.2's (table below).
+- The gated memories outside the skew groups are landed on their clock's
+  balanced registers, each as a group of one, with the gate's extracted
+  delay taken into the lift. On sign-off's extraction they land within
+  6.6 ps of balanced, where release 1.3 had them 31 to 60 ps late
+  (design review G2).
+- The tree stage estimates wires with the extraction rules and trims each
+  group with the buffer that lands it nearest its aim. A group with
+  register pins uses SLVT buffers that keep its clock slew within 78 ps at
+  SS. Every group lands within 7.1 ps of plan on extraction,
+  `table_read` at -72.9 ps (release 1.3: 10.5 ps).
+- The ECO margins that run eco-2 found short are set by the rule: the
+  partition's memory inputs are repaired to 8 ps and the top's setup margin
+  is 19 ps. The top's hold margin is 15 ps, after run eco-3 found a gap of
+  13.2 ps on its partition pins.
+- The bench's ADC models run a sample clock of their own (8.0 ns, with each
+  source's offset and phase), whatever `+period_ns` gives clk_core. Every
+  bound that assumed eight core cycles a sample is derived from both
+  periods and is exactly as before at 1.0 ns (runs/bench-4.rst). Run
+  `host_writes` has a directed case for the mutant at
+  rtl/chan_datapath.sv line 404. `make bench-probe` runs the twelve runs at
+  a clk_core period of 0.909 ns, and all 12 pass.
+- eco/ keeps only the metal-only ECO stage that a later release reuses.
 
-Releases 1.0 (commit c71d125), 1.1 (commit 5c91f0e) and 1.2 (commit
-1bf25f9) are rebuilt from their commits: clone, `git checkout` the commit,
-make `build/` a folder or a link to one, and run `SIGNOFF_RELEASE=1 make
-signoff`, then `make handoff`. runs/release-1.0.rst to runs/release-1.2.rst
-describe those releases' runs. Each commit's configuration carries the
-limits locked at that release, so `signoff lock` there compares with today's
-lock and is expected to differ; inside a clean clone the lock check is not
-applicable. At this commit, `make signoff` builds release 1.2's base and
-checks its routed DEFs against release 1.2's SHA-256 before the ECO.
+Releases 1.0 (commit c71d125), 1.1 (commit 5c91f0e), 1.2 (commit 1bf25f9)
+and 1.3 (commit 3a866fe) are rebuilt from their commits: clone, `git
+checkout` the commit, make `build/` a folder or a link to one, and run
+`SIGNOFF_RELEASE=1 make signoff`, then `make handoff`. Release 1.3's
+`make signoff` rebuilds release 1.2's base and then applies its patches and
+ECO. runs/release-1.0.rst to runs/release-1.3.rst describe those releases'
+runs. Each commit's configuration carries the limits locked at that
+release, so `signoff lock` there compares with today's lock and is expected
+to differ.
 
 ## Targets and results
 
 "Sign-off" marks the sign-off command's figure, "flat" the project's flat
 timing or clock script on both levels' sign-off netlists and parasitics, and
-"own" one of the project's checks on a level's layout. Release 1.3 is run
-eco-metal-1 (the trial build of the code of commit 3090622 on release 1.2's
-routed databases, recorded at commit 3a866fe); release 1.2 is runs route-6
-and top-7 (commit 1bf25f9).
+"own" one of the project's checks on a level's layout. Release 1.4's
+figures are those of its trial build, run base-4 (commit 1421963), whose
+partition is base-3's routed layout rebuilt byte for byte and signed off
+again with the same figures. Release 1.3's are from run
+eco-metal-1.
 
-| Target | Limit | Release 1.3 | Release 1.2 |
+| Target | Limit | Release 1.4 | Release 1.3 |
 |---|---|---|---|
-| Setup at SS, corr_band, both modes | slack >= 0 | +20.2 ps func, +351.4 ps shift (sign-off) | +20.3, +351.4 ps |
-| Hold at FF, corr_band, both modes | slack >= 0 | +3.4 ps (sign-off) | +3.3 ps |
-| Setup at SS, naryn_corr, both modes | slack >= 0 | +44.3 ps func, +504.7 ps shift (sign-off) | +44.3, +504.7 ps |
-| Hold at FF, naryn_corr, both modes | slack >= 0 | +5.5 ps (sign-off) | +5.5 ps |
-| Flat timing across the levels | slack >= 0 | setup +20.1 ps func SS; hold +3.4 ps func FF, +5.6 ps shift FF (flat) | +20.2; +3.2, +5.6 ps |
-| New paths of the ECO | slack >= 0 | gate enables +307.6 ps setup, +88.9 ps hold; worst through a changed net +144.3 / +28.1 ps partition, +1,176.5 / +16.3 ps top (own, sign-off netlists) | none |
-| Cells added, removed, moved, resized | 0 (ECO goal) | 0 at both levels (sign-off `frozen`) | n/a |
-| Nets re-routed | at most the nets the edits change | 26 corr_band, 4 naryn_corr (sign-off `frozen`) | n/a |
-| GDS layers changed | metal and via only | M2 to M6, V1 to V5 partition; M2 to M7, V1 to V6 top (own XOR) | n/a |
-| Equivalence with the RTL | proved | patched netlists against the patched RTL's synthesis (sign-off `equiv`) | release 1.2's |
-| Power, whole block, steady-state window, TT | at most 96.77 mW (30% below release 1.1) | 79.87 mW (sign-off goal) | 79.86 mW |
-| Memory clock pins behind a gate of their own | all 32 | 32 of 32; worst enable +186.6 ps setup, +63.0 ps hold (own, flat) | 32 of 32 |
+| Setup at SS, corr_band, both modes | slack >= 0 | +39.5 ps func, +439.9 ps shift (sign-off) | +20.2, +351.4 ps |
+| Hold at FF, corr_band, both modes | slack >= 0 | +4.9 ps (sign-off) | +3.4 ps |
+| Setup at SS, naryn_corr, both modes | slack >= 0 | +112.8 ps func, +709.2 ps shift (sign-off) | +44.3, +504.7 ps |
+| Hold at FF, naryn_corr, both modes | slack >= 0 | +4.6 ps (sign-off) | +5.5 ps |
+| Flat timing across the levels | slack >= 0 | setup +39.5 ps func SS; hold +4.6 ps func FF, +6.0 ps shift FF (flat) | setup +20.1 ps; hold +3.4, +5.6 ps |
+| Equivalence with the RTL | proved | both levels' netlists (sign-off `equiv`, `rtl`) | the same |
+| Power, whole block, steady-state window, TT | at most 96.77 mW | 78.63 mW (sign-off goal) | 79.87 mW |
+| Memory clock pins behind a gate of their own | all 32 | 32 of 32; worst enable +209.9 ps setup, +109.4 ps hold (own, flat) | 32 of 32 |
+| Memory clock landing outside the groups | within 20 ps of balanced | within 6.6 ps: sample banks -2.5 to +0.1 ps, history banks +1.3 to +6.6 ps (own, flat) | 31 to 60 ps late |
 | Block busy cycles | at most 6,528 | 6,528 (sign-off bench) | 6,528 |
 | Switch cycles | at most 8 | 8 (sign-off bench) | 8 |
 | Die area, corr_band / naryn_corr | at most 15,510 / 117,130 um2 | 15,500 / 117,122 um2 (sign-off) | the same |
-| Partition utilization | 54%, within half a point | 53.97% (own) | 53.97% |
-| SLVT share | at most 35% of cells | 5.1% corr_band, 5.2% naryn_corr (own) | the same |
-| Hold-buffer area | under 10% of cell area | 0.75% corr_band, 1.12% naryn_corr (own) | the same |
-| Spare cells | own check 1.5% to 3% of cell area, every register within 22 um | 8 used in corr_band; remaining 1.98%, 13.4 um; naryn_corr 2.14%, 18.3 um (own) | 2.00%, 13.4 um; 2.14%, 18.3 um |
-| clk_core insertion / skew | 600 ps / 100 ps outside groups | 483.4 ps / 49.7 ps (flat) | the same |
-| clk_smp insertion / skew | 600 ps / 100 ps | 168.2 ps / 16.6 ps (flat) | the same |
-| clk_cfg insertion / skew | 350 ps / 80 ps | 309.3 ps / 6.7 ps (flat) | 309.2 / 6.7 ps |
-| Scheduled offsets, partition | within 150 ps, landing within 20 ps | bank_read +53.7 (+60), state_macro -79.9 (-80), code_window -43.9 (-50) in each of the four (flat) | +53.7, -79.8, -43.8 |
-| Scheduled offsets, top | within 150 ps, landing within 20 ps | table_read -69.5 (-80), cfg_boundary -94.2 (-100) (flat) | the same |
-| Static IR drop | 0.5% partition, 1.5% top | 0.30% partition, 0.33% top (sign-off) | the same |
+| Partition utilization | 54%, within half a point | 53.76% (own) | 53.97% |
+| SLVT share | at most 35% of cells | 5.89% corr_band, 5.23% naryn_corr (own) | 5.1%, 5.2% |
+| Hold-buffer area | under 10% of cell area | 0.92% corr_band, 1.21% naryn_corr (own) | 0.75%, 1.12% |
+| Spare cells | own check 1.5% to 3% of cell area, every register within 22 um | corr_band 2.01%, 13.6 um; naryn_corr 2.13%, 18.5 um (own) | 1.98%, 13.4 um; 2.14%, 18.3 um |
+| clk_core insertion / skew | 600 ps / 100 ps outside groups | 489.3 / 56.8 ps (flat) | 483.4 / 49.7 ps |
+| clk_smp insertion / skew | 600 ps / 100 ps | 166.3 / 9.1 ps (flat) | 168.2 / 16.6 ps |
+| clk_cfg insertion / skew | 350 ps / 80 ps | 289.0 / 6.8 ps (flat) | 309.3 / 6.7 ps |
+| Clock slew at TT | at most 60 ps | 50.1 ps corr_band, 47.1 ps naryn_corr (sign-off) | within the limit |
+| Scheduled offsets, partition | within 150 ps, landing within 20 ps (aim 10) | bank_read +55.2 (+60), state_macro -75.3 (-80), code_window -49.1 (-50) in each of the four (flat) | +53.7 (+60), -79.9 (-80), -43.9 (-50) |
+| Scheduled offsets, top | within 150 ps, landing within 20 ps (aim 10) | table_read -72.9 (-80), cfg_boundary -104.1 (-100) (flat) | -69.5 (-80), -94.2 (-100) |
+| Static IR drop | 0.5% partition, 1.5% top | 0.27% partition, 0.33% top (sign-off) | 0.30%, 0.33% |
 | DRC, LVS | no error beyond a stock block's | clean at both levels (sign-off) | clean |
-| Coverage | 90% of lines and branches | 98.4% and 97.5% top, 99.2% and 98.5% partition, patched bench (sign-off) | 98.4% and 97.5% (top) |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30, 17 of 20; partition 27 of 30, 16 of 20 in the trial's draw and 15 of 20 in the release run's, on the patched RTL (sign-off) | top 27, 17; partition 27, 15 or 16 |
+| Coverage | 90% of lines and branches | 99.2% and 98.5% partition, 98.4% and 97.5% top (sign-off) | 99.2%, 98.5%; 98.4%, 97.5% |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 15 of 20; top 27 of 30, 17 of 20 (sign-off) | partition 27, 15 or 16; top 27, 17 |
+| ECO margins against the rule (run eco-3, release layouts) | the worst gap of their classes, rounded up, plus 1 ps | partition: hold classes covered, setup 5 ps where the rule asks 6; top: registers, gates, ports, scan and memory inputs covered, partition pins 15 ps where it asks 21, setup 19 ps where it asks 21 | partition memory inputs 6 (rule 8), top setup 18 (rule 19) |
 
 ## What is closed and what is open
 
 Closed: the specification with its block timing, field layouts, strobe
 definition and reset rules; the design review (doc/design_review.rst); the
 reference model and its generated cases; the RTL of both levels at
-LANES = 8, frozen since release 1.0 apart from release 1.2's memory clock
-gates and release 1.3's patch in eco/; the top-level bench, whose twelve runs pass with coverage
-and mutants above their bars and check every history entry that a run
-writes; constraints for the `func` and `shift` modes and the skew schedule
-with its reasons; both levels through clock tree, routing, an ECO on the
-routed layout and GDS with SIGNOFF PASS; the chip-integration notes; the
-project's own checks on the routed layouts (flat timing, clocks on flat
-timing, scan shift through every chain, utilization, SLVT share,
-hold-buffer area, spare cells, memory clock gates, four-state reset check).
+LANES = 8 with release 1.3's function; the top-level bench, whose twelve
+runs pass at 1.0 ns with coverage and mutants above their bars and check
+every history entry that a run writes; constraints for the `func` and
+`shift` modes and the skew schedule with its reasons; both levels through
+clock tree, routing, an ECO on the routed layout and GDS with SIGNOFF PASS;
+the chip-integration notes; the project's own checks on the routed layouts
+(flat timing, clocks on flat timing, memory clock gates and their landing,
+scan shift through every chain, utilization, SLVT share, hold-buffer area,
+spare cells, four-state reset check).
 
-Closed in release 1.3 (runs eco-metal-1, release-1.3):
+Closed in release 1.4 (runs bench-4, base-1 to base-4, eco-3):
 
-- The specification, the interface specification and the integration notes
-  state both changes and the release that has them; release 1.2's behaviour
-  is what the RTL in rtl/ gives, and eco/rtl.patch gives 1.3's. The design
-  review gained rows E1 to E9, each with the test or run that answers it.
-- The bench patch (eco/tb.patch, 57 lines added and 2 removed, written from
-  the specification's change by someone other than the RTL patch's author)
-  adds the PERF checks to run `host_writes` and the new ID value. On the
-  simulator: the patched bench passes every run on the patched RTL; on
-  release 1.2's RTL it fails exactly the ID checks and the four PERF checks;
-  the bench as locked passes on rtl/. The workload run's FIGURE lines are
-  unchanged. A formal proof (tests/formal) holds the clear, its win over a
-  figure in the same cycle, the error term of every word and the figures'
-  loading on the patched band registers, and fails on release 1.2's.
-- The ECO at both levels, from committed files in eco/, in flow variant
-  `eco`: the edits with one comment each, routing of the changed nets alone
-  with every other net held, and the flow's final report and GDS merge.
-- Both patched levels signed off with their own configurations
-  (`-D variant=eco`), which include the locked limits, prove the patched
-  netlists against the patched RTL's synthesis, freeze base layers, pins,
-  outline, ports and clock tree, and bound cells changed at 0 and nets
-  re-routed at the count that the edits change.
-- Own checks: the base's routed DEFs against release 1.2's SHA-256
-  (`scripts/check_base.sh`), the GDS XOR layer by layer
-  (`scripts/gds_xor.py`, which fails on any front-end layer and was seen to
-  fail on a moved cell), sign-off's slack through every changed net
-  (`scripts/eco_paths.tcl`), and the spare check with used spares listed
-  and the share and reach of what remains. Flat timing, flat clocks, memory
-  gates and scan shift run on the patched layouts.
-- The partition's control mutant 109 of release 1.2's release run was
-  traced: the release run and the trial drew different control mutants
-  from the same RTL, netlist and bench, so "109" was not the same mutant in
-  both (runs/release-1.2.rst). The survivor at rtl/chan_datapath.sv line
-  404 is real and is listed below.
+- rtl/ and tb/ carry release 1.3's function, with ID 32'h4E43_0002. The
+  formal proof of the PERF clear runs on rtl/band_regs.sv in `make signoff`
+  and in CI. Release 1.3's patches, variant configurations and doctored-bench
+  check are gone, and eco/ keeps the reusable ECO stage (eco/README.rst).
+- The bench's sample clock is independent of the core clock, and runs/bench-4.rst
+  lists every changed bound with its old and new form and shows each equal
+  at 1.0 ns. No check was removed or loosened. The twelve runs pass at
+  1.0 ns in sign-off, with coverage and mutants above their bars at both
+  levels.
+- `make bench-probe` runs the whole bench at 0.909 ns with 8.0 ns samples,
+  outside sign-off and CI: 12 of 12 pass. Its first pass failed
+  `host_writes` on a bound that assumed eight cycles a sample, which the
+  derived bound fixed (runs/bench-4.rst).
+- Memory clock landings (design review G2) and group landings, as in the
+  table, on sign-off's extraction.
+- The ECO margins of eco-2 set by the rule, and the gap measured again on
+  the new layouts (runs/eco-3.rst).
+- The clock slew of skew-group leaves (runs base-2 and base-3).
 
-Closed in release 1.2 (runs power-3, route-6, top-7, eco-2, power-4,
-release-1.2):
+Open, with nothing listed in tb/pending or signoff/pending:
 
-- Sign-off's power is counted on the workload's steady state in both
-  configurations (`tools/power_window.sh` finds the bounds and fails when a
-  configuration differs), and release 1.1 is measured again on it line by
-  line (runs/power-3.rst).
-- Every memory clock pin behind a kit clock gate of its own, in the RTL,
-  with its test enable on `scan_en`. The specification gives the gates,
-  their enable timing, the skew groups with a gate in their path and what
-  the saving rests on; the design review gained rows G1 to G9.
-- Proof before layout: the bench passes unchanged, both levels' netlists
-  are proved equal to release 1.1's RTL with each memory recording its
-  enabled edges (`make equiv-release-LEVEL`, seen to fail when two gates'
-  enables are swapped), and sign-off's equivalence passes at both levels.
-- `scripts/check_memory_gates.tcl` finds all 32 memory clock pins behind a
-  gate of their own and times each enable (it fails on release 1.1). It
-  runs in `make signoff`.
-- The power goal (`power_mw` at most 96.77 mW on the window) stands in the
-  top's sign-off configuration and is met with 79.86 mW.
-- Release 1.2's power broken down line by line on the window against
-  release 1.1, with the whole-run figures of releases 1.0 to 1.2 (the block
-  falls from 132.52 to 68.67 mW over the whole run), each memory clock pin
-  with its gate and feed, the tree split at the gates, and one attempt at
-  gating nearer the root, recorded with its figures (runs/power-4.rst).
-- The hand-off SDC is one file per mode and corner. On route-6 and top-7
-  each file gives sign-off's setup and hold of its mode and corner to
-  0.0005 ps (tolerance 0.01 ps); the read-back fails on a slack of the
-  other sign and on release 1.1's files. Every view of the hand-off was
-  read back with a pass (runs/release-1.2.rst).
-- The ECO's gap to sign-off measured again on the new layouts
-  (runs/eco-2.rst).
-- The locked die-area goals are release 1.1's outlines, and `signoff lock`
-  passes.
-
-Open, with nothing listed in tb/pending or signoff/pending. The items
-below change the base layers, so a metal-only release cannot close them;
-they stay as release 1.2 left them:
-
-- Run eco-2 finds two ECO margins short of their rule: the partition's
-  memory inputs are repaired to 6 ps against a gap of 6.4 ps (the rule asks
-  8), and the top's setup margin of 18 ps covers a gap of 17.7 ps (the rule
-  asks 19). Sign-off has +3.3 ps on the partition's worst memory input and
-  +44.3 ps of setup at the top. The proposed settings
-  (`ECO_MEMORY_HOLD_EXTRA` -1 in the partition, `ECO_SETUP_MARGIN` 19 at the
-  top) need another trial build and are not in release 1.2.
-- The memories outside the skew groups are lifted on the placement
-  estimate, but on extracted parasitics the gate's delay is about 25 ps
-  longer. The sample banks' read clocks then land 42 to 57 ps after
-  balanced, about as late as `bank_read`, the history banks 31 to 33 ps
-  and the write clocks about 60 ps on clk_smp. Timing is met, but
-  `bank_read` buys nothing on the bank's read path (design review G2).
-- `table_read` lands at -69.5 ps, 10.5 ps from plan: inside the 20 ps limit,
-  just outside the 10 ps that the tree stage aims for.
-- The tree above the clock gates still takes 90.2% of the partition's tree
-  power on the window (run power-4). Merging the register gates that share
-  an enable, except those in front of a skew group (626 into 102,
-  `BAND_MERGE_GATES = 1`, run merge-2), cuts a partition from 16.66 to
-  15.44 mW and its tree above the gates from 2.39 to 1.52 mW. Its whole
-  sign-off run passed every check but `record`, which found five of its
-  figures (cell area, power, setup slack, timed endpoints, wire length)
-  outside release 1.2's record, as a different layout must. It is not in release 1.2: its utilization
-  falls to 52.5% against the 54% the outline is sized for, `state_macro`
-  lands 17.1 ps from plan (own clock check), and no top was built on it.
-- Hold at FF is +3.3 ps in the partition and +5.5 ps at the top, by design:
-  the repair keeps only the measured gap to sign-off. The ECO's new paths
-  hold at least +28.1 ps at FF in the partition and +16.3 ps at the top
-  (`scripts/eco_paths.tcl`, run eco-metal-1).
-- The saving rests on the memories' views, which charge clock-pin power on
-  every edge. A compiled memory that gates its clock inside saves less.
-  Figures on paths into the memories and their power rest on typical-only
-  views and are estimates. The proof of equal enabled edges rests on the
-  memory models, which act only when enabled.
-- Mutants 9, 16 and 29 of the top's draw survive; runs/bench-3.rst gives
-  for each why no test at the ports can see it. On the patched RTL the
-  partition's draw leaves 6, 15 and 19 of 30 (27 caught) and 90, 94, 98 and
-  105 in control logic (16 of 20 caught, 2 proved equivalent) in the trial,
-  and also 109 in the release run (15 of 20, 1 proved equivalent), above
-  both bars.
-- The partition's mutant at rtl/chan_datapath.sv line 404 (the `final_*`
-  capture condition inverted) survives every run that draws it: the
-  release runs of releases 1.2 and 1.3 drew it as number 109, while the
-  trials of both releases and run merge-2 drew another mutant under that
-  number. The
-  draws differ on identical RTL, netlist, bench and configuration, and seven
-  own re-draws at `-j` 1 to 4 gave the release run's draw each time; what
-  moved the draw lies outside the project's files and was not found. The
-  survivor is a gap of the locked bench, which is left unchanged
-  (runs/eco-metal-1.rst, section "Mutant 109 of release 1.2", gives the
-  case that would catch it).
+- The release run from a clean clone (see above) and release 1.4's hand-off.
+- The mutant at rtl/chan_datapath.sv line 404 survives, and no test at the
+  ports can catch it. A k-induction proof (tests/formal/seq_window.sh, run
+  in CI) shows that the loops never move between a slot's capture and its
+  write-back, so the inverted capture writes back the same state. The
+  directed case in `host_writes` meets the offset, the next load and the
+  write-back in one switch and catches a capture one run early, but not
+  this mutant (runs/bench-4.rst).
+- At a clk_core period of 0.909 ns the epoch hold-off of 16,384 cycles
+  lasts 14.9 us, 1.82 blocks, where the specification and EPOCH_DROPS say
+  two blocks (design review S2). No run of the probe places a strobe
+  between 1.82 and 2 blocks after an epoch, so the probe does not show it.
+  The RTL keeps 16,384 cycles in this release.
+- On the release layouts three ECO margins fall short of the rule, each on
+  endpoints with slack to spare (runs/eco-3.rst, section "The release
+  layouts"): the top's partition pins (hold gap 19.2 ps, margin 15 ps, every
+  such endpoint at least 64.2 ps at sign-off), the top's setup margin (gap
+  19.6 ps, margin 19 ps, worst setup 106.7 ps in base-3) and the partition's
+  setup margin (gap 4.4 ps at an endpoint with 739 ps, margin 5 ps). The
+  partition-pin gap moved from 13.2 to 19.2 ps between two layouts of the
+  same netlist; a margin of its own for those pins is the proposed fix.
+- In base-4 the first sign-off run of the top failed `levels`, because the
+  partition's run on disk had judged base-3's GDS, and so recorded 13.23 mW
+  for the whole block. The partition was signed off again on the rebuilt
+  GDS and the top's run repeated on the same layout (runs/base-4.rst).
+- The tree above the clock gates still takes most of a partition's tree
+  power. Merging register gates that share an enable (run merge-2 on
+  release 1.2) is left to a power job.
+- Hold at FF is +4.9 ps in the partition and +4.6 ps at the top,
+  by design: the repair keeps only the measured gap to sign-off.
+- Figures on paths into the memories and their power rest on typical-only
+  views and are estimates. A compiled memory that gates its clock inside
+  saves less than the views charge.
+- Mutant survivors. In base-3's draw the partition leaves 3 of 30 and 5 of
+  20 control mutants (1 proved equivalent); the top leaves 9, 16 and 29 of 30 and 93, 106 and 109 (rtl/chan_datapath.sv line 149) of the control draw. bench-3.rst
+  gives for the top's 9, 16 and 29 why no test at the ports can see them.
 - Inside the clean clone there is no lock to compare, so the lock check is
   not applicable there; `signoff lock` passes in the working copy.
 - Test patterns are not delivered; scan is checked by shifting through every
   chain.
 
-CI (`.ci/run`) passed 18 of 18 steps in 865 s on a clean clone of commit
-5a27fbb with an empty HOME (and in 1,056 s at 784330b): the patched bench
-with coverage and mutants at both levels, the bench as locked on rtl/, the
-patched bench failing exactly its new checks on rtl/, the partition through
-placement with its early sign-off, and the own checks' tests. Commit
-5a27fbb differs from the release commit 3a866fe in CI, documents, records,
-the hand-off's manifest and the check of the patched bench on rtl/; the
-commit after it changes this paragraph only.
+CI (`.ci/run`) passed 15 of 15 steps in 1,331 s on a clean clone of commit 924fc33 with an empty HOME, at low priority beside a sign-off run: the bench with coverage and mutants at both levels, the partition through placement with its early sign-off, and the own checks' tests (56 cases, the line 404 proof among them). The commits after 924fc33 change the record, the documents and runs/ only.
 
 ## Building
 
@@ -266,19 +198,18 @@ commit after it changes this paragraph only.
 | `make equiv-corr_band` | equivalence of the placed partition with the RTL |
 | `make equiv-release-LEVEL` | equivalence of a level's synthesized netlist with an earlier release's RTL (`EQUIV_RELEASE_COMMIT`, 5c91f0e by default), each memory compared at its enabled edges |
 | `make scan-corr_band`, `make scan-naryn_corr`, `make xcheck` | scan shift through every chain of the partition or of the top; four-state reset check |
-| `make eco-sources`, `make eco-synth-LEVEL` | release 1.3's patched RTL and bench in build/eco/src, and the synthesis of the patched RTL |
-| `make eco-corr_band eco-views-corr_band eco-naryn_corr` | release 1.3's metal-only ECO on each routed base, in flow variant `eco`, results in build/eco/LEVEL |
-| `make eco-bench-release-1.2-doctored` | the patched bench on release 1.2's RTL fails exactly its new checks, and the check fails on the patched RTL |
-| `make signoff` | release 1.2's base of both levels rebuilt to GDS and checked against release 1.2's routed DEFs, release 1.3's patches and ECO, the sign-off command on both patched levels, and the project's own checks (`SIGNOFF_RELEASE=1` adds `--release`, `SIGNOFF_RECORD=1` writes runs/signoff.csv instead) |
-| `make handoff` | release 1.3's hand-off in build/handoff, each view read back, with the change list (see below) |
+| `make bench-probe` | the twelve bench runs in the simulator at a clk_core period of 0.909 ns (`PROBE_PERIOD_NS`) with 8.0 ns samples, outside sign-off and CI |
+| `make metal-eco-LEVEL ECO_EDITS=DIR` | a metal-only ECO on a routed level, from the edits in DIR (eco/README.rst) |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks (`SIGNOFF_RELEASE=1` adds `--release`, `SIGNOFF_RECORD=1` writes runs/signoff.csv instead) |
+| `make handoff` | the hand-off in build/handoff, each view read back (see below) |
 | `bash .ci/run` | the CI checks |
 
 `build/` may be a link to a cache folder; the flow creates what it needs.
 
 ## Hand-off
 
-`make handoff` (after `make signoff`) writes release 1.3's hand-off, taken
-from the patched layouts and their sign-off runs, in build/handoff with a
+`make handoff` (after `make signoff`) writes release 1.4's hand-off, taken
+from the routed layouts and their sign-off runs, in build/handoff with a
 manifest (`MANIFEST.rst`) that names the release and each file's level,
 mode or corner, source, run and commit, and the verdict of its read-back:
 
@@ -291,15 +222,13 @@ mode or corner, source, run and commit, and the verdict of its read-back:
 | LEF | yes | yes |
 | Liberty at SS, TT and FF, without input drivers | yes | yes, `func` mode |
 | Skew schedule (constraints/skew_schedule.tcl) and hold-buffer area | yes | yes |
-| Spare-cell listing (`spares.tsv`), with the used spares and their nets (`spares_used.tsv`) | yes | yes |
-| Change list of the ECO (`change_list.rst`): spares used, nets routed again, GDS layers changed | both levels, one file | |
+| Spare-cell listing (`spares.tsv`) | yes | yes |
 
 The read-backs compare the LEF's outline and pins with the GDS, the
 Liberty's port timing with the routed netlist and SPEF (10 ps), and each
 SDC's worst setup and hold slack with sign-off's at its corner (0.01 ps, and
-never of the other sign). The skew schedule, the hold-buffer
-figures, the spare listings and the change list have no reader and are
-listed as such.
+never of the other sign). The skew schedule, the hold-buffer figures and
+the spare listings have no reader and are listed as such.
 
 Required tools: `signoff` (the project's sign-off command; only its
 SIGNOFF PASS counts as signed off), the team's tools for synthesis, place and
@@ -313,11 +242,12 @@ and Python 3.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | macros/ | behavioural models of the four SRAM macros |
-| tb/ | the top-level testbench |
+| tb/ | the top-level testbench and its probe at another clock |
 | model/ | the reference model and the case generator |
-| tests/ | generated test cases, inputs of the project's own checks, scan bench |
+| tests/ | generated test cases, inputs of the project's own checks, scan bench, formal proofs |
 | constraints/ | SDC for both levels and modes, and the skew schedule |
 | flow/ | floorplan, power grid, pins, scan, clock tree, routing, ECO and view scripts |
+| eco/ | the metal-only ECO stage for a later release |
 | tools/ | everything that names the team's tools |
 | signoff/, designs/ | sign-off configurations, locked limits and open items |
 | scripts/ | the project's own checks and `make signoff` |
