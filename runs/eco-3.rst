@@ -7,7 +7,8 @@ against the rule of eco-1: the worst gap of its classes, rounded up to the
 next picosecond, plus one. It was made twice. The first measurement, on the
 layouts of run base-2, found the top's hold margin short and set it to
 15 ps. The second, on the layouts of run base-3, which are release 1.4's,
-is in the last sections below.
+is in the last sections below, with the top measured once more on base-4,
+whose top replaced base-3's.
 
 Run base-2 is the first layout of both levels with the two settings that
 eco-2 proposed. The partition's memory inputs are repaired to 8 ps
@@ -287,6 +288,34 @@ partitions, so a single top hold margin chases them. A margin of its own for
 the partition pins would keep the 15 ps for the top's registers, where the
 rule asks 10. We leave the settings of release 1.4 as they are and list the
 three as open.
+
+The top of base-4
+-----------------
+
+Run base-4 laid the top out again with the trim slew rule, and the sessions
+at 0 ps and in mode shift ran once more on its database, joined with its
+second sign-off run (SIGNOFF PASS). Near the limit, most negative gap in ps,
+and the margin that the rule asks:
+
+==================  =========  ====  ===========  ======
+Class, base-4 top   Gap        Rule  Setting      Covers
+==================  =========  ====  ===========  ======
+Register to reg.    -8.3       10    15           yes
+Scan hop            -4.8       6     8            yes
+Clock-gate enable   -7.2       9     15           yes
+Port                -8.8       10    15           yes
+Memory input        -5.4       7     15 - 7       yes
+Partition pin       -15.8      17    15           no
+Setup, all ends     -24.3      26    19           no
+==================  =========  ====  ===========  ======
+
+The worst partition-pin hold gap near the limit is ``u_band0/cmd_wdata[21]``
+(92.2 ps at sign-off), and every partition-pin endpoint has at least 71.3 ps
+of hold at sign-off. The worst setup gap is ``g_fetch[2].u_queue.head_addr[9]``
+from ``u_band2/fetch_req_addr[9]`` (137.0 ps at sign-off, a gap of 24.3 ps),
+and the top's worst setup at sign-off is 112.8 ps. The two top margins stay
+short of the rule on the release layout, by 2 and 7 ps, on endpoints with
+slack to spare.
 
 The scan-hop estimate on base-3:
 

@@ -103,7 +103,7 @@ eco-metal-1.
 | DRC, LVS | no error beyond a stock block's | clean at both levels (sign-off) | clean |
 | Coverage | 90% of lines and branches | 99.2% and 98.5% partition, 98.4% and 97.5% top (sign-off) | 99.2%, 98.5%; 98.4%, 97.5% |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30, 15 of 20; top 27 of 30, 17 of 20 (sign-off) | partition 27, 15 or 16; top 27, 17 |
-| ECO margins against the rule (run eco-3, release layouts) | the worst gap of their classes, rounded up, plus 1 ps | partition: hold classes covered, setup 5 ps where the rule asks 6; top: registers, gates, ports, scan and memory inputs covered, partition pins 15 ps where it asks 21, setup 19 ps where it asks 21 | partition memory inputs 6 (rule 8), top setup 18 (rule 19) |
+| ECO margins against the rule (run eco-3, release layouts) | the worst gap of their classes, rounded up, plus 1 ps | partition: hold classes covered, setup 5 ps where the rule asks 6; top (base-4): registers, gates, ports, scan and memory inputs covered, partition pins 15 ps where it asks 17, setup 19 ps where it asks 26 | partition memory inputs 6 (rule 8), top setup 18 (rule 19) |
 
 ## What is closed and what is open
 
@@ -157,13 +157,15 @@ Open, with nothing listed in tb/pending or signoff/pending:
   between 1.82 and 2 blocks after an epoch, so the probe does not show it.
   The RTL keeps 16,384 cycles in this release.
 - On the release layouts three ECO margins fall short of the rule, each on
-  endpoints with slack to spare (runs/eco-3.rst, section "The release
-  layouts"): the top's partition pins (hold gap 19.2 ps, margin 15 ps, every
-  such endpoint at least 64.2 ps at sign-off), the top's setup margin (gap
-  19.6 ps, margin 19 ps, worst setup 106.7 ps in base-3) and the partition's
-  setup margin (gap 4.4 ps at an endpoint with 739 ps, margin 5 ps). The
-  partition-pin gap moved from 13.2 to 19.2 ps between two layouts of the
-  same netlist; a margin of its own for those pins is the proposed fix.
+  endpoints with slack to spare (runs/eco-3.rst, sections "The release
+  layouts" and "The top of base-4"): the top's partition pins (hold gap
+  15.8 ps, margin 15 ps, every such endpoint at least 71.3 ps at sign-off),
+  the top's setup margin (gap 24.3 ps at an endpoint with 137.0 ps, margin
+  19 ps, worst setup 112.8 ps) and the partition's setup margin (gap 4.4 ps
+  at an endpoint with 739 ps, margin 5 ps). The partition-pin gaps move
+  between layouts of the same netlist (13.2, 19.2 and 15.8 ps in base-2,
+  base-3 and base-4), on the long nets between the hub and the partitions;
+  a margin of its own for those pins is the proposed fix.
 - In base-4 the first sign-off run of the top failed `levels`, because the
   partition's run on disk had judged base-3's GDS, and so recorded 13.23 mW
   for the whole block. The partition was signed off again on the rebuilt
