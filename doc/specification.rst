@@ -1138,35 +1138,33 @@ balanced there. The trial routes' estimates follow the extraction rules. The
 memory gate check then holds every such memory within 20 ps of balanced on
 sign-off's extraction.
 
-In release 1.2 (runs route-6 and top-7) every enable meets the gate's setup
-and hold with room to spare. The figures are the memory gate check's, flat
-on the sign-off netlists and parasitics, in ps, the same in each partition:
+In release 1.4 (runs base-3 and base-4) every enable meets the gate's setup
+and hold with room to spare, and every memory lands where its group or its
+clock's balanced registers put it. The figures are the memory gate check's,
+flat on the sign-off netlists and parasitics, in ps, the same in each
+partition:
 
 ==========================  ==========  =========  ===========  ===========
 Gates                       Gate delay  Setup, SS  Hold, FF     Landing
 ==========================  ==========  =========  ===========  ===========
-Sample banks, read          68 to 70    301.1      133.7        +50 to +57
-Sample banks, write         67 to 68    7,371.9    63.0         about +60
-State and accumulator       88          188.7      213.9        -74.7 to
-                                                                -84.9
-Code tables                 68          524.2      127.5        -68.5 to
-                                                                -70.4
-History banks               68          494.9      105.6        +31 to +33
+Sample banks, read          67 to 68    471.8      124.7        -0.6 to 0.0
+Sample banks, write         67          7,282.3    130.7        -2.5 to +0.1
+State and accumulator       93          209.9      208.6        -80.5 to
+                                                                -70.2
+Code tables                 68 to 69    512.8      144.5        -73.7 to
+                                                                -72.0
+History banks               68          477.2      109.4        +1.3 to +6.6
 ==========================  ==========  =========  ===========  ===========
 
 The landing is the memory pin's clock arrival less its level's balanced
 registers (in ``state_macro`` and ``table_read``, against their -80 ps
 plan). The state and accumulator gates drive their memories through the
-three buffers with which the schedule trimmed ``state_macro``, hence their
-longer delay. The memories outside the groups are lifted on the placement
-estimate, on which the sample banks' read clocks came within 18 ps of
-balanced. On extracted parasitics the gate's delay is about 25 ps longer,
-so the read clocks land about as late as ``bank_read``, which then buys
-nothing on the bank's read path, and the history banks land 31 to 33 ps
-late. The write clocks were not lifted at all, because the lifting step did not
-find them among clk_smp's register clock pins, and they land about 60 ps
-after the clk_smp registers, which costs nothing at 8 ns. Timing is met either way. Landing these memories on the trial
-route's parasitics, as the groups are, is left for a later release.
+trim buffer of ``state_macro``, hence their longer delay. In release 1.2 the
+memories outside the groups were lifted on the placement estimate alone, and
+on extracted parasitics the gate's delay came out about 25 ps longer: the
+sample banks' read clocks landed 42 to 57 ps late, as late as
+``bank_read``, the history banks 31 to 33 ps late and the write clocks about
+60 ps late.
 
 The proof that each memory sees the same enabled edges as before rests on
 the memory models, which act on an edge only when the memory's enable is
@@ -1219,7 +1217,9 @@ from the start of the first block to the end of the last (62,694 to
 AXI. On that window release 1.1 draws 25.84 mW a partition and 138.25 mW in
 all (run power-3), and release 1.2 draws 16.66 mW a partition and 79.86 mW
 in all (runs route-6 and top-7), 42% less. Run power-4 gives the lines and
-the whole-run figures of all three releases.
+the whole-run figures of all three releases. Release 1.4, laid out anew, draws
+16.35 mW a partition and 78.63 mW in all on the window (runs base-3 and
+base-4).
 
 Scan
 ----
