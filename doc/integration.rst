@@ -11,19 +11,25 @@ core clock in two modes, ``func`` and ``shift``, at the slow (SS) and fast
 rely on.
 
 These notes describe release 1.4, and every figure names its run. The
-figures are those of run base-3, the trial build of release 1.4 from commit
-1e03d9f, which built both levels from the RTL and signed each off with
-``--record``. "Flat" names the project's flat timing and clock checks of
-that trial, run on both levels' sign-off netlists and parasitics. The
-partition gave SIGNOFF PASS. The top failed one check, ``clocks``, because
-37 of its 9,762 clock pins, all on one trimmed leaf of ``cfg_boundary``,
-reached 62.3 ps of clock slew at TT against at most 60 ps, so base-3's top
-is not signed off. Run record base-3 gives the cause and the change of the
-trim rule that it led to (see Release 1.4). Figures of release 1.2
-(route-6 and top-7, commit 1bf25f9), whose layouts release 1.3 kept but for
-its rerouted nets, and of releases 1.1 (route-5 and top-6, commit 5c91f0e)
-and 1.0 (route-4 and top-5, commit c71d125) are kept where a comparison
-helps or where base-3 has no measurement, and are labelled with their
+figures are those of the trial builds of release 1.4, base-3 for the
+partition and base-4 for the top and the flat checks. Base-3 (commit
+1e03d9f) built both levels from the RTL and signed each off with
+``--record``. Its partition gave SIGNOFF PASS, but its top failed one
+check, ``clocks``, because 37 of its 9,762 clock pins, all on one trimmed
+leaf of ``cfg_boundary``, reached 62.3 ps of clock slew at TT against at
+most 60 ps. That top was replaced. Run record base-3 gives the cause and
+the change of the trim rule that it led to (see Release 1.4). Base-4
+(commit 1421963) built both levels again under the new rule. The
+partition's figures are base-3's, whose routed partition base-4 rebuilt
+byte for byte, and the top was laid out anew. In its first sign-off run
+base-4's top passed every check but one, and a second run is described
+below (see Sign-off of base-4). "Flat" names the project's flat timing and
+clock checks of base-4, run on the sign-off netlists and parasitics of
+base-4's top and of the partition. Figures of release 1.2 (route-6 and
+top-7, commit 1bf25f9), whose layouts release 1.3 kept but for its
+rerouted nets, and of releases 1.1 (route-5 and top-6, commit 5c91f0e) and
+1.0 (route-4 and top-5, commit c71d125) are kept where a comparison helps
+or where the trial builds have no measurement, and are labelled with their
 release and run.
 
 Release 1.4
@@ -46,7 +52,7 @@ members and offsets, since only the procedures that land the groups
 changed. The floorplan, power grid, pin and spare-cell scripts and the
 memory clock gates are unchanged too, so the outline, the partitions'
 places, the supply straps and the spare clusters are those of release 1.3
-(base-3, see Outline and placement, Power and Spare cells). The pins are
+(see Outline and placement, Power and Spare cells). The pins are
 placed against the new layout, though, and some of them moved (see Pins).
 
 The layout differs from release 1.3's in the clock tree and in the repair:
@@ -60,27 +66,28 @@ The layout differs from release 1.3's in the clock tree and in the repair:
   with register pins takes the SLVT buffers alone. From commit 1421963 it
   also refuses a buffer that leaves its clock pins above 78 ps of slew at
   SS, after base-3's top failed on a BUFx4f in front of 38 registers.
+  Base-4's top reaches at most 47.05 ps of clock slew at TT.
 - The ECO repairs the partition's memory inputs to 8 ps
   (``ECO_HOLD_MARGIN`` 9 with ``ECO_MEMORY_HOLD_EXTRA`` -1). At the top the
   setup margin is 19 ps and the hold margin 15 ps, with
   ``ECO_MEMORY_HOLD_EXTRA`` -7, which keeps the top's memory inputs at 8 ps.
 
 On sign-off's extraction, flat, every gated memory outside the groups now
-lands within 6.9 ps of its clock's balanced registers, and every group
-within 4.8 ps of its plan (base-3). Release 1.3 kept release 1.2's clock
+lands within 6.6 ps of its clock's balanced registers, and every group
+within 7.1 ps of its plan (base-4). Release 1.3 kept release 1.2's clock
 tree, which had lifted these memories on the placement estimate alone:
 
 ================================  ========  ==============  ==============
-Clock pins (ps)                   Aim       Release 1.3     base-3
+Clock pins (ps)                   Aim       Release 1.3     base-4
 ================================  ========  ==============  ==============
 Sample banks, read (clk_core)     balanced  +42 to +57      -0.6 to 0.0
 Sample banks, write (clk_smp)     balanced  about +60       -2.5 to +0.1
-History banks (clk_core)          balanced  +31 to +33      +0.4 to +6.9
+History banks (clk_core)          balanced  +31 to +33      +1.3 to +6.6
 ``bank_read``                     +60       +53.7           +55.2
 ``state_macro``                   -80       -79.9           -75.3
 ``code_window``                   -50       -43.9           -49.1
-``table_read``                    -80       -69.5           -77.5
-``cfg_boundary``                  -100      -94.2           -98.5
+``table_read``                    -80       -69.5           -72.9
+``cfg_boundary``                  -100      -94.2           -104.1
 ================================  ========  ==============  ==============
 
 A memory counts from its own clock's balanced registers at its level, and
@@ -90,6 +97,40 @@ landings those of run eco-metal-1.
 
 The netlists, the SPEF, the timing views, the LEF and the GDS of both
 levels are all new, and the chip must take every one of them again.
+
+Sign-off of base-4
+~~~~~~~~~~~~~~~~~~
+
+Base-4's top was signed off twice with ``--record``, both times on the same
+layout (final DEF SHA-256 3e7f007633f4...). The first run passed every
+check but ``levels``:
+
+::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail corr_band: no run of its own has judged this GDS; see 'signoff help levels'
+
+The partition's sign-off run on disk was base-3's, which had judged
+base-3's GDS. Base-4 rebuilt the same routed partition (DEF SHA-256
+7e234a57be82...) but wrote a GDS with other bytes, so the top's power check
+counted the top's own cells alone (13.23 mW), and its static IR analysis
+was loaded with that power only. We use neither figure. The partition was
+then signed off again on base-4's GDS, with SIGNOFF PASS and the same
+16.35 mW as in base-3, and the top's second run on the unchanged layout gave
+SIGNOFF PASS, 29 checks passed and five not applicable.
+
+==============================  ==================  ==================
+Top sign-off of base-4          First run           Second run
+==============================  ==================  ==================
+``levels``                      fail                pass
+Power, TT, steady state         13.23 mW, top only  78.63 mW
+Verdict                         SIGNOFF FAIL        SIGNOFF PASS
+==============================  ==================  ==================
+
+In both runs every check item outside ``levels``, ``power`` and ``goals``
+reads the same, including timing, clocks, routing, DRC, LVS and the grid.
+Power, currents and static drop in these notes come from the second run,
+and every other top figure from the first.
 
 Release 1.3
 -----------
@@ -246,7 +287,9 @@ sign-off setup and hold slack of its mode and corner. Their tolerances are
 in the check scripts' notes ("Check scripts", section "Hand-off"). The skew
 schedule, the hold-buffer figures and the spare-cell listing have no reader.
 
-@@HANDOFF@@
+Release 1.4's hand-off is built by ``make handoff`` in the release run's
+clone, after its ``make signoff``. At this revision of the notes that run
+had not ended, so no read-back of release 1.4's views is reported here.
 
 Each corner's view is written in a session that loads that corner alone, so
 the fast view carries the fast corner's delays. In release 1.2's hand-off
@@ -268,10 +311,10 @@ Outline and placement
 ============================  ======================================  ========
 Item                          Value                                   Run
 ============================  ======================================  ========
-Die of ``naryn_corr``         781.596 x 149.850 um (117,122 um2)      base-3
-Core                          779.436 x 147.690 um, 1.08 um margin    base-3
+Die of ``naryn_corr``         781.596 x 149.850 um (117,122 um2)      base-4
+Core                          779.436 x 147.690 um, 1.08 um margin    base-4
 Die of ``corr_band``          117.882 x 131.490 um (15,500.3 um2)     base-3
-Orientation                   as delivered (R0), pins on the north    base-3
+Orientation                   as delivered (R0), pins on the north    base-4
                               and south edges only
 ============================  ======================================  ========
 
@@ -314,15 +357,15 @@ Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge, so the
 chip reaches it with a vertical M5 wire from outside. Within a group the
 pins stand on every second M5 track (0.096 um), and the groups stand
 further apart. The pins are placed by query against the partitions and the
-hub, so a new layout of either moves them even where the outline stays. In
-base-3 the north pins span the same stretch as in top-7. Each band's south
-group ends 2.5 um shorter on its side toward the hub (``u_band1``'s at
-87.756 um, where top-7's ended at 90.252 um), and the test controller's
-group reaches 5.4 um further east. The pins were not compared with
-release 1.2's one by one, so a chip floorplan made against release 1.2's
-or 1.3's pins must be checked against release 1.4's LEF. The x column
-gives the pin centres from the block's lower left corner (base-3). The top's
-LEF in the hand-off holds every pin.
+hub, so a new layout of either moves them even where the outline stays.
+Base-4 placed every pin where base-3 had placed it. Its north pins span the
+same stretch as in top-7. Each band's south group ends 2.5 um shorter on its
+side toward the hub (``u_band1``'s at 87.756 um, where top-7's ended at
+90.252 um), and the test controller's group reaches 5.4 um further east.
+The pins were not compared with release 1.2's one by one, so a chip
+floorplan made against release 1.2's or 1.3's pins must be checked against
+release 1.4's LEF. The x column gives the pin centres from the block's lower
+left corner (base-4). The top's LEF in the hand-off holds every pin.
 
 ============  ===========================================================  ====  =====================
 Edge          Ports                                                        Pins  x (um)
@@ -342,7 +385,7 @@ south         ``smp2_data``, ``clk_smp2``, ``rst_smp2_n``,                 20   
 
 The north pins stand over the hub, as do the eight south pins of the test
 controller. Each band's sample and scan pins stand within 0.05 um of the
-partition pins they meet (base-3), so their wires cross only the south
+partition pins they meet (base-4), so their wires cross only the south
 channel.
 
 Layers and keep-outs
@@ -350,13 +393,13 @@ Layers and keep-outs
 
 The partitions route on M1 to M6, and their LEF blocks M1 to M6 over the
 whole partition. The top routes on M2 to M7 across the whole strip and has
-only M7 over the partitions. In base-3 no signal wire of the top lies over
+only M7 over the partitions. In base-4 no signal wire of the top lies over
 a partition beyond the M5 wire ends on the partition pins at its edge,
 which reach 0.042 um inside. The top's LEF blocks M1 to M7 over the whole
-outline (top-6's view, as the top's views were not written again in top-7
-or base-3). The chip may therefore route on M8 and M9 over the block and on
-nothing below M8, over the partitions or over the hub. No chip cell goes
-inside the outline.
+outline (top-6's view, as the top's views were not written again in top-7,
+base-3 or base-4). The chip may therefore route on M8 and M9 over the block
+and on nothing below M8, over the partitions or over the hub. No chip cell
+goes inside the outline.
 
 The block's parasitics were extracted with nothing above M7. We expect M8
 over the block to carry the chip's supply straps. Signals that the chip
@@ -374,18 +417,19 @@ Sign-off counts power over the steady state of the workload run
 any band to the end of the last one, 62,694 to 110,265 ns of the run. Every
 power and current figure below is counted over that window. The goal is at
 most 96.77 mW there, 30% below release 1.1's 138.25 mW on the same window
-(run power-3), and base-3's top draws 78.62 mW. The average over the whole
-run, which spends about half its time in host setup over AXI, was not
-measured in base-3 (run power-4 gives release 1.2's).
+(run power-3), and base-4's top draws 78.63 mW in its second sign-off run
+(see Sign-off of base-4). The average over the whole run, which spends
+about half its time in host setup over AXI, was not measured in base-4
+(run power-4 gives release 1.2's).
 
 ==========================  ======================================  ======
 Item                        Value                                   Run
 ==========================  ======================================  ======
-M7 straps                   145 for each rail, 0.544 um wide,       base-3
+M7 straps                   145 for each rail, 0.544 um wide,       base-4
                             5.4 um pitch, y from 1.071 to
                             148.779 um
-VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 144       base-3
-VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 144       base-3
+VDD strap centres           x = 2.72 + 5.4 k um, k = 0 to 144       base-4
+VSS strap centres           x = 2.08 + 5.4 k um, k = 0 to 144       base-4
 ==========================  ======================================  ======
 
 The chip must cross every M7 strap of a rail with its own M8 straps of that
@@ -398,24 +442,25 @@ Currents
 ~~~~~~~~
 
 The currents come from sign-off's static IR analysis on the workload's
-steady state. A feed point's current is the sum of the currents in the vias
-under it. A partition draws the current of its own sign-off run, 16.35 mW
-in base-3, and the top's analysis loads it at the centre of each of its 24
-M6 supply pins, so the straps over a partition's middle carry nearly all of
-it. The totals by region hold, but the share among the straps over a
-partition is the model's.
+steady state, at the top from base-4's second sign-off run. A feed point's
+current is the sum of the currents in the vias under it. A partition draws
+the current of its own sign-off run, 16.35 mW in base-3, and the top's
+analysis loads it at the centre of each of its 24 M6 supply pins, so the
+straps over a partition's middle carry nearly all of it. The totals by
+region hold, but the share among the straps over a partition is the
+model's.
 
 ==========================  =========  ===========  ============  ===============  =======
 Feed points of a rail       Count      Total (mA)   Mean (mA)     Largest (mA)     Run
 ==========================  =========  ===========  ============  ===============  =======
-Top, all M7 straps          145        112.3        0.77          16.5 VDD,        base-3
+Top, all M7 straps          145        112.3        0.77          16.5 VDD,        base-4
                                                                   14.7 VSS
-Top, over each partition    21 or 22   23.4 to      1.06 to 1.12  11.8 to 16.5     base-3
+Top, over each partition    21 or 22   23.4 to      1.06 to 1.12  11.8 to 16.5     base-4
                                        23.5                       VDD, 13.6 to
                                                                   14.7 VSS
-Top, over the hub           53         18.60        0.35          0.86 VDD,        base-3
+Top, over the hub           53         18.63        0.35          0.86 VDD,        base-4
                                                                   0.90 VSS
-Top, over the 12 um gaps    2 or 3     0.02 or      0.00          0.01             base-3
+Top, over the 12 um gaps    2 or 3     0.02 or      0.00          0.01             base-4
                                        less
 Partition, M6 supply pins   24         23.4         0.97          2.12 VDD,        base-3
                                                                   2.11 VSS
@@ -423,8 +468,8 @@ Partition, M6 supply pins   24         23.4         0.97          2.12 VDD,     
 
 The hub's straps include the 12 um gaps on either side of the hub, and the
 gaps in the table are the two between ``u_band1`` and ``u_band0`` and
-between ``u_band3`` and ``u_band2``. The 112.3 mA is the top's 78.62 mW at
-0.7 V (base-3), partitions included. Release 1.1 drew 197.5 mA on the same
+between ``u_band3`` and ``u_band2``. The 112.3 mA is the top's 78.63 mW at
+0.7 V (base-4), partitions included. Release 1.1 drew 197.5 mA on the same
 window (138.25 mW, run power-3), and about half of that went into the
 memories' clock pins, which the memories' typical-only views charge on every
 edge that reaches them (specification, section "Workload power"). With the
@@ -438,13 +483,13 @@ Static drop
 The specification allows 2% static drop on each rail (14 mV), split as 0.5%
 inside a partition and 1.5% in the top, since the two add.
 
-=======================  ============  ===============  ===============  ========
+=======================  ============  ===============  ===============  ==============
 Level                    Share         VDD              VSS              Run
-=======================  ============  ===============  ===============  ========
+=======================  ============  ===============  ===============  ==============
 corr_band                0.5%          0.261% 1.829 mV  0.268% 1.874 mV  base-3
-naryn_corr               1.5%          0.329% 2.303 mV  0.329% 2.305 mV  base-3
-Sum                      2.0%          0.590% 4.132 mV  0.597% 4.179 mV  base-3
-=======================  ============  ===============  ===============  ========
+naryn_corr               1.5%          0.330% 2.307 mV  0.297% 2.080 mV  base-4
+Sum                      2.0%          0.591% 4.136 mV  0.565% 3.954 mV  base-3, base-4
+=======================  ============  ===============  ===============  ==============
 
 Release 1.2's sums were 0.594% (4.160 mV) on VDD and 0.598% (4.187 mV) on
 VSS (route-6 and top-7), and release 1.1's 0.71% (4.98 mV) and 0.68%
@@ -457,15 +502,15 @@ Both analyses hold their feed points ideal: the partition's over its 24 M6
 pins a rail, the top's over the whole length of its 145 M7 straps a rail.
 Any drop in the chip's own grid therefore comes on top of these figures, and
 so does the drop along the top's M7 straps between two of the chip's M8
-crossings, which the analysis did not model. In base-3 the top's worst
-points lie in the hub. On VDD it is 2.30 mV at x = 393.8 um and y =
-142.8 um, in the north corridor beside the clock trunk buffers that feed
-``u_band1`` and ``u_band2``, and on VSS 2.31 mV at x = 435.6 um and y =
-58.3 um, at a clk_core leaf buffer. The centres of the partitions, where
-the analysis applies their load, have 1.36 to 2.24 mV on VDD and 1.81 to
-2.02 mV on VSS, the most at ``u_band1`` (x = 60.045 um). In top-7 those
-centres were the worst points, with 2.28 mV on VDD and 2.06 mV on VSS at
-``u_band1``.
+crossings, which the analysis did not model. In base-4 the top's worst
+points lie in the hub, in the north corridor where the first clock trunk
+buffers of the four partitions stand. On VDD it is 2.31 mV at x = 393.8 um
+and y = 142.8 um, beside those buffers, and on VSS 2.08 mV at x = 393.9 um
+and y = 142.6 um, at the trunk buffer that feeds ``u_band2``. The centres
+of the partitions, where the analysis applies their load, have 1.36 to
+2.24 mV on VDD and 1.81 to 2.02 mV on VSS, the most at ``u_band1``
+(x = 60.045 um). In top-7 those centres were the worst points, with
+2.28 mV on VDD and 2.06 mV on VSS at ``u_band1``.
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
@@ -474,14 +519,14 @@ Each clock pin of the block's 24 memories, 32 pins in all, sits behind a
 clock gate of its own, which passes an edge only when that memory's own
 enable asks for it (specification, section "Memory clock gating"). The gates
 and their enables lie wholly inside the block and need nothing from the
-chip. The memory gate check, run flat on base-3's sign-off netlists and
+chip. The memory gate check, run flat on base-4's sign-off netlists and
 parasitics, found every memory clock pin behind its own gate and at least
-209.9 ps of setup at SS and 108.8 ps of hold at FF on the enables. The
-memories outside the skew groups land within 6.9 ps of their clock's
+209.9 ps of setup at SS and 109.4 ps of hold at FF on the enables. The
+memories outside the skew groups land within 6.6 ps of their clock's
 balanced registers (see Release 1.4).
 
 For the chip the gates change two things. The block draws 43% less on the
-workload than release 1.1 (78.62 mW in base-3 against 138.25 mW in run
+workload than release 1.1 (78.63 mW in base-4 against 138.25 mW in run
 power-3), and the currents above are lower by as much. The gates take
 ``scan_en`` on their test enable, so in shift every memory is clocked on
 every edge, as before (see Scan). No power figure was measured in shift.
@@ -516,11 +561,11 @@ amount. A late ``clk_cfg`` spends the setup slack of the paths from
 ``clk_cfg`` to ``clk_core`` and the hold slack of the paths back. An early
 one spends the other two.
 
-This tolerance was last measured on release 1.2, and base-3 did not measure
-it again, although its clock tree is new. We timed top-7's sign-off netlist
-and parasitics, with route-6's Liberty views for the partitions and the
-top's constraints, in ``func`` at SS and FF, and took the worst slack of
-each of the four checks between the two clocks:
+This tolerance was last measured on release 1.2. Neither base-3 nor base-4
+measured it again, although base-4's clock tree is new. We timed top-7's
+sign-off netlist and parasitics, with route-6's Liberty views for the
+partitions and the top's constraints, in ``func`` at SS and FF, and took
+the worst slack of each of the four checks between the two clocks:
 
 ==============  ========================================  ============  =============
 ``clk_cfg``     Limiting check and path                   Slack SS      Slack FF
@@ -560,36 +605,37 @@ balances its own registers at those ports against that arrival.
 =============  ===================================  ======================  ==============  ==============
 Clock          Mean arrival, SS/TT/FF               Balanced insertion      Latest sink     Skew
 =============  ===================================  ======================  ==============  ==============
-``clk_core``   364.8 / 264.9 / 211.4 ps (9,586      hub 365.7 ps,           488.1 ps        57.4 ps outside
-               registers, the 1,941 at ports        partitions 374.7 to     (flat)          groups (flat)
-               within 17.0 ps)                      387.9 ps (flat)
-``clk_cfg``    266.1 / 197.6 / 160.8 ps (176        hub only                288.9 ps        7.0 ps (flat)
+``clk_core``   366.6 / 271.0 / 219.1 ps (9,586      hub 367.6 ps,           489.3 ps        56.8 ps outside
+               registers, the 1,941 at ports        partitions 376.5 to     (flat)          groups (flat)
+               within 16.7 ps)                      389.1 ps (flat)
+``clk_cfg``    266.4 / 197.9 / 161.1 ps (176        hub only                289.0 ps        6.8 ps (flat)
                registers, the 118 at ports                                  (flat)
-               within 4.0 ps)
+               within 4.1 ps)
 ``clk_smpk``   150.5 / 110.0 / 89.0 ps from the     n/a                     166.3 ps        9.1 ps (flat)
                partition's pin (248 registers,                              (flat)
                the 64 at ports within 3.9 ps)
 =============  ===================================  ======================  ==============  ==============
 
-The mean arrivals are those of base-3's sign-off runs, the top's for
-``clk_core`` and ``clk_cfg`` and the partition's for the sample clocks, and
-the spread at the ports is the largest offset from the mean at any corner.
-Against release 1.2 (377.5 ps and 283.7 ps at SS, top-7), ``clk_core``
-arrives 12.7 ps earlier and ``clk_cfg`` 17.6 ps earlier, so a chip balanced
-to release 1.2 or 1.3 should move its port registers' clocks by as much.
-The sample clocks arrive 9.3 ps later at SS than in route-6. They reach only
-the partitions, and the top adds one clock buffer between its south pin and
-the partition pin right above it.
+The mean arrivals are those of the sign-off runs, base-4's top for
+``clk_core`` and ``clk_cfg`` and base-3's partition for the sample clocks,
+and the columns marked flat are base-4's. The spread at the ports is the
+largest offset from the mean at any corner. Against release 1.2 (377.5 ps
+and 283.7 ps at SS, top-7), ``clk_core`` arrives 10.9 ps earlier and
+``clk_cfg`` 17.3 ps earlier, so a chip balanced to release 1.2 or 1.3
+should move its port registers' clocks by as much. The sample clocks arrive
+9.3 ps later at SS than in route-6. They reach only the partitions, and the
+top adds one clock buffer between its south pin and the partition pin right
+above it.
 
 Scheduled groups
 ~~~~~~~~~~~~~~~~
 
 The block clocks five groups of registers off the balanced tree (see the
 specification, section "Clock tree and skew schedule"). None of them reaches
-a port. At the top, the 1,941 ``clk_core`` port registers lie within 13.3 ps
-of the mean at SS, and in the partition its 317 ``clk_core`` port registers
-lie within 18.3 ps (base-3), while the nearest group sits 49 ps from
-balanced. The chip sees balanced clocks at every port and needs no
+a port. At the top, the 1,941 ``clk_core`` port registers lie within 13.6 ps
+of the mean at SS (base-4), and in the partition its 317 ``clk_core`` port
+registers lie within 18.3 ps (base-3), while the nearest group sits 49 ps
+from balanced. The chip sees balanced clocks at every port and needs no
 knowledge of the schedule. The schedule ships with the hand-off so that a
 rebuild of either tree lands the same groups.
 
@@ -599,18 +645,19 @@ Group           Level       Plan    Flat, SS   Crosses the block boundary
 bank_read       corr_band   +60     +55.2      no
 state_macro     corr_band   -80     -75.3      no
 code_window     corr_band   -50     -49.1      no
-table_read      naryn_corr  -80     -77.5      no
-cfg_boundary    naryn_corr  -100    -98.5      no, it follows ``clk_cfg`` inside the hub
+table_read      naryn_corr  -80     -72.9      no
+cfg_boundary    naryn_corr  -100    -104.1     no, it follows ``clk_cfg`` inside the hub
 ==============  ==========  ======  =========  ==========================================
 
-Offsets are in ps from the balanced registers of the group's own level, on
-base-3's layouts, and each partition's groups land on the same offsets in
-all four instances. In ``state_macro`` and ``table_read`` the memories'
+Offsets are in ps from the balanced registers of the group's own level,
+taken flat on base-4, and each partition's groups land on the same offsets
+in all four instances. In ``state_macro`` and ``table_read`` the memories'
 clock pins are reached through their clock gates, and ``state_macro``'s two
 memories land at -80.4 and -70.2 ps, which average -75.3 ps. Every group
-lands within 4.8 ps of its plan, inside the specification's 20 ps.
-``bank_read`` lands farthest from it, 4.8 ps short. In release 1.2
-``table_read`` had landed 10.5 ps short (top-7).
+lands within 7.1 ps of its plan, inside the specification's 20 ps.
+``table_read`` lands farthest from it, 7.1 ps short, where it had landed
+10.5 ps short in release 1.2 (top-7). ``cfg_boundary`` lands 4.1 ps beyond
+its plan.
 
 Port budgets
 ------------
@@ -640,16 +687,17 @@ scan ports of chain 22             ``clk_cfg``   50%           1.0 ns        5.0
 ``rst_*`` in                       none          asynchronous  no budget     no budget
 =================================  ============  ============  ============  ===============
 
-The block meets these in base-3's top sign-off run, whose only failed check
-was the clock slew. In ``func`` at SS its worst output is ``scan_out[8]``
-with +129.3 ps of setup, and its worst input path, from ``dump_ready``, has
-+119.0 ps. Hold is least on the scan inputs of the partitions. At FF in both
-modes, ``scan_in[8]`` has +8.3 ps into ``u_band1``'s chain 3 and
-``scan_in[7]`` has +8.6 ps into its chain 2, where release 1.2's least hold
+The block meets these in base-4's top sign-off (see Sign-off of base-4).
+In ``func`` at SS its worst output is ``scan_out[8]`` with +129.5 ps of
+setup, and its worst input path, from ``dump_ready`` to a clock gate's
+enable, has +133.1 ps. Hold is least on the scan inputs of the
+partitions. At FF in both modes, ``scan_in[12]`` has +7.3 ps into
+``u_band2``'s chain 2, ``scan_in[13]`` +8.3 ps into its chain 3 and
+``scan_in[6]`` +8.7 ps into ``u_band1``'s chain 1. Release 1.2's least hold
 on a port path was +8.7 ps (``scan_in[13]``, top-7). Every other input has
-at least +11.8 ps at FF (``scan_in[13]`` and ``scan_in[21]``), and every
-output at least +52.8 ps (``dump_data[126]``). Both already include the
-constraints' 10 ps hold uncertainty, and any further early skew that the
+at least +10.8 ps at FF (``scan_in[11]``, into ``u_band2``'s chain 1), and
+every output at least +53.3 ps (``dump_data[126]``). Both already include
+the constraints' 10 ps hold uncertainty, and any further early skew that the
 chip leaves on these inputs comes out of them. The hand-off's SDC files for
 each corner are read back against sign-off's slack (see Hand-off). The raw
 resets are bounded inside the block to 1 ns from the pin to their
@@ -731,10 +779,11 @@ Scan
 The block has 23 scan chains, each within one clock domain, so no chain
 needs a lockup latch. Every ASAP7 scan flop has only an inverted output, so
 each stage inverts, and a chain of odd length inverts from ``scan_in`` to
-``scan_out``. The lengths are from the chain tracer on base-3's sign-off
-netlists and are the same as in releases 1.1 and 1.2. The scan shift bench
-passed with no mismatch on the partition's five chains alone and on all 23
-chains of the block, on base-3's sign-off netlists.
+``scan_out``. The lengths are from the chain tracer on the sign-off
+netlists of base-4's top and of the partition, and are the same as in
+releases 1.1 and 1.2. The scan shift bench passed with no mismatch on the
+partition's five chains alone (base-3) and on all 23 chains of the block
+(base-4).
 
 =================  ================================  =============  ======  =========
 Chains             Flops                             Clock          Stages  Inverts
@@ -761,7 +810,7 @@ Mode        ``scan_en``   ``scan_mode``   Clocks
 ``scan_en`` reaches every scan flop and every clock gate, which opens in
 shift. That includes the memories' clock gates, so in shift every memory is
 clocked on every edge, as it was before the gates. The chain tracer found
-632 gates on ``scan_en`` in each partition and 1,533 in the top (base-3).
+632 gates on ``scan_en`` in each partition and 1,533 in the top (base-4).
 ``scan_mode`` drives no logic in this design, since there is no test-mode
 bypass to select. Both are constants in the signed-off modes, so
 no timing of their transitions was checked. The shift mode is signed off
@@ -780,13 +829,13 @@ Both levels carry clusters of spare cells for a later metal-only fix
 inside the block, 37 clusters of 22 cells in each partition and 68 of 18
 cells in the top.
 
-===================  ===========  ===========  ==============  =======
+===================  ===========  ===========  ==============  ==============
 Level                Spare cells  Area (um2)   Share of cells  Run
-===================  ===========  ===========  ==============  =======
+===================  ===========  ===========  ==============  ==============
 ``corr_band``, each  814          86.85        2.01%           base-3
-``naryn_corr``, own  1,224        139.79       2.14%           base-3
-Whole block          4,480        487.19                       base-3
-===================  ===========  ===========  ==============  =======
+``naryn_corr``, own  1,224        139.79       2.13%           base-4
+Whole block          4,480        487.19                       base-3, base-4
+===================  ===========  ===========  ==============  ==============
 
 The share is taken of the level's standard-cell area. Every spare input is
 tied low by a tie cell of its cluster and every output is left open, so the
