@@ -186,7 +186,12 @@ Open, with nothing listed in tb/pending or signoff/pending:
 - Test patterns are not delivered; scan is checked by shifting through every
   chain.
 
-CI (`.ci/run`) passed 15 of 15 steps in 1,331 s on a clean clone of commit 924fc33 with an empty HOME, at low priority beside a sign-off run: the bench with coverage and mutants at both levels, the partition through placement with its early sign-off, and the own checks' tests (56 cases, the line 404 proof among them). The commits after 924fc33 change the record, the documents and runs/ only.
+CI (`.ci/run`) passed 15 of 15 steps in 1,491 s on a clean clone of commit
+b70efa6 with an empty HOME, at low priority beside the release run: the
+bench with coverage and mutants at both levels, the partition through
+placement with its early sign-off, and the own checks' tests (56 cases, the
+line 404 proof among them). It had passed in the same way at 924fc33. Later
+commits change the documents and runs/ only.
 
 ## Building
 
