@@ -18,13 +18,15 @@ the lanes in the middle. The routed top is in runs/base-4.rst.*
 
 ## Release 1.4
 
-**Release 1.4 is release 1.3's function laid out anew on both levels, in
-release 1.2's outlines, at commit d1e1ec7. Its trial builds (runs base-3
-and base-4) gave SIGNOFF PASS at both levels, and their record is
-committed. The release run, one `SIGNOFF_RELEASE=1 make signoff` from a
-clean clone with an empty HOME followed by `make handoff`, was started on
-that commit and had not finished when this README was written, so release
-1.4 is signed off by its trial builds alone.**
+**Release 1.4 is commit d1e1ec7: release 1.3's function laid out anew on
+both levels, in release 1.2's outlines. Both levels give SIGNOFF PASS with
+`--release` within one `SIGNOFF_RELEASE=1 make signoff` from a clean clone
+with an empty HOME (runs/release-1.4.rst).** Both `record` checks compared
+their 15 figures with the trial build's record (run base-4) and found each
+equal, and both routed DEFs equal the trial's. When this README was written the run's last steps (the flat checks, the
+top's scan shift and the four-state reset check) and `make handoff`,
+started once the top had signed off, were still running; runs/release-1.4.rst
+gives the state of each.
 
 Release 1.4 behaves as release 1.3 at every port and register: a write to a
 band's PERF register clears both figures, and ID reads 32'h4E43_0002. That
@@ -72,7 +74,8 @@ timing or clock script on both levels' sign-off netlists and parasitics, and
 "own" one of the project's checks on a level's layout. Release 1.4's
 figures are those of its trial build, run base-4 (commit 1421963), whose
 partition is base-3's routed layout rebuilt byte for byte and signed off
-again with the same figures. Release 1.3's are from run
+again with the same figures. The release run gave the same figures.
+Release 1.3's are from run
 eco-metal-1.
 
 | Target | Limit | Release 1.4 | Release 1.3 |
@@ -120,7 +123,7 @@ the chip-integration notes; the project's own checks on the routed layouts
 scan shift through every chain, utilization, SLVT share, hold-buffer area,
 spare cells, four-state reset check).
 
-Closed in release 1.4 (runs bench-4, base-1 to base-4, eco-3):
+Closed in release 1.4 (runs bench-4, base-1 to base-4, eco-3, release-1.4):
 
 - rtl/ and tb/ carry release 1.3's function, with ID 32'h4E43_0002. The
   formal proof of the PERF clear runs on rtl/band_regs.sv in `make signoff`
@@ -140,10 +143,14 @@ Closed in release 1.4 (runs bench-4, base-1 to base-4, eco-3):
 - The ECO margins of eco-2 set by the rule, and the gap measured again on
   the new layouts (runs/eco-3.rst).
 - The clock slew of skew-group leaves (runs base-2 and base-3).
+- SIGNOFF PASS with `--release` at both levels from one clean `make signoff`
+  (run release-1.4).
 
 Open, with nothing listed in tb/pending or signoff/pending:
 
-- The release run from a clean clone (see above) and release 1.4's hand-off.
+- The last steps of the release run and release 1.4's hand-off, running
+  when this README was written (runs/release-1.4.rst). The same steps
+  passed on the same layouts in run base-4.
 - The mutant at rtl/chan_datapath.sv line 404 survives, and no test at the
   ports can catch it. A k-induction proof (tests/formal/seq_window.sh, run
   in CI) shows that the loops never move between a slot's capture and its
