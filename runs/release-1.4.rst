@@ -12,7 +12,7 @@ PDK_ROOT, PYTHON_EXE). ``SIGNOFF_RELEASE=1`` gives both sign-off runs
 ``--release``, which compares their figures with the record in
 runs/signoff.csv, written by the trial build's ``--record`` runs (base-4).
 The run built both levels from the RTL to GDS, signed each off and ran the
-project's own checks. When this record was written, 14 steps had passed and none had failed; the steps marked below were still to come:
+project's own checks. When this record was written, 17 steps had passed and none had failed; the steps marked below were still to come:
 
 ==================================  =======  ========
 Step                                Result   Time (s)
@@ -31,10 +31,10 @@ signoff naryn_corr (``--release``)  passed   4,350
 check_vt_share naryn_corr           passed   9
 check_hold_area naryn_corr          passed   8
 list_spares naryn_corr              passed   11
-flat timing                         running
-check_clocks flat                   not yet
-memory gates flat                   not yet
-scan shift naryn_corr               not yet
+flat timing                         passed   436
+check_clocks flat                   passed   304
+memory gates flat                   passed   319
+scan shift naryn_corr               running
 four-state reset check              not yet
 ==================================  =======  ========
 
@@ -109,9 +109,31 @@ naryn_corr setup            18 ps, rule 19              19 ps, rule 26
 Hand-off
 --------
 
-``make handoff HANDOFF_RUN=release-1.4`` was started in the same clone once
-the top had signed off, beside the own checks that follow it in ``make
-signoff``. It had not ended when this record was written.
+In the same clone, at the release commit, ``make handoff
+HANDOFF_RUN=release-1.4`` was started once the top had signed off, beside
+the own checks that follow in ``make signoff``, and took 1,385 s (exit 0).
+The manifest opens::
+
+  Naryn-CORR hand-off, release 1.4
+  Release 1.4, built by ``make handoff`` from commit d1e1ec7, run release-1.4.
+
+Every read-back passed:
+
+==============  =======  ====================================================
+Read-back       Verdict  Figures
+==============  =======  ====================================================
+lef_corr_band   PASS     outline 117.882 x 131.49 um, 258 signal pins
+lib_corr_band   PASS     Liberty port timing within 7.01 ps of the netlist
+                         and SPEF (tolerance 10 ps)
+sdc_corr_band   PASS     every mode and corner within 0.0005 ps of sign-off
+lef_naryn_corr  PASS     outline 781.596 x 149.85 um, 351 signal pins
+lib_naryn_corr  PASS     within 8.89 ps
+sdc_naryn_corr  PASS     within 0.0004 ps
+==============  =======  ====================================================
+
+Five files have no reader and are listed as misses in the manifest: the
+skew schedule, both hold-area files and both spare listings.
+
 
 .. image:: img/base-4_naryn_corr.png
    :width: 720
