@@ -12,31 +12,31 @@ PDK_ROOT, PYTHON_EXE). ``SIGNOFF_RELEASE=1`` gives both sign-off runs
 ``--release``, which compares their figures with the record in
 runs/signoff.csv, written by the trial build's ``--record`` runs (base-4).
 The run built both levels from the RTL to GDS, signed each off and ran the
-project's own checks. When this record was written, 17 steps had passed and none had failed; the steps marked below were still to come:
+project's own checks. 19 of 19 steps passed in 9,161 s:
 
-==================================  =======  ========
-Step                                Result   Time (s)
-==================================  =======  ========
-band_regs proof                     passed   1
-layout corr_band                    passed   301
-signoff corr_band (``--release``)   passed   1,963
-check_utilization corr_band         passed   4
-check_vt_share corr_band            passed   4
-check_hold_area corr_band           passed   3
-check_clocks corr_band              passed   45
-list_spares corr_band               passed   5
-scan shift corr_band                passed   43
-layout naryn_corr                   passed   439
-signoff naryn_corr (``--release``)  passed   4,350
-check_vt_share naryn_corr           passed   9
-check_hold_area naryn_corr          passed   8
-list_spares naryn_corr              passed   11
-flat timing                         passed   436
-check_clocks flat                   passed   304
-memory gates flat                   passed   319
-scan shift naryn_corr               running
-four-state reset check              not yet
-==================================  =======  ========
+==================================  ======  ========
+Step                                Result  Time (s)
+==================================  ======  ========
+band_regs proof                     passed  1
+layout corr_band                    passed  301
+signoff corr_band (``--release``)   passed  1,963
+check_utilization corr_band         passed  4
+check_vt_share corr_band            passed  4
+check_hold_area corr_band           passed  3
+check_clocks corr_band              passed  45
+list_spares corr_band               passed  5
+scan shift corr_band                passed  43
+layout naryn_corr                   passed  439
+signoff naryn_corr (``--release``)  passed  4,350
+check_vt_share naryn_corr           passed  9
+check_hold_area naryn_corr          passed  8
+list_spares naryn_corr              passed  11
+flat timing                         passed  436
+check_clocks flat                   passed  304
+memory gates flat                   passed  319
+scan shift naryn_corr               passed  914
+four-state reset check              passed  2
+==================================  ======  ========
 
 Both routed DEFs equal the trial build's: SHA-256 ``7e234a57be82`` for the partition
 and ``3e7f007633f4`` for the top.

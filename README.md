@@ -23,11 +23,9 @@ both levels, in release 1.2's outlines. Both levels give SIGNOFF PASS with
 `--release` within one `SIGNOFF_RELEASE=1 make signoff` from a clean clone
 with an empty HOME (runs/release-1.4.rst).** Both `record` checks compared
 their 15 figures with the trial build's record (run base-4) and found each
-equal, and both routed DEFs equal the trial's. `make handoff`, started once the top had signed off, read every view back
-with a pass, and its manifest names release 1.4. When this README was
-written the run's last two steps (the top's scan shift and the four-state
-reset check) were still running; runs/release-1.4.rst gives the state of
-each.
+equal, and both routed DEFs equal the trial's. That run passed all 19 steps in 9,161 s, and `make handoff`, started once
+the top had signed off, read every view back with a pass; its manifest
+names release 1.4.
 
 Release 1.4 behaves as release 1.3 at every port and register: a write to a
 band's PERF register clears both figures, and ID reads 32'h4E43_0002. That
@@ -149,9 +147,6 @@ Closed in release 1.4 (runs bench-4, base-1 to base-4, eco-3, release-1.4):
 
 Open, with nothing listed in tb/pending or signoff/pending:
 
-- The last two steps of the release run, running when this README was
-  written (runs/release-1.4.rst). The same steps passed on the same layouts
-  in run base-4.
 - The mutant at rtl/chan_datapath.sv line 404 survives, and no test at the
   ports can catch it. A k-induction proof (tests/formal/seq_window.sh, run
   in CI) shows that the loops never move between a slot's capture and its
