@@ -1,6 +1,6 @@
 // Core side of the bank handshake.
 // The ingress toggles are synchronized and turned into one-cycle events. The
-// receivers, the bank pointer and the release toggle stay in reset until the
+// receivers give no event and the bank pointer stays in reset until the
 // running level of the ingress has been seen, so a stopped sample clock cannot
 // fake a full bank. A full bank is held as ready with its epoch sample until
 // the sequencer starts the block, which then keeps its own copy.
@@ -79,14 +79,17 @@ module bank_tracker (
 
   assign band_rst_n = rst_n & running_sync;
 
+  // The toggles and the released toggle are reset by the core reset alone,
+  // as in the ingress, and the receivers follow their inputs through a band
+  // reset. A band reset then never turns a toggle into an event.
   cdc_sync #(.WIDTH(4)) u_toggle_sync (
     .clk   (clk),
-    .rst_n (band_rst_n),
+    .rst_n (rst_n),
     .d     ({skip_toggle, overrun_toggle, full_toggle, nearly_full_toggle}),
     .q     (toggle_sync)
   );
 
-  assign toggle_edge = toggle_sync ^ toggle_seen;
+  assign toggle_edge = (toggle_sync ^ toggle_seen) & {4{band_rst_n}};
   assign nearly_full = toggle_edge[0];
   assign ready_edge = toggle_edge[1];
   assign overrun = toggle_edge[2];
@@ -96,10 +99,21 @@ module bank_tracker (
   // replaced bank is handed back at once so the ingress count stays right.
   assign drop = ready_edge & ready_pending & ~block_start;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      toggle_seen <= '0;
+      released_toggle <= 1'b0;
+    end else begin
+      toggle_seen <= toggle_sync;
+      if (band_rst_n && (bank_release ^ drop)) begin
+        released_toggle <= ~released_toggle;
+      end
+    end
+  end
+
   // Ready bank and its epoch sample
   always_ff @(posedge clk) begin
     if (!band_rst_n) begin
-      toggle_seen <= '0;
       bank_pointer <= 1'b0;
       ready_pending <= 1'b0;
       ready_bank <= 1'b0;
@@ -108,9 +122,7 @@ module bank_tracker (
       ready_number <= '0;
       ready_counter <= '0;
       ready_skip <= 1'b0;
-      released_toggle <= 1'b0;
     end else begin
-      toggle_seen <= toggle_sync;
       if (ready_edge) begin
         bank_pointer <= ~bank_pointer;
         ready_bank <= bank_pointer;
@@ -124,9 +136,6 @@ module bank_tracker (
         ready_pending <= ready_pending | ~block_start;
       end else if (block_start) begin
         ready_pending <= 1'b0;
-      end
-      if (bank_release ^ drop) begin
-        released_toggle <= ~released_toggle;
       end
     end
   end

@@ -1,10 +1,16 @@
 // Writes one band's epoch records into its history bank. A channel record's
 // first beat is held until its second beat arrives, and the entry is then
 // written at slot * 48 + channel. A band record is written at 240 + slot and
-// marks the band's epoch complete. The slot is the epoch number modulo 5.
+// marks the band's epoch complete. Epochs take the five slots in turn, so the
+// slot of a record is found from how many epochs ago its number was taken,
+// counted back from the current number and slot.
 module history_writer (
   input  logic         clk,
   input  logic         rst_n,
+
+  // Current epoch and its slot
+  input  logic [7:0]   epoch_number,
+  input  logic [2:0]   epoch_slot,
 
   // Epoch record beats
   input  logic         epoch_valid,
@@ -25,8 +31,10 @@ module history_writer (
   logic [3:0]  kind;
   logic [7:0]  number;
   logic [2:0]  slot;
-  logic [2:0]  band_slot;
-  logic [2:0]  channel_slot;
+  logic [2:0]  band_age;
+  logic [2:0]  channel_age;
+  logic [2:0]  age;
+  logic [3:0]  slot_sum;
   logic [5:0]  held_channel;
   logic [7:0]  held_number;
   logic [15:0] held_period;
@@ -52,10 +60,13 @@ module history_writer (
     end
   end
 
-  // Both slots are formed before the kind is known
-  assign band_slot = modulo5(epoch_data[59:52]);
-  assign channel_slot = modulo5(epoch_data[53:46]);
-  assign slot = (kind == 4'd3) ? band_slot : channel_slot;
+  // Slot of the record's epoch, counted back from the current one. Both ages
+  // are formed before the kind is known.
+  assign band_age = modulo5(epoch_number - epoch_data[59:52]);
+  assign channel_age = modulo5(epoch_number - epoch_data[53:46]);
+  assign age = (kind == 4'd3) ? band_age : channel_age;
+  assign slot_sum = {1'b0, epoch_slot} + 4'd5 - {1'b0, age};
+  assign slot = (slot_sum >= 4'd5) ? 3'(slot_sum - 4'd5) : slot_sum[2:0];
   assign slot_base = {held_slot, 5'd0} + {1'b0, held_slot, 4'd0};
 
   always_ff @(posedge clk) begin

@@ -229,6 +229,7 @@ module naryn_corr (
   assign unused_scan = ^scan_in[22:20];
 
   // Epochs
+  logic [2:0]  epoch_slot;
   logic [15:0] epoch_drops;
 
   epoch_dist u_epoch (
@@ -236,6 +237,7 @@ module naryn_corr (
     .rst_n  (core_rst_n),
     .epoch  (epoch),
     .number (epoch_number),
+    .slot   (epoch_slot),
     .drops  (epoch_drops)
   );
 
@@ -448,16 +450,18 @@ module naryn_corr (
     logic [127:0] wr_data;
 
     history_writer u_writer (
-      .clk         (clk_core),
-      .rst_n       (core_rst_n),
-      .epoch_valid (epoch_valid[b]),
-      .epoch_data  (epoch_data[b]),
-      .epoch_last  (epoch_last[b]),
-      .wr_valid    (wr_valid),
-      .wr_entry    (wr_entry),
-      .wr_data     (wr_data),
-      .last_epoch  (last_epoch[8*b +: 8]),
-      .epoch_seen  (epoch_seen[b])
+      .clk          (clk_core),
+      .rst_n        (core_rst_n),
+      .epoch_number (epoch_number),
+      .epoch_slot   (epoch_slot),
+      .epoch_valid  (epoch_valid[b]),
+      .epoch_data   (epoch_data[b]),
+      .epoch_last   (epoch_last[b]),
+      .wr_valid     (wr_valid),
+      .wr_entry     (wr_entry),
+      .wr_data      (wr_data),
+      .last_epoch   (last_epoch[8*b +: 8]),
+      .epoch_seen   (epoch_seen[b])
     );
 
     history_bank u_bank (

@@ -3,6 +3,8 @@
 // Words 112 and 127 of a bank toggle the nearly-full and full handshakes, and a
 // bank-released toggle from the core frees a bank again. The first sample
 // written after the synchronized epoch number steps is recorded with its bank.
+// The toggles and the released receiver are reset by the core reset alone, so
+// a sample reset never shows the core a toggle change.
 module smp_ingress (
   input  logic             clk_smp,
   input  logic             rst_smp_n,
@@ -34,6 +36,7 @@ module smp_ingress (
 );
 
   logic        rst_n;
+  logic        toggle_rst_n;
   logic [63:0] word;
   logic        write_pending;
   logic [6:0]  write_addr;
@@ -59,6 +62,13 @@ module smp_ingress (
     .clk       (clk_smp),
     .rst_in_n  (rst_smp_n & rst_core_n),
     .rst_out_n (rst_n)
+  );
+
+  // Toggle reset, cleared by the core reset only
+  reset_sync u_toggle_reset (
+    .clk       (clk_smp),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (toggle_rst_n)
   );
 
   assign running = rst_n;
@@ -91,7 +101,7 @@ module smp_ingress (
   // Bank handshakes
   cdc_sync #(.WIDTH(1)) u_released_sync (
     .clk   (clk_smp),
-    .rst_n (rst_n),
+    .rst_n (toggle_rst_n),
     .d     (released_toggle),
     .q     (released_sync)
   );
@@ -99,32 +109,41 @@ module smp_ingress (
   assign released_edge = released_sync ^ released_seen;
   assign bank_done = write_pending & (write_addr == 7'd127);
 
+  // Toggles, which a sample reset leaves as they are. The ingress's own
+  // logic is in reset then, so none of them changes.
   always_ff @(posedge clk_smp) begin
-    if (!rst_n) begin
+    if (!toggle_rst_n) begin
       nearly_full_toggle <= 1'b0;
       full_toggle <= 1'b0;
       released_seen <= 1'b0;
-      outstanding <= '0;
       overrun_toggle <= 1'b0;
     end else begin
-      if (write_pending && write_addr == 7'd112) begin
-        nearly_full_toggle <= ~nearly_full_toggle;
-      end
-      if (bank_done) begin
-        full_toggle <= ~full_toggle;
-      end
       released_seen <= released_sync;
+      if (rst_n) begin
+        if (write_pending && write_addr == 7'd112) begin
+          nearly_full_toggle <= ~nearly_full_toggle;
+        end
+        if (bank_done) begin
+          full_toggle <= ~full_toggle;
+        end
 
-      // Filled banks not yet released by the core
+        // A bank that starts while the one before the last is still held
+        if (sample_counter[9:0] == 10'd0 && outstanding > {1'b0, released_edge}) begin
+          overrun_toggle <= ~overrun_toggle;
+        end
+      end
+    end
+  end
+
+  // Filled banks not yet released by the core
+  always_ff @(posedge clk_smp) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
       if (bank_done && !released_edge && outstanding != 2'd3) begin
         outstanding <= outstanding + 2'd1;
       end else if (!bank_done && released_edge && outstanding != 2'd0) begin
         outstanding <= outstanding - 2'd1;
-      end
-
-      // A bank that starts while the one before the last is still held
-      if (sample_counter[9:0] == 10'd0 && outstanding > {1'b0, released_edge}) begin
-        overrun_toggle <= ~overrun_toggle;
       end
     end
   end
@@ -153,7 +172,6 @@ module smp_ingress (
       settle <= '0;
       epoch_loaded <= 1'b0;
       epoch_last <= '0;
-      skip_toggle <= 1'b0;
     end else begin
       if (!epoch_loaded) begin
         settle <= settle + 3'd1;
@@ -163,10 +181,15 @@ module smp_ingress (
         end
       end else if (mark_now) begin
         epoch_last <= epoch_number;
-        if (epoch_step != 8'd1) begin
-          skip_toggle <= ~skip_toggle;
-        end
       end
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (!toggle_rst_n) begin
+      skip_toggle <= 1'b0;
+    end else if (rst_n && mark_now && epoch_step != 8'd1) begin
+      skip_toggle <= ~skip_toggle;
     end
   end
 
