@@ -722,11 +722,16 @@ Reset alone        Effect
                    returns to the idle part. Other bands and the top go on.
 ``rst_core_n``     Every ``clk_core`` control register resets and every
                    ingress is held in reset. The dump stream empties and
-                   ``dump_valid`` is low. The AXI port stays up, and a core
-                   access in flight ends with SLVERR.
+                   ``dump_valid`` is low. The AXI port stays up. A core
+                   access that the core side has taken when the reset takes
+                   effect ends with SLVERR after the reset. One that the
+                   slave holds without having passed it on, or accepts
+                   during the reset, waits and is served after the reset.
 ``rst_cfg_n``      The AXI slave resets and takes nothing until it leaves
                    reset. A core access in flight finishes and its response
-                   is dropped.
+                   is dropped. An access not answered when ``rst_cfg_n`` is
+                   asserted gets no response, and a write among them may or
+                   may not take effect.
 =================  =========================================================
 
 The full rules are in the specification, section "Resets". ``rst_core_n``

@@ -45,10 +45,12 @@ Host registers
 
 The AXI4-Lite slave is 32 bits wide with a 20-bit byte address. Only whole
 words are written: a write whose ``WSTRB`` is not 4'hF completes with SLVERR
-and changes nothing. An address outside the map completes with SLVERR; reads
-then return 0. The slave serves one access at a time. A read and a write that
-arrive in the same cycle are served write first, so a read of the same address
-returns the new value.
+and changes nothing. Address bits 1:0 are ignored. An address outside the map
+completes with SLVERR; reads then return 0. Unassigned offsets inside a region
+(0x01C, table offsets from 0x2000 and history offsets from 0x1000 in their
+windows) complete with SLVERR and read 0. The slave serves one access at a
+time. A read and a write that arrive in the same cycle are served write first,
+so a read of the same address returns the new value.
 
 =================  ==============================================
 Address            Region
@@ -68,7 +70,7 @@ Offset   Name         Type  Fields
 0x000    ID           RO    32'h4E43_0002 (release 1.2: 32'h4E43_0001)
 0x004    CONFIG       RO    [3:0] LANES, [11:4] CHANNELS
 0x008    EPOCH        RO    [7:0] current epoch number
-0x00C    EPOCH_DROPS  RO    [15:0] strobes dropped in the hold-off
+0x00C    EPOCH_DROPS  RO    [15:0] strobes dropped in the hold-off, wraps
 0x010    DUMP_DROPS   RO    [31:0] dump records dropped, wraps
 0x014    LAST_EPOCH   RO    [8*k+7 : 8*k] band k's last complete epoch
 0x018    EPOCH_VALID  RO    [k] band k has completed an epoch since reset
@@ -110,19 +112,24 @@ served within a few cycles.
 Signal type words: word 0 holds ``[26:0]`` taps of A, ``[27]`` memory code,
 ``[28]`` BOC(1,1), ``[31:29]`` strobe width code k. Word 1 holds ``[26:0]``
 taps of B and ``[27]`` B on. Word 2 holds ``[19:0]`` code length in chips.
-Word 3 is reserved.
+Word 3 is reserved. A channel uses a new signal type only from its next load
+(specification, "Channel state").
 
 CLEAR zeroes entries 0 to 63 of both channel macros, which disables every
 channel and clears its state and accumulators, in about 70 cycles. After
 reset the macros hold unknown values, so software writes CLEAR before it
-programs the channels.
+programs the channels. A read of CLEAR completes with OKAY, returns 0 and
+clears nothing. BLOCKS is read-only: a write completes with SLVERR.
 
-FLAGS: ``[0]`` overrun, ``[1]`` stall (no bank-ready within 2,048 cycles of
-the nearly-full mark), ``[2]`` epoch_skip. PERF keeps the largest values
-of the two bench figures of the specification since reset or since the last
-write to PERF. Writing OFFSET_CTRL sets pending; the offsets are
-added at the channel's next switch-in and pending clears. A write to
-OFFSET_CTRL, CODE_OFFSET or CARRIER_OFFS while pending is 1 completes with
+FLAGS: ``[0]`` overrun, ``[1]`` stall (no bank-ready seen up to 2,048 cycles
+after the sequencer sees the nearly-full mark), ``[2]`` epoch_skip. PERF keeps
+the largest values of the two bench figures of the specification since reset
+or since the last write to PERF. Each field saturates (a late block or slow
+fetch responses can exceed 8,191 busy cycles or 15 switch cycles). Writing
+OFFSET_CTRL sets pending; the offsets are added at the channel's next
+switch-in and pending clears. A write to OFFSET_CTRL, CODE_OFFSET or
+CARRIER_OFFS while pending is 1 completes with SLVERR and changes nothing. A
+write to OFFSET_CTRL that names channel ``CHANNELS`` or more completes with
 SLVERR and changes nothing.
 
 A write to PERF of any value completes with OKAY and sets both fields to 0.
@@ -165,6 +172,11 @@ of words 1 to 3 return the holding register, so read word 0 first. The holding
 register is shared by the four banks. History banks are read only; a write
 completes with SLVERR.
 
+Each epoch taken goes to the next of the five slots in turn (specification,
+"History entries"). The host finds an epoch's slot from its own count of
+epochs taken, or by reading the epoch numbers of band entries 240 to 244 (word
+3, bits 31:24).
+
 Contention
 ----------
 
@@ -187,9 +199,10 @@ stalled                             places when its first beat is assembled, and
 Epoch during a switch               The epoch sample belongs to a sample of the
                                     block, not to a cycle, so every channel
                                     latches at that sample in its own slot.
-Epoch within 16,384 clk_core        Dropped and counted in EPOCH_DROPS; the
-cycles of the last (the hold-off,   number does not step.
-two blocks at 1.0 GHz)
+Epoch less than 16,384 clk_core     Dropped and counted in EPOCH_DROPS; the
+cycles after the last one taken     number does not step. One 16,384 or more
+(the hold-off, two blocks at        cycles after is taken.
+1.0 GHz)
 Rate offset and a second write      SLVERR while pending.
 ==================================  ==============================================
 
@@ -232,6 +245,11 @@ scan_in, scan_out  in/o  5                 four clk_core chains, one clk_smp
 
 The partition has at most two fetches outstanding and always takes a
 response. The top always takes a command response.
+
+The partition holds one record of each kind, so the top must take each record
+before the next one of its kind is ready, which can be one slot later. A
+record that finds its buffer full is dropped whole and is not counted. The
+top's ``dump_collector`` always takes records in time.
 
 Partition records
 ~~~~~~~~~~~~~~~~~

@@ -168,10 +168,11 @@ Order of a block
    command starts. The sequencer finishes a command in progress, then reads
    channel 0 and fetches its code words, and waits for bank-ready.
 
-If bank-ready does not follow the nearly-full mark within 2,048 cycles, the
-sequencer sets the ``stall`` flag, returns to the idle part and serves host
-commands again. If bank-ready comes without a prepared channel 0 (after a stall
-or a reset), the sequencer prepares channel 0 first, so that block starts late.
+A bank-ready seen up to 2,048 cycles after the sequencer sees the nearly-full
+mark runs the block. If none is seen by then, the sequencer sets the ``stall``
+flag, returns to the idle part and serves host commands again. If bank-ready
+comes without a prepared channel 0 (after a stall or a reset), the sequencer
+prepares channel 0 first, so that block starts late.
 A host write to channel 0 after the nearly-full mark waits for the next idle
 part.
 
@@ -279,11 +280,13 @@ S      strobe                   see below, times the prompt subcarrier
 126/64 chip) and ``a`` the auxiliary offset, both in 1/64 chip from the static
 configuration.
 
-The strobe follows the chip-edge strobe of the reference document
-*Multipath Error Reduction in Signal Processing* (sections "Strobe synthesis"
-and "Desired relation dI(eps)"): a positive pulse at the chip edge and a
-negative pulse a third as wide right after it, with equal amplitudes. It is
-gated on chip transitions, so an edge between two equal chips gives no strobe.
+The strobe takes its pulse shape from the chip-edge strobe of the reference
+document *Multipath Error Reduction in Signal Processing* (section "Strobe
+synthesis"): a positive pulse at the chip edge and a negative pulse a third as
+wide right after it, with equal amplitudes. It is gated on chip transitions, so
+an edge between two equal chips gives no strobe. That document calls such
+gating locking with a moment of PRN code sign change, and the strobe's dI(eps)
+is therefore not its desired relation (section "Desired relation dI(eps)").
 With the width code ``k`` of the signal type (1 to 7, 0 turns the strobe
 off), the positive pulse spans 3k/64 chip either side of the edge (6k/64 in
 all) and the negative pulse spans the next 2k/64 chip. For a sample at
@@ -310,16 +313,16 @@ which are dumped with the old period count, and the accumulators restart
 with the products of that sample and the ones after it. Only enabled
 channels advance their NCOs, accumulate and dump.
 
-Because a period holds over a thousand chips and a block under 64, a channel
-dumps at most once a slot.
+Code lengths are at least 1,023 chips and a block holds fewer than 128 (kr
+below 2^29), so a channel dumps at most once a slot.
 
 Measurement epochs
 ------------------
 
 The ``epoch`` input is registered in clk_core. ``epoch_dist`` takes a rising
-edge as a measurement epoch unless it comes within 16,384 clk_core cycles of
-the last one it took (two blocks at 1.0 GHz with 8.0 ns samples); such a
-strobe is dropped and counted. At another core clock the hold-off stays
+edge as a measurement epoch when it comes 16,384 or more clk_core cycles after
+the last one it took (two blocks at 1.0 GHz with 8.0 ns samples). One sooner is
+dropped and counted. At another core clock the hold-off stays
 16,384 cycles, which is no longer two blocks. The epoch
 number is 8 bits, starts at 0 after reset and increments at each epoch taken,
 so the first epoch is number 1. The number goes to all four partitions.
@@ -337,18 +340,24 @@ nothing until the number steps again.
 In the block that holds the epoch sample, each channel latches, during its
 slot, the values that the epoch sample sees: prompt chip index, chip fraction
 ``(cf + n*kr) mod 2^32``, period count (already stepped if the epoch sample is
-past a code epoch) and carrier phase ``cp0 + n*cr``. The partition sends one
-epoch record for each channel, enabled or not, and after slot 47 one band
-record with the epoch number and the sample counter. The top writes them into
-the band's history bank and sets the band's last-complete epoch when the band
-record arrives.
+past a code epoch) and carrier phase ``cp0 + n*cr``. A disabled channel records
+its stored chip index, chip fraction, period count and carrier phase. The
+partition sends one epoch record for each channel, enabled or not, and, right
+after channel 47's epoch record, one band record with the epoch number and the
+sample counter. The top writes them into the band's history bank and sets the
+band's last-complete epoch when the band record arrives.
 
 History entries
 ~~~~~~~~~~~~~~~
 
-Each history bank holds five epochs. Epoch e uses slot ``e % 5``. Entry
-``slot * 48 + channel`` holds a channel record and entry ``240 + slot`` the
-band record. Entries 245 to 255 are unused and read as written.
+Each history bank holds five epochs. ``epoch_dist`` keeps a slot count (0 to
+4) beside the epoch number. Both are 0 after a core reset and step at each
+epoch taken, and the history writer puts every record of an epoch into the
+slot that the epoch was given when it was taken. The c-th epoch taken since the
+core reset (number c mod 256) is therefore in slot c mod 5 in every band's
+bank, which is slot ``e % 5`` for epoch number e until the number first wraps.
+Entry ``slot * 48 + channel`` holds a channel record and entry ``240 + slot``
+the band record. Entries 245 to 255 are unused and read as written.
 
 ===========  ===========================================
 Bits         Channel entry
@@ -435,7 +444,7 @@ Word   Bits        Dynamic state
 =====  ==========  ===========================================
 
 The accumulator entry holds accumulator j (order EI to SQ) at bits
-``[24*j+23 : 24*j]``; bits 255:240 are zero.
+``[24*j+23 : 24*j]``.
 
 =====  ==========  ===========================================
 Word   Bits        Static configuration
@@ -449,18 +458,24 @@ Word   Bits        Static configuration
 2      26:0        LFSR B reload value rb
 =====  ==========  ===========================================
 
+Unlisted bits of the channel entries have no effect, and what they read back
+is not defined.
+
 Each band has four signal types in registers (``SIGNAL`` in
 doc/interface.rst): taps of A and B, whether B is on, code length, memory code
-or LFSR, BOC(1,1) or not, and the strobe width code. Bits not listed are
-reserved: they read 0 and writes to them are ignored.
+or LFSR, BOC(1,1) or not, and the strobe width code. Unlisted bits of the
+signal-type words are reserved: they read 0 and writes to them are ignored. A
+channel takes its signal type when it is loaded, during the slot before its own
+(channel 0 after the nearly-full mark), so a change during a block reaches only
+the channels loaded after it.
 
 For memory codes the window is loaded at the switch from the fetched words
 and the stored window is not used; the LFSR words are written back as they
 were loaded. For LFSR codes the window is loaded from the stored window. At
 write-back the final window is stored in both cases, so the host starts an
 LFSR channel by writing ``c``, the window (chips c-2 to c+3) and the
-registers for chip c+4. A disabled channel is written back exactly as it was
-loaded, with any rate offset added.
+registers for chip c+4. A disabled channel is written back as it was read from
+the macro, window included, with any rate offset added.
 
 Rate offsets
 ~~~~~~~~~~~~
@@ -574,27 +589,38 @@ synchronously from its domain's synchronized reset.
 =================  ===========================================================
 Reset alone        Effect
 =================  ===========================================================
-rst_smp{k}_n       Band k's ingress restarts on bank 0 with cleared toggles
-                   and counters. The band's core-side receivers and bank
-                   pointer are held in reset until the ingress has left
-                   reset and that is seen in clk_core, so a stopped ADC clock
-                   or a short reset cannot produce a false bank-full. The
-                   block in progress and its epoch are abandoned: channels
-                   already processed keep their new state, the channel in
-                   its slot is not written back, and no band record is sent.
-                   The sequencer returns to the idle part. Other bands and
-                   the top go on.
+rst_smp{k}_n       Band k's ingress restarts on bank 0 with cleared
+                   counters. The toggles between it and the core side keep
+                   their values (only rst_core_n resets them), so neither
+                   side sees a toggle change from the reset. The band's
+                   core-side receivers and bank pointer are held in reset
+                   until the ingress has left reset and that is seen in
+                   clk_core, so a stopped ADC clock or a short reset cannot
+                   produce a false bank-full. The block in progress and its
+                   epoch are abandoned: channels already processed keep
+                   their new state, the channel in its slot is not written
+                   back, and no band record is sent. A reset that comes
+                   after the band record has left keeps that epoch. The
+                   sequencer returns to the idle part. Other bands and the
+                   top go on.
 rst_core_n         Every clk_core control register is reset (wide data
                    registers are not), and every ingress is
-                   held in reset with it. Channel macros keep their contents
-                   but are not valid until written. The dump stream is empty
-                   and ``dump_valid`` is low. A host access to the core side
-                   that is in flight completes with SLVERR once the core
-                   reset has ended. The AXI port itself stays up.
+                   held in reset with it. SIGNAL, OFFSET_CTRL, CODE_OFFSET
+                   and CARRIER_OFFS read 0 after rst_core_n. Channel macros
+                   keep their contents but are not valid until written. The
+                   dump stream is empty and ``dump_valid`` is low. An access
+                   that the core side has taken when the core reset takes
+                   effect ends with SLVERR after the reset. An access that
+                   the slave holds without having passed it on, or accepts
+                   during the reset, waits and is served after the reset.
+                   The AXI port itself stays up.
 rst_cfg_n          The AXI slave resets and accepts nothing until it leaves
                    reset. A core-side access in flight is finished on the
                    core side and its response is discarded; no new core-side
-                   access is accepted until the bridge is empty.
+                   access is accepted until the bridge is empty. An access
+                   not answered when rst_cfg_n is asserted gets no
+                   response, and a write among them may or may not take
+                   effect.
 =================  ===========================================================
 
 A reset takes effect in its own domain within three cycles of that domain's
