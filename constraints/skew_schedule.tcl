@@ -445,15 +445,19 @@ proc apply_skew_schedule {level {cells ""} {tolerance 15} {passes 3} {limit 20}}
         }
     }
 
+    # The balanced registers are measured again for each group and after
+    # each move. Lifting one group can shift them by several ps, and a stale
+    # reference once lifted a group that lay within its tolerance by a whole
+    # buffer level (run fix-1).
     set round 0
     for {set pass 0} {$pass < $passes} {incr pass} {
-        set balanced [skew_mean_latency $others]
         dict for {group pins} $grouped {
-            set target [expr {$balanced + [skew_offset $level $group]}]
             set margin [skew_tolerance $tolerance $group]
             # A late group loses its own trimming buffers before it is moved
             # up the tree.
-            while {[skew_mean_latency $pins] > $target + $margin} {
+            while {1} {
+                set target [expr {[skew_mean_latency $others] + [skew_offset $level $group]}]
+                if {[skew_mean_latency $pins] <= $target + $margin} break
                 if {![skew_unbuffer_group $group $pins] && ![skew_lift_group $pins]} break
             }
             # Each step takes the buffer cell that lands the group nearest
