@@ -313,6 +313,46 @@ module naryn_corr_tb;
     while (src_index(band) < index) @(posedge clk_core);
   endtask
 
+  task automatic smp_edge(input int band);
+    case (band)
+      0: @(posedge clk_smp[0]);
+      1: @(posedge clk_smp[1]);
+      2: @(posedge clk_smp[2]);
+      default: @(posedge clk_smp[3]);
+    endcase
+  endtask
+
+  // Asserts a band's sample reset between two clk_core edges, placed by the
+  // band's next clk_smp edge. With same_cycle set that edge comes before the
+  // next clk_core edge, otherwise in the clk_core cycle after it. The edge is
+  // kept a tenth of a clk_core period from either clk_core edge.
+  task automatic smp_reset_near_edge(input int band, input bit same_cycle);
+    real start, core_period, smp_period, smp_next, lead, low, high;
+    @(posedge clk_core);
+    start = $realtime;
+    @(posedge clk_core);
+    core_period = $realtime - start;
+    smp_edge(band);
+    start = $realtime;
+    smp_edge(band);
+    smp_period = $realtime - start;
+    low = (same_cycle ? 0.1 : 1.1) * core_period;
+    high = (same_cycle ? 0.9 : 1.9) * core_period;
+    forever begin
+      smp_next = $realtime + smp_period;
+      @(posedge clk_core);
+      lead = smp_next - $realtime;
+      while (lead > high) begin
+        @(posedge clk_core);
+        lead = smp_next - $realtime;
+      end
+      if (lead >= low) break;
+      smp_edge(band);
+    end
+    #((lead - (same_cycle ? 0.0 : core_period)) / 2.0);
+    src_reset(band);
+  endtask
+
   // ------------------------------------------------------------------
   // Dump stream
   // ------------------------------------------------------------------
@@ -556,6 +596,42 @@ module naryn_corr_tb;
 
   int epoch_mark_index [4];
 
+  // Epochs taken since the core reset, counted from the pin: a rising edge
+  // 16,384 or more clk_core cycles after the last epoch taken. A pin that is
+  // already high when the reset ends gives no rising edge. The c-th epoch
+  // taken lands in history slot c mod 5, kept here by its number.
+  localparam int HOLDOFF = 16384;
+
+  int   epochs_taken = 0;
+  int   epoch_gap = HOLDOFF;
+  logic epoch_pin_last = 1'b0;
+  int   epoch_slot [256];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      epochs_taken = 0;
+      epoch_gap = HOLDOFF;
+      for (int n = 0; n < 256; n++) epoch_slot[n] = -1;
+    end else begin
+      if (epoch && !epoch_pin_last && epoch_gap >= HOLDOFF) begin
+        epochs_taken++;
+        epoch_slot[epochs_taken % 256] = epochs_taken % 5;
+        epoch_gap = 0;
+      end
+      if (epoch_gap < HOLDOFF) epoch_gap++;
+    end
+    epoch_pin_last = epoch;
+  end
+
+  // Slot of the last epoch taken with this number, -1 if none was
+  function automatic int history_slot(input int number);
+    return epoch_slot[number % 256];
+  endfunction
+
+  function automatic int next_history_slot();
+    return (epochs_taken + 1) % 5;
+  endfunction
+
   // phase 0 and 1 start the strobe in the first or second clk_core cycle of
   // a clk_cfg period, -1 in whichever comes next
   task automatic pulse_epoch(input int phase = -1);
@@ -601,7 +677,14 @@ module naryn_corr_tb;
   task automatic check_band_entry(input int band, input int number, input bit skip, input int first, input int last,
                                   output int counter);
     logic [127:0] entry;
-    read_history(band, 240 + number % 5, entry);
+    int slot;
+    slot = history_slot(number);
+    if (slot < 0) begin
+      fail($sformatf("band %0d epoch %0d: no such epoch taken since the core reset", band, number));
+      counter = 0;
+      return;
+    end
+    read_history(band, 240 + slot, entry);
     counter = int'(entry[31:0]);
     if (entry[127:120] != 8'(number) || entry[119] != skip || entry[118:32] != 0)
       fail($sformatf("band %0d epoch %0d band entry: expected number %0d skip %0b, received %h",
@@ -652,16 +735,21 @@ module naryn_corr_tb;
 
   task automatic run_check_entries(input int band, input int number, input int counter);
     logic [127:0] entry, expected;
-    int blk, n, bad;
+    int blk, n, bad, slot;
     blk = counter / 1024;
     n = counter % 1024;
     bad = 0;
+    slot = history_slot(number);
+    if (slot < 0) begin
+      fail($sformatf("band %0d epoch %0d: no such epoch taken since the core reset", band, number));
+      return;
+    end
     if (state_lines == 0 || blk >= case_blocks) begin
       fail($sformatf("band %0d epoch %0d: no state line for block %0d", band, number, blk));
       return;
     end
     for (int ch = 0; ch < 48; ch++) begin
-      read_history(band, (number % 5) * 48 + ch, entry);
+      read_history(band, slot * 48 + ch, entry);
       expected = expected_entry(state_line(band, blk, ch), number, n);
       if (entry !== expected) bad++;
       if (entry !== expected && bad <= 3)
@@ -1020,9 +1108,14 @@ module naryn_corr_tb;
   // Brings the model to the start of the epoch block and keeps the 48
   // channel entries that the epoch must leave in its slot
   task automatic run_expect_model_entries(input int band, input int number, input int counter);
-    int blk, n;
+    int blk, n, slot;
     blk = counter / 1024;
     n = counter % 1024;
+    slot = history_slot(number);
+    if (slot < 0) begin
+      fail($sformatf("band %0d epoch %0d: no such epoch taken since the core reset", band, number));
+      return;
+    end
     if (model_blocks[band] > blk) begin
       fail($sformatf("band %0d epoch %0d: the bench model is at block %0d, past the epoch block %0d",
                      band, number, model_blocks[band], blk));
@@ -1033,18 +1126,18 @@ module naryn_corr_tb;
       model_blocks[band]++;
     end
     for (int ch = 0; ch < 48; ch++)
-      model_entry[band][number % 5][ch] = expected_entry(model_state_line(band, ch), number, n);
-    model_entry_number[band][number % 5] = number;
-    model_entry_block[band][number % 5] = blk;
-    model_entry_sample[band][number % 5] = n;
+      model_entry[band][slot][ch] = expected_entry(model_state_line(band, ch), number, n);
+    model_entry_number[band][slot] = number;
+    model_entry_block[band][slot] = blk;
+    model_entry_sample[band][slot] = n;
   endtask
 
   task automatic run_check_model_entries(input int band, input int number);
     logic [127:0] entry, expected;
     int slot, bad;
-    slot = number % 5;
+    slot = history_slot(number);
     bad = 0;
-    if (model_entry_number[band][slot] != number) begin
+    if (slot < 0 || model_entry_number[band][slot] != number) begin
       fail($sformatf("band %0d epoch %0d: the bench worked out no entries for it", band, number));
       return;
     end
@@ -1065,24 +1158,36 @@ module naryn_corr_tb;
   // Reset
   // ------------------------------------------------------------------
 
-  task automatic reset_all();
+  // With epoch_high the epoch pin is high through the reset and falls 150
+  // cycles after it, which is no rising edge and must not be taken.
+  task automatic reset_all(input bit epoch_high = 1'b0);
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
+    epoch = epoch_high;
     for (int band = 0; band < 4; band++) src_reset(band);
     wait_core(24);
     @(negedge clk_core);
     rst_cfg_n = 1'b1;
     rst_core_n = 1'b1;
-    wait_core(8);
-    check_outputs_known("after reset");
-    rd_expect(ID_ADDR, 32'h4E43_0002, "ID");
-    rd_expect(CONFIG_ADDR, {20'd0, 8'd48, 4'd8}, "CONFIG");
-    rd_expect(EPOCH_ADDR, 32'h0, "EPOCH after reset");
-    rd_expect(EPOCH_DROPS_ADDR, 32'h0, "EPOCH_DROPS after reset");
-    rd_expect(DUMP_DROPS_ADDR, 32'h0, "DUMP_DROPS after reset");
-    rd_expect(EPOCH_VALID_ADDR, 32'h0, "EPOCH_VALID after reset");
-    for (int band = 0; band < 4; band++)
-      rd_expect(band_addr(band, FLAGS_WORD), 32'h0, $sformatf("band %0d FLAGS after reset", band));
+    fork
+      begin
+        wait_core(8);
+        check_outputs_known("after reset");
+        rd_expect(ID_ADDR, 32'h4E43_0002, "ID");
+        rd_expect(CONFIG_ADDR, {20'd0, 8'd48, 4'd8}, "CONFIG");
+        rd_expect(EPOCH_ADDR, 32'h0, "EPOCH after reset");
+        rd_expect(EPOCH_DROPS_ADDR, 32'h0, "EPOCH_DROPS after reset");
+        rd_expect(DUMP_DROPS_ADDR, 32'h0, "DUMP_DROPS after reset");
+        rd_expect(EPOCH_VALID_ADDR, 32'h0, "EPOCH_VALID after reset");
+        for (int band = 0; band < 4; band++)
+          rd_expect(band_addr(band, FLAGS_WORD), 32'h0, $sformatf("band %0d FLAGS after reset", band));
+      end
+      if (epoch_high) begin
+        wait_core(150);
+        #(core_ns / 4.0);
+        epoch = 1'b0;
+      end
+    join
   endtask
 
   task automatic check_outputs_known(input string when);
@@ -1235,7 +1340,7 @@ module naryn_corr_tb;
     int marks [4][4];
     logic [127:0] expected;
     logic [31:0] data;
-    int counter, races, ch;
+    int counter, races, ch, race_slot;
     watchdog_us = 250.0;
     load_case("history");
     apply_setup();
@@ -1253,7 +1358,8 @@ module naryn_corr_tb;
     rd_expect(EPOCH_DROPS_ADDR, 32'd1, "EPOCH_DROPS after a strobe within two blocks");
 
     // Epoch 2, with history reads while the block is written
-    for (int i = 0; i < 48; i++) read_history(0, 2 * 48 + i, old_entry[i]);
+    race_slot = next_history_slot();
+    for (int i = 0; i < 48; i++) read_history(0, race_slot * 48 + i, old_entry[i]);
     if (src_index(0) > 2 * 1024 + 400) fail($sformatf("history run late: band 0 at sample %0d before epoch 2", src_index(0)));
     wait_sample(0, 2 * 1024 + 400);
     pulse_epoch();
@@ -1261,7 +1367,7 @@ module naryn_corr_tb;
     races = 0;
     while (src_index(0) < 3 * 1024 + 900 && races < 64) begin
       race_channel[races] = $urandom_range(47);
-      read_history(0, 2 * 48 + race_channel[races], race_entry[races]);
+      read_history(0, race_slot * 48 + race_channel[races], race_entry[races]);
       races++;
     end
 
@@ -1319,12 +1425,20 @@ module naryn_corr_tb;
     logic [31:0] drops, data;
     watchdog_us = 300.0;
     load_case("workload");
+
+    // The epoch pin was high through the reset and has fallen since. The
+    // first strobe comes within the hold-off of the reset and is taken.
+    rd_expect(EPOCH_ADDR, 32'h0, "EPOCH after a reset with the epoch pin high, before the first strobe");
     fork
       apply_setup();
       for (int number = 1; number <= 6; number++) begin
         if (number > 1) wait_core(holdoff_gap(16400, 2050));
         pulse_epoch(number % 2);
         last_pulse = $realtime;
+        if (number == 1) begin
+          rd_expect(EPOCH_ADDR, 32'd1, "EPOCH after the first strobe since a reset with the epoch pin high");
+          rd_expect(EPOCH_DROPS_ADDR, 32'd0, "EPOCH_DROPS after the first strobe since a reset with the epoch pin high");
+        end
       end
     join
     wait_core(20);
@@ -1555,12 +1669,18 @@ module naryn_corr_tb;
     if (response_time < reset_end) fail($sformatf("read pending over a core reset answered at %0.1f ns, before the reset ended at %0.1f ns",
                                                   response_time, reset_end));
 
-    // Core reset, then accesses in the first cycle after it ends
+    // Core reset with the epoch pin high, then accesses in the first cycle
+    // after it ends. The pin rose before the reset and is still high when it
+    // ends, which is no rising edge.
+    after_edge();
+    epoch = 1'b1;
+    rd_expect(EPOCH_ADDR, 32'd1, "EPOCH after the epoch pin rose");
     @(negedge clk_core);
     rst_core_n = 1'b0;
     wait_core(10);
     after_cfg_edge();
     rst_core_n = 1'b1;
+    reset_end = $realtime;
     fork
       rd_expect(band_addr(0, BLOCKS_WORD), 32'h0, "BLOCKS read in the first cycle after a core reset");
       begin
@@ -1572,6 +1692,17 @@ module naryn_corr_tb;
     rd_expect(EPOCH_ADDR, 32'h0, "EPOCH after a core reset");
     rd_expect(EPOCH_VALID_ADDR, 32'h0, "EPOCH_VALID after a core reset");
     rd_expect(DUMP_DROPS_ADDR, 32'h0, "DUMP_DROPS after a core reset");
+
+    // Still no epoch while the pin stays high, and its next rising edge is
+    // taken as epoch 1
+    while ($realtime < reset_end + 150.0 * core_ns) @(posedge clk_core);
+    rd_expect(EPOCH_ADDR, 32'h0, "EPOCH 150 cycles after a core reset released with the epoch pin high");
+    after_edge();
+    epoch = 1'b0;
+    wait_core(4);
+    pulse_epoch();
+    rd_expect(EPOCH_ADDR, 32'd1, "EPOCH after the first rising edge since the core reset");
+    rd_expect(EPOCH_DROPS_ADDR, 32'd0, "EPOCH_DROPS after the first rising edge since the core reset");
 
     // rst_cfg_n while a band command waits for the idle part: the next
     // read gets its own data
@@ -2032,7 +2163,7 @@ module naryn_corr_tb;
   task automatic test_adc_stop();
     logic [31:0] data, flags;
     logic [127:0] entry;
-    int blocks_before [4], blocks_after [4], stall_index [4], counter, stop_index;
+    int blocks_before [4], blocks_after [4], stall_index [4], counter, stop_index, blocks;
     int marks [3][4];
     watchdog_us = 300.0;
 
@@ -2089,7 +2220,7 @@ module naryn_corr_tb;
     wait_last_epoch(2, 2);
     check_band_entry(2, 2, 1'b1, stop_index, stop_index + 8, counter);
     expect_model_entries(2, 2, counter);
-    read_history(2, 240 + 1, entry);
+    read_history(2, 240 + history_slot(1), entry);
     if (entry[127:120] == 8'd1 && entry[118:32] == 0)
       fail($sformatf("band 2 has a band entry for epoch 1, which came while its clock was stopped: %h", entry));
     rd(band_addr(2, FLAGS_WORD), flags);
@@ -2098,6 +2229,31 @@ module naryn_corr_tb;
     rd_expect(band_addr(2, FLAGS_WORD), 32'h0, "band 2 FLAGS after write 1 to clear");
     rd_expect(EPOCH_VALID_ADDR, 32'hF, "EPOCH_VALID");
     rd_expect(LAST_EPOCH_ADDR, 32'h0202_0202, "LAST_EPOCH");
+
+    // Two sample resets of band 2 in its nearly-full wait, before bank 0
+    // fills again: the first asserted in the clk_core cycle in which its
+    // next clk_smp edge comes, the second one clk_core cycle earlier. No
+    // epoch has come since the clear, so FLAGS stays 0 after each.
+    if (src_index(2) > 3000) fail($sformatf("adc_stop run late: band 2 at sample %0d before its sample resets", src_index(2)));
+    wait_sample(2, 3000);
+    model_to_blocks(2);
+    read_blocks(2, blocks);
+    for (int moment = 0; moment < 2; moment++) begin
+      string when;
+      when = moment == 0 ? "in the clk_core cycle of a clk_smp edge" : "one clk_core cycle before a clk_smp edge";
+      smp_reset_near_edge(2, moment == 0);
+      wait_core(200);
+      src_release(2);
+      wait_core(50);
+      rd(band_addr(2, FLAGS_WORD), flags);
+      if (flags !== 32'h0) begin
+        fail($sformatf("band 2: FLAGS %h after a sample reset %s, expected 0 since the clear", flags, when));
+        wr(band_addr(2, FLAGS_WORD), flags);
+      end
+    end
+    rd_expect(band_addr(2, BLOCKS_WORD), 32'(blocks), "band 2 BLOCKS after its sample resets");
+    stream_base[2] = blocks;
+    model_blocks[2] = 0;
 
     // Every band stops past its mark and stalls. FLAGS is write 1 to clear,
     // bit by bit.
@@ -2229,7 +2385,7 @@ module naryn_corr_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("test %s, clk_core %0.3f ns, clk_smp %0.3f ns", test_name, core_ns, smp_ns);
-    reset_all();
+    reset_all(test_name == "dump_stall");
     case (test_name)
       "workload":    test_workload();
       "smoke":       test_case("smoke");
