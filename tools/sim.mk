@@ -7,7 +7,7 @@ SIM_SEED ?= 1
 SIM_ENV = SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) PYTHON=$(or $(PYTHON),python3)
 
 .PHONY: scan-corr_band scan-corr_band-doctored scan-naryn_corr scan-naryn_corr-doctored \
-  xcheck xcheck-doctored
+  xcheck xcheck-doctored epoch-history
 
 # Scan shift through every chain of the routed partition
 SCAN_NETLIST_corr_band ?= $(SIM_ROOT)/build/signoff_run/corr_band/layout/final.v
@@ -84,3 +84,8 @@ xcheck-doctored:
 	grep -q "bvalid x" $(XCHECK_DIR)/doctored/run/sim.log
 	@echo "xcheck-doctored: caught"
 
+# Epoch strobe and history path through the wrap of the epoch number
+EPOCH_HISTORY_DIR ?= $(SIM_BUILD)/epoch_history
+
+epoch-history:
+	$(SIM_ENV) $(SIM_ROOT)/tools/epoch_history.sh $(EPOCH_HISTORY_DIR)
