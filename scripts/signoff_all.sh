@@ -57,6 +57,10 @@ own_check() {
 # PERF clear of the band registers, proved on the RTL
 step "band_regs proof" tests/formal/run.sh rtl/band_regs.sv
 
+# Epoch input and history writer through the wrap of the epoch number, which
+# the top's bench cannot reach in its time
+step "epoch history" make --no-print-directory epoch-history
+
 # Partition
 step "layout corr_band" make --no-print-directory synth-corr_band place-corr_band \
     cts-corr_band grt-corr_band route-corr_band views-corr_band
