@@ -1169,25 +1169,26 @@ module naryn_corr_tb;
     @(negedge clk_core);
     rst_cfg_n = 1'b1;
     rst_core_n = 1'b1;
-    fork
-      begin
-        wait_core(8);
-        check_outputs_known("after reset");
-        rd_expect(ID_ADDR, 32'h4E43_0002, "ID");
-        rd_expect(CONFIG_ADDR, {20'd0, 8'd48, 4'd8}, "CONFIG");
-        rd_expect(EPOCH_ADDR, 32'h0, "EPOCH after reset");
-        rd_expect(EPOCH_DROPS_ADDR, 32'h0, "EPOCH_DROPS after reset");
-        rd_expect(DUMP_DROPS_ADDR, 32'h0, "DUMP_DROPS after reset");
-        rd_expect(EPOCH_VALID_ADDR, 32'h0, "EPOCH_VALID after reset");
-        for (int band = 0; band < 4; band++)
-          rd_expect(band_addr(band, FLAGS_WORD), 32'h0, $sformatf("band %0d FLAGS after reset", band));
-      end
-      if (epoch_high) begin
-        wait_core(150);
-        #(core_ns / 4.0);
-        epoch = 1'b0;
-      end
-    join
+    if (epoch_high) begin
+      fork
+        begin
+          wait_core(150);
+          #(core_ns / 4.0);
+          epoch = 1'b0;
+        end
+      join_none
+    end
+    wait_core(8);
+    check_outputs_known("after reset");
+    rd_expect(ID_ADDR, 32'h4E43_0002, "ID");
+    rd_expect(CONFIG_ADDR, {20'd0, 8'd48, 4'd8}, "CONFIG");
+    rd_expect(EPOCH_ADDR, 32'h0, "EPOCH after reset");
+    rd_expect(EPOCH_DROPS_ADDR, 32'h0, "EPOCH_DROPS after reset");
+    rd_expect(DUMP_DROPS_ADDR, 32'h0, "DUMP_DROPS after reset");
+    rd_expect(EPOCH_VALID_ADDR, 32'h0, "EPOCH_VALID after reset");
+    for (int band = 0; band < 4; band++)
+      rd_expect(band_addr(band, FLAGS_WORD), 32'h0, $sformatf("band %0d FLAGS after reset", band));
+    if (epoch_high) wait (epoch == 1'b0);
   endtask
 
   task automatic check_outputs_known(input string when);
