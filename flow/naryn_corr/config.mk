@@ -28,7 +28,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export CORE_MARGIN = 1.08
-export TOP_TABLE_CHANNEL = 20
+# The table channel gives back 0.1 um of its 20 um on each side: the mended
+# partition is one site column wider, and the die must stay within the
+# specification's 117,130 um2 (run fix-1).
+export TOP_TABLE_CHANNEL = 19.9
 export TOP_HISTORY_CHANNEL = 10
 export CORE_AREA = 0 0 0 0
 export DIE_AREA = 0 0 0 0
