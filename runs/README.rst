@@ -39,6 +39,9 @@ base-2   118c263  naryn_corr  sign-off (slack)  +110.2     n/a          +5.9    
 base-3   1e03d9f  corr_band   SIGNOFF PASS      +39.5      0.0          +4.9    0         0      27,368 cells, 53.8%
 base-3   1e03d9f  naryn_corr  sign-off (FAIL)   +106.7     0.0          +4.8    0         0      38,902 cells, 6,539 um2
 base-4   1421963  naryn_corr  SIGNOFF PASS      +112.8     0.0          +4.6    0         0      39,009 cells, 6,554 um2
+fix-1    80c6e59  corr_band   SIGNOFF PASS      +43.0      0.0          +5.2    0         0      27,488 cells, 53.8%
+fix-1    80c6e59  naryn_corr  sign-off (FAIL)¶  +33.3      0.0          +4.7    0         0      39,438 cells, 6,568 um2
+fix-1    d6b7fb6  naryn_corr  SIGNOFF PASS      +55.2      0.0          +3.7    0         0      39,480 cells, 6,585 um2
 =======  =======  ==========  ================  =========  ===========  ======  ========  =====  ===================
 
 \* One track over the adjusted capacity each, with free tracks; detailed
@@ -46,6 +49,7 @@ routing closed with no violation. top-3's sign-off run was stopped in its DRC
 step, and its hold figure is the flow's.
 † The flow's report; the sign-off run failed ``clocks`` and was stopped.
 ‡ Every check passed but ``record``, which compares with release 1.2's figures.
+¶ Every check passed but ``goals``: the die was 117,155 um2, over 117,130.
 § eco-m-1 is eco-metal-1: release 1.3's metal-only ECO on release 1.2's
 routed layouts, signed off with ``-D variant=eco --record``; 8 spares used
 and 26 nets routed again in the partition, 4 nets at the top.
@@ -92,3 +96,4 @@ Records:
 - base-3.rst: the first trial build of release 1.4; the partition signed off, the top's clock slew failure.
 - base-4.rst: the top built again with the slew rule for trim cells, and the record.
 - release-1.4.rst: one ``make signoff`` from a clean clone with ``--release`` at each level, and the hand-off.
+- fix-1.rst: three defects at the ports mended, their tests, the skew schedule's stale reference, the top's die area, and both levels signed off again.
